@@ -182,7 +182,7 @@ $(TOP)/grt.sum: $(TOP)/cts.odb constraints/drx_top_func.sdc flow/drx_top/setup.t
 	$(call digest)
 
 $(TOP)/grt.odb: $(TOP)/grt.sum
-	cd $(TOP) && LEVEL=drx_top HOLD_REPAIR=0 OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log grt.log $(FLOW_DIR)/lib/global_route.tcl
+	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log grt.log $(FLOW_DIR)/lib/global_route.tcl
 
 $(TOP)/route.sum: $(TOP)/grt.odb flow/drx_top/setup.tcl flow/lib/route.tcl $(PR_TCL) FORCE
 	$(call digest)

@@ -60,6 +60,9 @@ set_input_delay -clock clk_core -max 3.0 [get_ports {scan_in[*]}]
 set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock clk_core -max 3.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
+# In the functional mode a scan output shows the functional state of its chain's last flop, which may be on any
+# clock and which nothing outside reads. The shift mode times these ports.
+set_false_path -to [get_ports {scan_out[*]}]
 # With scan_en at 0 the partitions' scan inputs reach only switched-off scan muxes, which their timing model cannot
 # show, so these paths do not exist in this mode.
 set_false_path -to [get_pins {u_rx*/scan_in[*]}]

@@ -1,5 +1,7 @@
 include = "signoff/drx_top.limits.toml"
 design = "design.json"
+# Four partitions and the top read flat: every tool gets four times its usual time.
+patience = 4
 
 # The partition's own sign-off run, which the levels check reads
 [vars]

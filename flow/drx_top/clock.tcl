@@ -19,13 +19,9 @@ foreach net [$block getNets] {
 }
 
 # PORT BUFFERS
-# Each data port meets one buffer of its own. The test mode is released for it, as in placement. The ADC ports lie
-# over their partitions, whose own port buffers stand right under them.
+# Each data port meets one buffer of its own. The test mode is released for it, as in placement.
 unset_case_analysis [get_ports test_mode]
-set adc_nets [get_nets adc*]
-set_dont_touch $adc_nets
 buffer_ports -inputs -outputs
-unset_dont_touch $adc_nets
 set_case_analysis 0 [get_ports test_mode]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -46,16 +42,122 @@ estimate_parasitics -placement
 repair_design -slew_margin 40
 detailed_placement
 
+# CLOCK GATE CLONES
+# The tracker's and the partial-sum adder's gates each clock registers spread over much of the band and the
+# pocket, and the tree under such a gate spans the die, which the tree builder then matches by delaying every other
+# branch (18 levels of buffers in one run). Each gate is copied for every cluster of its registers and placed at
+# the cluster, so that the trees under the gates stay local.
+proc cluster_points {points count} {
+  set sorted [lsort -real -index 0 $points]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [lrange [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]] 0 1]
+  }
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set members [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance Inf
+      set k 0
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$distance < $best_distance} { set best $k; set best_distance $distance }
+        incr k
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    set centres {}
+    foreach group $members {
+      if {[llength $group] == 0} { lappend centres {Inf Inf}; continue }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $group { set sum_x [expr {$sum_x + [lindex $point 0]}]; set sum_y [expr {$sum_y + [lindex $point 1]}] }
+      lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+  }
+  set groups {}
+  foreach group $members centre $centres {
+    if {[llength $group] > 0} { lappend groups [list $centre $group] }
+  }
+  return $groups
+}
+
+proc cluster_radius {groups} {
+  set radius 0.0
+  foreach group $groups {
+    lassign [lindex $group 0] cx cy
+    foreach point [lindex $group 1] {
+      set radius [expr {max($radius, abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy))}]
+    }
+  }
+  return $radius
+}
+
+set gate_radius 200.0
+set gate_sinks 128
+set gates [lsearch -all -inline -glob -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] sg13g2_slgcp*]
+set clones 0
+foreach entry $gates {
+  set gate [lindex $entry 0]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+  }
+  set count [expr {max(1, int(ceil([llength $points] / double($gate_sinks))))}]
+  set groups [cluster_points $points $count]
+  while {[cluster_radius $groups] > $gate_radius && $count * 24 < [llength $points]} {
+    set count [expr {$count + max(1, $count / 4)}]
+    set groups [cluster_points $points $count]
+  }
+  if {[llength $groups] < 2} continue
+  set index 0
+  foreach group $groups {
+    lassign [lindex $group 0] cx cy
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+      set net [odb::dbNet_create $block "[$gclk getName]_$index"]
+      foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+      [$copy findITerm GCLK] connect $net
+      foreach point [lindex $group 1] {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    # A centre can fall on an SRAM, so each gate goes beside the register nearest the centre.
+    set nearest [lindex [lsort -real -index 0 [lmap point [lindex $group 1] {
+      list [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}] [lindex $point 0] [lindex $point 1]
+    }]] 0]
+    $copy setLocation [ord::microns_to_dbu [lindex $nearest 1]] [ord::microns_to_dbu [lindex $nearest 2]]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  puts [format "clock gate %s: %d registers in %d clusters, radius %.0f um" [$gate getName] [llength $points] \
+    [llength $groups] [cluster_radius $groups]]
+}
+puts "clock gate clones: $clones"
+global_connect
+estimate_parasitics -placement
+repair_design -slew_margin 40
+detailed_placement
+
 # CLOCK ROOT
-# The clock generator and the core reset sequence stay on the port's own net, ahead of the clk_core tree, so that
-# the divided trees start one clock-to-output after the port. A trunk buffer beside the port takes every other
+# The clock generator stays on the port's own net, ahead of the clk_core tree, so that the divided trees start one
+# clock-to-output after the port. A trunk buffer beside the port takes every other
 # clk_core sink.
 source $::env(FLOW_DIR)/drx_top/root_cells.tcl
 set port_net [[$block findBTerm clk_core] getNet]
 set trunk_loads {}
 foreach iterm [$port_net getITerms] {
   set name [[$iterm getInst] getName]
-  if {[root_cell $name]} continue
+  if {[port_cell $name]} continue
   lappend trunk_loads [get_pins "$name/[[$iterm getMTerm] getName]"]
 }
 set root_box [[$block findBTerm clk_core] getBBox]
@@ -161,6 +263,40 @@ foreach feed $feeds {
 puts "partition clock feeds: $feed_count buffers"
 detailed_placement
 
+# SRAM CLOCK PINS
+# The tree builder hangs the SRAMs on upper tree nets, one of them 900 um from its driver, which breaks the clock
+# slew limit at the pin. An SRAM clock pin far from its driver gets a buffer chain of its own, ending beside it.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} continue
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match *_CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} continue
+    set box [$driver getBBox]
+    set driver_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set driver_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set box [$iterm getBBox]
+    set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [ord::dbu_to_microns [expr {[$box yMin] > ([$outline yMin] + [$outline yMax]) / 2 ? [$outline yMax] + [ord::microns_to_dbu 6]
+                                                                                         : [$outline yMin] - [ord::microns_to_dbu 6]}]]
+    if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) < 120.0} continue
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set points [path_points [list $driver_x $driver_y $pin_x $driver_y $pin_x $pin_y] 150.0]
+    foreach point [concat $points [list [list $pin_x $pin_y]]] {
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+        -location $point -buffer_name sram_clock$sram_buffers -net_name sram_clock$sram_buffers
+      incr sram_buffers
+    }
+  }
+}
+puts "SRAM clock pins: $sram_buffers buffers"
+detailed_placement
+
 # PARTITION CLOCK PINS
 # Each partition times its ports from equal arrivals at its three clock pins. Buffers on the leaf nets of the earlier
 # pins bring every partition clock pin to the latest arrival among them, at the slow corner.
@@ -209,6 +345,39 @@ foreach name [partition_clock_pins] {
   }
 }
 puts "partition clock pins: $added balance cells, target $target ns"
+
+# RESET CONTROLLER CLOCK
+# The core reset register drives every register of the core, whose clocks arrive 3.3 to 4.9 ns after the port,
+# and removal there wants the release no earlier. Its registers take a delay on their clock of their own, up to the
+# earliest partition clock pin less 1.6 ns, since the stop request from them into the clock generator at the root
+# passes the core reset's buffer tree and must fit in what is left of the clk_core period.
+set reset_groups {}
+foreach inst [$block getInsts] {
+  if {![root_cell [$inst getName]] || [port_cell [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  dict lappend reset_groups [[$clock_pin getNet] getName] [get_pins "[$inst getName]/CLK"]
+}
+set earliest Inf
+foreach name [partition_clock_pins] { set earliest [expr {min($earliest, [pin_arrival $name])}] }
+set reset_target [expr {$earliest - 1.6}]
+set reset_delays 0
+set reset_x [ord::dbu_to_microns [[[$block findBTerm clk_core] getBBox] xMin]]
+dict for {net_name pins} $reset_groups {
+  set step 0
+  while {[get_property [lindex $pins 0] arrival_max_rise] < $reset_target - 0.06 && $step < 24} {
+    set gap [expr {$reset_target - [get_property [lindex $pins 0] arrival_max_rise]}]
+    set cell [expr {$gap > 0.8 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] -load_pins $pins \
+      -location [list $reset_x $root_y] -buffer_name reset_clock$reset_delays -net_name reset_clock$reset_delays
+    estimate_parasitics -placement
+    incr reset_delays
+    incr step
+  }
+  puts [format "reset controller clock: %d registers at %.3f ns against %.3f ns" [llength $pins] \
+    [get_property [lindex $pins 0] arrival_max_rise] $reset_target]
+}
+puts "reset controller clock: $reset_delays delay cells"
 detailed_placement
 estimate_parasitics -placement
 report_partition_pins
@@ -226,9 +395,54 @@ report_stage cts_built
 report_clock_tree cts_built
 
 # REPAIR
-# Hold is not repaired yet: with clk_q spread over 3 ns, repair asked for 3,813 buffers on 2,978 endpoints, and 480
-# of them found no legal place.
+# The packed root cells stand three sites apart, too close for a larger size, so from here on the legalizer may
+# move them by a few sites. Setup is repaired first at the slow corner, then hold at the fast one with a margin that
+# routing may take back.
+foreach inst [$block getInsts] {
+  if {[root_cell [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
 repair_timing -setup -setup_margin 0.05
+# Hold repair keeps setup: allowed to break it, repair delayed the core reset on its branch back into the clock
+# generator at the root as well (-3.9 ns there).
+repair_timing -hold -hold_margin 0.08
+detailed_placement
+
+# PARTITION ANTENNAS
+# The partition's abstract carries no antenna areas, so the router and the antenna check cannot see the gates behind
+# its inputs, nor the diffusion of its outputs. A diode goes beside each partition input and beside each gate that
+# a partition output drives.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::diode "partition_antenna$::diodes"]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr ::diodes
+}
+foreach k {0 1 2 3} {
+  set partition [$block findInst u_rx$k]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$iterm isInputSignal]} {
+      set outline [$partition getBBox]
+      set y [expr {[$box yMin] > ([$outline yMin] + [$outline yMax]) / 2 ? [$outline yMax] + [ord::microns_to_dbu 4]
+                                                                         : [$outline yMin] - [ord::microns_to_dbu 8]}]
+      add_diode $net $x $y
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {[$sink isOutputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      add_diode $net $sink_x $sink_y
+    }
+  }
+}
+puts "partition antennas: $diodes diodes"
+global_connect
 detailed_placement
 check_placement -verbose
 

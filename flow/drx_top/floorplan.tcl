@@ -7,17 +7,22 @@ link_design $design
 read_sdc $sdc_func
 
 # OUTLINE
-# The partitions hang from the north edge, two on each side of the notch, which takes 20% of the width, with
-# 20 um channels between them and beside the notch. Below them are a channel and a 300 um band along the south
-# edge. The core stays two sites and one row inside the die, so that no rail touches the edge and becomes a pin.
+# The partitions hang eight rows below the north edge, two on each side of the notch, which takes 20% of the width,
+# with 20 um channels between them and beside the notch. The rows above them hold the ADC inputs' port buffers and
+# hold delay, since the partitions' clock pins arrive well after the clk_core port. Below them are a 30 um channel and a 360 um band along the
+# south edge, since every partition port leaves from the partition's south edge and the west pair's signals run
+# along the band to the pocket. The core stays two sites and one row inside the die, so that no rail touches the
+# edge and becomes a pin.
 set block_width 900.48
 set block_height 1296.54
 set channel 20.0
-set band 300.0
+set floor_channel 30.0
+set north_rows [expr {8 * 3.78}]
+set band 360.0
 set margin_x 0.96
 set margin_y 3.78
 set width [expr {ceil(($margin_x + 2 * $block_width + 2 * $channel) / 0.4 / 0.48) * 0.48}]
-set height [expr {ceil(($block_height + $channel + $band + 2 * $margin_y) / 3.78) * 3.78}]
+set height [expr {ceil(($block_height + $north_rows + $floor_channel + $band + 2 * $margin_y) / 3.78) * 3.78}]
 set notch_west [expr {round(0.4 * $width / 0.48) * 0.48}]
 set notch_east [expr {$width - $notch_west}]
 set notch_floor [expr {round(0.65 * $height / 3.78) * 3.78}]
@@ -36,7 +41,7 @@ set_layers
 
 # PARTITIONS
 # West of the notch as drawn, east of it mirrored, so that every partition has its ports at its inner end.
-set top_row [expr {$y2 - $block_height}]
+set top_row [expr {$y2 - $north_rows - $block_height}]
 set places [list \
   u_rx0 $x1 R0 \
   u_rx1 [expr {$x1 + $block_width + $channel}] R0 \
@@ -65,22 +70,30 @@ odb::dbBlockage_create $block [$box2 xMax] [$box2 yMin] [$box3 xMin] $die_top
 
 # SRAMS
 # The covariance SRAMs stand in the pocket under the notch, pins facing each other across the covariance logic.
-# The tracker SRAMs sit in the band on either side below the pocket, and the link queue at the east end of the
-# band, next to the link pins. Band SRAMs are flipped so that their pins face north.
+# The tracker SRAMs sit in the band on either side of the pocket, clear of the inner partitions' port columns,
+# where a first floorplan with them below the ports overflowed global routing. The link queue stands at the east
+# end of the band, next to the link pins. Band SRAMs are flipped so that their pins face north.
 set pocket_west [expr {$notch_west - $channel}]
 set pocket_east [expr {$notch_east + $channel}]
-set band_top [expr {$band + $channel}]
+set band_top [expr {$band + $floor_channel}]
 set covariance_x [expr {($notch_west + $notch_east) / 2 - 351.4}]
 place_sram [[ord::get_db_block] findInst u_covariance/u_r_re/u_macro] $covariance_x [expr {$band_top + 20}] MX 10
 place_sram [[ord::get_db_block] findInst u_covariance/u_r_im/u_macro] $covariance_x [expr {$band_top + 260}] R0 10
-place_sram [[ord::get_db_block] findInst u_tracker/u_vectors_low/u_macro] [expr {$pocket_west - 430}] [expr {$y1 + 20}] MX 10
-place_sram [[ord::get_db_block] findInst u_tracker/u_vectors_high/u_macro] [expr {$pocket_east + 14}] [expr {$y1 + 20}] MX 10
+place_sram [[ord::get_db_block] findInst u_tracker/u_vectors_low/u_macro] 900 [expr {$y1 + 20}] MX 10
+place_sram [[ord::get_db_block] findInst u_tracker/u_vectors_high/u_macro] [expr {$width - 1330}] [expr {$y1 + 20}] MX 10
 place_sram [[ord::get_db_block] findInst u_link_queue/u_memory/u_macro] [expr {$width - 700}] $y1 MX 10
 cut_rows -halo_width_x 0 -halo_width_y 0
 
+# The row pieces left in the channels between the partitions get no supply strap and hold no cells, so they go.
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] < [ord::microns_to_dbu 30]} { odb::dbRow_destroy $row }
+}
+
 # PINS
 # Each ADC bus enters straight above its partition's own pins, clk_core and SYNC on the notch floor, and the rest
-# on the south edge: the bus at the west end, the link at the east end next to its queue.
+# on the south edge: the bus at the west end, the link between the tracker's east SRAM and the link queue, which
+# stands flush with the edge.
 foreach k {0 1 2 3} {
   set inst [[ord::get_db_block] findInst u_rx$k]
   foreach iterm [$inst getITerms] {
@@ -101,7 +114,7 @@ set link [port_names {link_* clk_link rst_link_n}]
 set test [port_names {rst_core_n test_mode scan_en scan_in* scan_out*}]
 # place_pins fails on a die with a notch, so these ports are spread by hand.
 spread_pins $bus Metal4 100 600 0
-spread_pins $link Metal4 [expr {$width - 700}] [expr {$width - 100}] 0
+spread_pins $link Metal4 [expr {$width - 895}] [expr {$width - 705}] 0
 spread_pins $test Metal4 $pocket_west $pocket_east 0
 
 # SCAN FLOPS
