@@ -246,12 +246,16 @@ top-check: $(TOP)/place.odb
 clean:
 	rm -rf $(RX) $(TOP)
 
-# Layout pictures of both placed levels for runs/
-pictures: runs/drx_rx_place.png runs/drx_top_place.png
+# Layout pictures for runs/: both placed levels and the routed top
+pictures: runs/drx_rx_place.png runs/drx_top_place.png runs/drx_top_final.png
 
 runs/%_place.png: build/%/place.odb flow/lib/place_def.tcl flow/lib/picture.py
 	cd build/$* && LEVEL=$* OUT_DIR=$(CURDIR)/build/$* $(OPENROAD) -log place_def.log $(FLOW_DIR)/lib/place_def.tcl
 	python3 flow/lib/picture.py build/$*/place_boxes.txt $@
+
+runs/%_final.png: build/%/final.odb flow/lib/place_def.tcl flow/lib/picture.py
+	cd build/$* && LEVEL=$* STAGE=final OUT_DIR=$(CURDIR)/build/$* $(OPENROAD) -log final_def.log $(FLOW_DIR)/lib/place_def.tcl
+	python3 flow/lib/picture.py build/$*/final_boxes.txt $@
 
 # Rules of the sign-off scripts and simulations, one file each
 include $(wildcard mk/*.mk)

@@ -97,7 +97,10 @@ and outputs drive 20 fF.
      - eight scan chains
 
 ``ahb_hburst`` and ``ahb_hprot`` are accepted and ignored, so a burst is
-served as a sequence of single transfers.
+served as a sequence of single transfers. The register map spans 4 KB, so
+only ``ahb_haddr[11:0]`` is decoded here and the bus decoder selects the
+block by ``ahb_hsel``. ``ahb_htrans[0]`` is not read, since sequential and
+non-sequential transfers are served alike.
 
 Partition ports
 ---------------

@@ -446,21 +446,22 @@ notch.
      - 32,000 placed cells (425,000 um2) and 146,000 um2 of macros at
        about 50% after placement, 52% after the clock tree
    * - die
-     - 4,604.88 x 1,625.40 um
-     - four partitions, the notch and three channels of about 20 um across;
-       the partition height plus a south band of about 300 um
+     - 4,604.88 x 1,727.46 um
+     - four partitions, the notch and three channels of 20 um across; the
+       partition height, eight rows above it for the ADC inputs' hold delay,
+       a 30 um channel and the south band
    * - notch
-     - 921 x 567 um
-     - 20% of the width, 34.9% of the height, on the placement grid
+     - 921 x 605 um
+     - 20% of the width, 35.0% of the height, on the placement grid
    * - pocket under the notch
-     - 921 x 730 um
+     - 961 x 729 um
      - clock generator at its top edge, partial-sum adder, covariance and
        its two 2P SRAMs (703 x 137 um each), tracker logic
    * - south band
-     - about 300 um tall
+     - 360 um tall
      - link queue 2P 512x32 (685 x 220 um) near the link pins, the tracker's
-       two 1P SRAMs (417 x 119 um) next to the pocket, AHB slave near its
-       pins, bank writer
+       two 1P SRAMs (417 x 119 um) clear of the inner partitions' port
+       columns, AHB slave near its pins, bank writer
 
 Inside a partition the matrix 2P SRAM sits at the south edge and the FIR 1P
 SRAM at mid height, both flush with the outer (west) side, with their

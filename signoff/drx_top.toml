@@ -36,6 +36,59 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis, with scan_en low in functional mode"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]",
+  "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]",
+  "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]",
+  "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the register map spans 4 KB and the bus decoder selects the block by ahb_hsel; bursts, protection and sequential transfers are served as single transfers (interface note, bus port group)"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.bus_request", "u_link_queue.flush_ack", "u_link_queue.flush_request", "u_link_queue.link_flag",
+  "u_link_queue.publish_gray", "u_link_queue.publish_pointer[9]", "u_link_queue.read_gray", "u_link_queue.read_pointer[9]",
+  "u_regs.bus_ack"]
+reason = "queue Gray pointers, flag and flush handshake between clk_h and clk_link, and the bus bridge's four-phase request and acknowledge between clk_ahb and clk_q, each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bus_offset", "u_ahb_slave.bus_wdata", "u_ahb_slave.bus_write"]
+reason = "bus bridge: address, data and direction stay still from before the request rises until the acknowledge is seen, so clk_q takes them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bus_rdata", "u_regs.bus_error"]
+reason = "bus bridge: read data and error stay still from before the acknowledge rises until the request falls, so clk_ahb takes them only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_reset_ctrl.u_core_request.stage1"]
+reason = "core reset request: synchronized to clk_core before the dividers stop and the core is cleared"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_link_n"]
+to = ["u_reset_ctrl.u_link_reset.stage1", "u_reset_ctrl.u_link_reset.stage2"]
+reason = "link reset: asserted asynchronously, released through a two-register reset synchronizer on clk_link"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_ahb_n"]
+to = ["u_reset_ctrl.u_ahb_reset.stage1", "u_reset_ctrl.u_ahb_reset.stage2"]
+reason = "bus reset: asserted asynchronously, released through a two-register reset synchronizer on clk_ahb"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_reset_ctrl.core_reset_n"]
+reason = "core reset register: the core state that the bus reads passes a synchronizer on clk_ahb (core_ready_ahb), which the bus reset does not clear"
+
 # MODES AND PORT BUDGETS
 [[mode]]
 name = "func"

@@ -1,11 +1,12 @@
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 
-read_db $out/place.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_db $out/$stage.odb
 
 # OUTLINES FOR THE PICTURE
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
-set file [open $out/place_boxes.txt w]
+set file [open $out/${stage}_boxes.txt w]
 puts $file "die [expr {[[$block getDieArea] xMin] / double($scale)}] [expr {[[$block getDieArea] yMin] / double($scale)}] [expr {[[$block getDieArea] xMax] / double($scale)}] [expr {[[$block getDieArea] yMax] / double($scale)}]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
