@@ -113,7 +113,12 @@ module drx_adc_capture (
   // ASSERTIONS
   // No clk_q edge falls on a load edge.
 `ifndef SYNTHESIS
-  frame_off_slow_edge: assert property (@(posedge clk_core) disable iff (!rst_n)
+  // A gate-level run starts from random register states, which hold until
+  // the first reset, so the check waits for one.
+  logic reset_seen = 1'b0;
+  always @(negedge rst_n) reset_seen <= 1'b1;
+
+  frame_off_slow_edge: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     frame_load |=> !(clk_q && !$past(clk_q)));
 `endif
 

@@ -80,7 +80,12 @@ module drx_compress (
   // Even sample cycles start on clk_q edges, so mtx_bank changes on one and
   // the clk_q write filter sees each value for whole clk_q cycles.
 `ifndef SYNTHESIS
-  phase_on_slow_edge: assert property (@(posedge clk_h) disable iff (!rst_n)
+  // A gate-level run starts from random register states, which hold until
+  // the first reset, so the check waits for one.
+  logic reset_seen = 1'b0;
+  always @(negedge rst_n) reset_seen <= 1'b1;
+
+  phase_on_slow_edge: assert property (@(posedge clk_h) disable iff (!rst_n || !reset_seen)
     settled |-> clk_q == !sample_cycle[0]);
 `endif
 
