@@ -47,3 +47,57 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# STRAPS BESIDE THE NOTCH
+# The rows above the partitions have their own TopMetal1 segments and TopMetal2 straps, which reach the rest of
+# the grid only through the TopMetal1 straps in the channels beside the notch. The regular pitch leaves one net
+# without a strap in each of these channels, so a strap of the missing net is added there, joined to every
+# TopMetal2 strap of its net that crosses it.
+set tech [ord::get_db_tech]
+set tm1 [$tech findLayer TopMetal1]
+set via_top ""
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia] && [$sbox getBlockVia] ne "NULL" && [string match via6_7_4000_6000* [[$sbox getBlockVia] getName]]} {
+      set via_top [$sbox getBlockVia]
+    }
+  }
+}
+if {$via_top eq ""} { error "no TopMetal1 to TopMetal2 via on VDD to copy" }
+set strap_bottom [ord::microns_to_dbu [expr {$notch_floor - $margin_y - 160}]]
+set strap_top [ord::microns_to_dbu [expr {$height - $margin_y}]]
+set half [ord::microns_to_dbu 2.0]
+set gap [ord::microns_to_dbu 2.0]
+foreach {west east} [list [$box1 xMax] [ord::microns_to_dbu $notch_west] [ord::microns_to_dbu $notch_east] [$box2 xMin]] {
+  set taken {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $tm1} continue
+        if {[$sbox xMax] > $west && [$sbox xMin] < $east && [$sbox yMax] > $strap_bottom} {
+          dict set taken $net_name [list [$sbox xMin] [$sbox xMax]]
+        }
+      }
+    }
+  }
+  foreach net_name {VDD VSS} {
+    if {[dict exists $taken $net_name]} continue
+    set other [dict get $taken [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+    set centre [expr {[lindex $other 0] - $west > $east - [lindex $other 1] ?
+      ($west + [lindex $other 0]) / 2 : ([lindex $other 1] + $east) / 2}]
+    set centre [expr {$centre / 10 * 10}]
+    set net [$block findNet $net_name]
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire $tm1 [expr {$centre - $half}] $strap_bottom [expr {$centre + $half}] $strap_top STRIPE
+    set joins 0
+    foreach strap [$net getSWires] {
+      foreach sbox [$strap getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal2"} continue
+        if {[$sbox xMin] > $centre || [$sbox xMax] < $centre || [$sbox yMin] < $strap_bottom || [$sbox yMax] > $strap_top} continue
+        odb::dbSBox_create $swire $via_top $centre [expr {([$sbox yMin] + [$sbox yMax]) / 2}] STRIPE
+        incr joins
+      }
+    }
+    puts [format "notch strap: %s at x %.2f um, %d joins" $net_name [ord::dbu_to_microns $centre] $joins]
+  }
+}
