@@ -26,3 +26,18 @@ top_place_7,drx_top,place,7c3888e,48511,705544,,-2.412,-2.412,-0.304,,not run,ro
 top_cts_1,drx_top,cts,7c3888e,50458,770249,,-5.001,-34.194,-3.826,,not run,partition pins fed by own chains (3.37 to 3.69 ns); clk_q registers 3.35 to 6.29 ns; hold repair wanted 3813 buffers and 480 found no place
 top_cts_2,drx_top,cts,7c3888e,50473,770919,,-4.208,-30.099,-3.826,,not run,hold left unrepaired; clk_core setup misses are the 8 scan outputs (-2.23 to -4.21) and 3 shift inputs of root registers (-1.14); hold misses are the ADC inputs (-1.38) and shift paths in clk_q (-3.83)
 top_grt_1,drx_top,grt,7c3888e,50473,770919,,,,,30722,not run,GRT-0116 after 30 congestion iterations; overflow under and over u_rx1 and u_rx0 where the west pair's ports meet the tracker SRAM in the band
+top_place_8,drx_top,place,4bde4a4 (earlier working tree),48451,704521,,1.800,0.000,-0.287,,not run,band 360 um; 30 um channel under the partitions; tracker SRAMs out of the port columns; four rows above the partitions; clk_core +2.158 clk_h +1.800 clk_q +1.877
+top_cts_3,drx_top,cts,4bde4a4 (earlier working tree),53919,814475,,-3.895,-40.623,0.062,,not run,99 clock gate clones; clk_q spread 1.93 ns and clk_h 0.91; 2538 hold buffers (5.1%); hold repair allowed to break setup delayed the core reset into the clock generator (-3.9 ns)
+top_grt_2,drx_top,grt,4bde4a4 (earlier working tree),53919,814475,,,,,1377,not run,diodes of the partitions' ADC inputs placed at the south edge drew the ADC nets across the partitions
+top_cts_4,drx_top,cts,4bde4a4 (earlier working tree),,807921,,-0.732,-2.383,-0.062,,not run,reset controller on the clk_core trunk; SRAM clock chains; hold repair keeping setup; 2291 hold buffers (4.6%); clk_q spread 1.58 ns; reset recovery -0.56 ns
+top_grt_3,drx_top,grt,4bde4a4 (earlier working tree),,807921,,,,,733,not run,overflow in the four rows above the partitions (ADC hold chains of nine cells a net) and 12 edges at the link pins under the link SRAM
+top_place_9,drx_top,place,4bde4a4,48279,703305,,2.011,0.000,-0.303,,not run,eight rows above the partitions; link pins between the tracker's east SRAM and the link SRAM
+top_cts_5,drx_top,cts,4bde4a4,53471,808088,,0.217,0.000,-2.186,,not run,56 clock gate clones; reset controller clocked 1.6 ns before the earliest partition pin; 2351 hold buffers (4.8%); clk_q spread 1.51 ns and clk_h 1.05; reset removal up to -1.00 ns and shift paths left by hold repair that keeps setup
+top_grt_4,drx_top,grt,4bde4a4,54196,819042,,-4.425,-60.396,0.050,0,not run,no overflow; hold repair at global route with two corners loaded added 551 hold buffers on the core reset and took recovery to -5.0 ns and the stop request to -4.4 ns; 2901 hold buffers (5.8%)
+top_route_1,drx_top,route,4bde4a4,54196,819042,,-3.016,-23.667,-0.461,0,0 router markers,routed clean in 13 min with one antenna round; full sign-off run found the rows above u_rx0 and u_rx1 off the VDD grid and those above u_rx2 and u_rx3 off VSS; flow extraction clk_core -1.933 clk_h -1.664 clk_q -3.016
+top_grt_5,drx_top,grt,4bde4a4 (hold repair off at global route),53644,810039,,0.396,0.000,-2.765,0,not run,same tree stage as top_grt_4 without the global route stage's hold repair; clk_core +0.396 clk_h +1.490 clk_q +0.525
+top_route_2,drx_top,route,4bde4a4 (hold repair off at global route),53644,810039,,2.049,0.000,-0.626,0,0 router markers,flow extraction clk_core +2.049 clk_h +2.271 clk_q +2.308; hold clk_core -0.098 clk_h -0.534 clk_q -0.626; 2350 hold buffers (4.7%)
+top_place_10,drx_top,place,b37efb6,48279,703305,,2.011,0.000,-0.303,,not run,same placement as top_place_9; grid with a strap of the missing net in each channel beside the notch
+top_cts_6,drx_top,cts,b37efb6,53471,808088,,0.217,0.000,-2.186,,not run,as top_cts_5
+top_grt_6,drx_top,grt,b37efb6,53625,809870,,0.046,0.000,-2.898,0,not run,no hold repair at global route; no overflow
+top_route_3,drx_top,route,b37efb6,53625,810039,,1.991,0.000,-0.626,0,0 router markers,the signed-off top of this pass; flow extraction clk_core +1.991 clk_h +2.272 clk_q +2.252; 2350 hold buffers (4.75%); full sign-off run in runs/signoff.csv and runs/top_route.rst

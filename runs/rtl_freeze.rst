@@ -1,0 +1,30 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 527feca. From here on a change to ``rtl/`` needs a reason from a report, a
+review or a failing test, named in its commit message and in a run record here.
+
+The freeze follows the first full pass of both levels to GDS and sign-off. The last changes before it, and
+what called for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - called for by
+   * - 7c3888e
+     - in test mode the core, link and bus resets follow their ports
+     - the scan shift run: shifting through the reset registers cleared 987 top flops and all four
+       partitions
+   * - 527feca
+     - the partition's two timing assertions wait for the first reset
+     - the top's gate-level runs in sign-off: from random register states, seed 3 fired the compression's
+       phase check at 9 ns in all eleven runs, before any reset
+
+Coverage at the freeze, from ``signoff run --only coverage`` on both levels (also in CI): the top 98.9% of
+lines and 98.5% of branches, the partition 100% and 100%, against 90%.
+
+The freeze covers the function. The top's remaining sign-off misses (``signoff/pending``) lie in the layout,
+its trees and its constraints, and the next runs work there. The synthesis netlists of both levels were the
+same before and after 527feca, which touches simulation-only code.

@@ -9,19 +9,20 @@ compression matrix by power iteration with Gram-Schmidt, and rewrites the partit
 and writes the block over AHB-Lite. Five clocks (clk_core 166.7 MHz, clk_h and clk_q divided from it, clk_link
 and clk_ahb asynchronous), two modes (functional and scan shift), 13 SRAMs.
 
-![Top level after placement: partitions (light), SRAMs (grey), top units by colour](runs/drx_top_place.png)
+![Routed top level: partitions (light), SRAMs (grey), top units by colour, buffers and delay cells (dark)](runs/drx_top_final.png)
 
 The design is **not signed off**. The partition `drx_rx` is routed to GDS and its full `signoff run`
-passes (SIGNOFF PASS, 28 checks, both modes, three corners). The top has been placed and taken through its
-clock tree stage, where the divided trees still spread too far, and its first global route overflows (see
-"Open items"). Its routing, GDS and sign-off run are the next work.
+passes (SIGNOFF PASS, 29 checks, both modes, three corners). The top `drx_top` is routed to GDS with no
+router marker, and its full `signoff run` has run on that layout (run top_route_3). Its misses stand in
+`signoff/pending` with their figures, and "Open items" below gives their causes. The RTL is frozen at commit
+527feca (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
 Bench figures come from `signoff run signoff/drx_top.toml --only bench` on commit 7c3888e; partition layout
-figures from its recorded sign-off run on the layout of rx_route_6 (`runs/signoff.csv`); top figures from the
-runs named, listed in `runs/runs.csv` with their records in `runs/`. Figures of the project's own scripts are
-marked as such.
+figures from its recorded sign-off run on the layout of rx_route_6 (`runs/signoff.csv`); top layout figures
+from the top's full sign-off run on top_route_3 and from the own scripts (`make targets`) on the same layout.
+All runs are listed in `runs/runs.csv`, with their records in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,21 +33,26 @@ marked as such.
 | coverage, lines and branches | >= 90% | top 98.9% and 98.5%, partition 100% and 100% | `signoff --only coverage` |
 | mutants caught, top / partition | 85% of 30, 70% of 20 control | 27 and 18 / 28 and 17 | `signoff --only mutants` |
 | partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,958 | `make rx-synth` |
-| top cells, synthesis | about 14,500 (ceiling 43,500) | 39,073 | `make top-synth` |
+| top cells, synthesis | about 14,500 (ceiling 43,500) | 39,081 | `make top-synth` |
 | partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 452,243 um2, macros 145,755 um2 | rx_route_6 |
 | partition utilization | 52% | 51.6% | rx_route_6 |
 | partition setup, slow corner | >= 0 | +0.558 ns | rx_route_6, sign-off |
 | partition hold, fast corner | >= 0 | +0.066 ns | rx_route_6, sign-off |
-| partition insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.44, 1.45, 1.50 ns (mean) | rx_route_6, sign-off |
-| partition skew within a domain | <= 0.8 ns | 0.27 ns | rx_route_6, sign-off |
+| partition insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.60, 1.56, 1.64 ns | rx_route_6, own clock script |
+| partition skew within a domain | <= 0.8 ns | 0.16, 0.20, 0.27 ns | rx_route_6, own clock script |
 | partition skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.158 ns | rx_route_6, own clock script |
-| partition hold buffers | < 10% of cell area | 790 cells, 2.9% | rx_route_6 |
+| partition hold buffers | < 10% of cell area | 790 cells, 2.85% | rx_route_6, own script |
 | partition static IR drop | <= 1.5% | 0.05% | rx_route_6, sign-off |
 | partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_6, sign-off |
-| top setup at placement, slow corner | >= 0 | clk_core -2.412, clk_h +1.292, clk_q +1.369 ns | top_place_7 |
-| top insertion and skew, slow | 5.1 / 5.6 ns, skew <= 0.8 ns | clk_q 3.35 to 6.29 ns (spread 2.94), clk_h 3.09 to 4.14 ns | top_cts_1, estimated wires |
-| top global route overflow | 0 | 30,722 edges | top_grt_1 |
-| top hold, crossing skew, IR, DRC | as above | not met or not run: the top is not routed | |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_3 |
+| top setup, slow corner | >= 0 | -0.837 ns, 31 of 9,657 endpoints (covariance) | top_route_3, sign-off |
+| top hold, fast corner | >= 0 | -1.519 ns, 44 endpoints (scan data inputs); shift mode -3.69 ns at slow | top_route_3, sign-off |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.75, 4.04, 6.21 ns | top_route_3, own clock script |
+| top skew within a domain | <= 0.8 ns | clk_h 0.94 ns, clk_q 2.46 ns, others under 0.05 ns | top_route_3, own clock script |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 5.67 ns | top_route_3, own clock script |
+| top hold buffers | < 10% of cell area | 2,350 cells, 4.75% | top_route_3, own script |
+| top channels | <= 30 um | 20.64 um | top_route_3, own script |
+| top router markers and antennas | 0 | 0 and 0 | top_route_3, router and sign-off |
 
 ## Using it
 
@@ -86,27 +92,35 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-Every miss of a check stands in `signoff/pending` with its figure.
+Every miss of a check stands in `signoff/pending` with its figure. The top's misses, from its full sign-off
+run and the own scripts on top_route_3 (`runs/top_route.rst`), by cause:
 
-- The top's clock trees: the gated branches of clk_q reach their registers between 3.35 and 6.29 ns, so the
-  skew within clk_q, the skew at the top's clk_core to clk_q crossings and hold are far off. Hold repair
-  asked for 3,813 buffers on 2,978 endpoints and could not place 480 of them, so the clock stage leaves hold
-  unrepaired for now (`runs/top_clock_tree.rst`). The ADC inputs are pin-timed and reach partitions whose
-  clock pins arrive 3.4 ns after the port, which needs the top's insertion to the partitions cut down.
-- The top's first global route (top_grt_1) overflows 30,722 edges in one column under and over `u_rx1`
-  and `u_rx0`, where the west partitions' ports head for the pocket past the tracker SRAM in the band. The
-  floorplan has to move that SRAM and widen the way from the west pair to the pocket.
-- The top is not routed, so its GDS, hand-off views, full sign-off run, flat timing across both levels, the
-  top's clock scripts and the scan shift of its final netlist have not run. `doc/clock_pairs.rst` covers the
-  partition alone.
-- The top's placed clk_core setup miss (-2.412 ns) is a functional-mode path from chain 5's last flop, on
-  clk_ahb, to `scan_out[5]`, which the functional SDC times against clk_core. The chains end on top flops of
-  any domain, so the functional constraint of the scan outputs is still to be settled.
+- Clock trees. The clock generator stays on the clk_core port's net, so that the divided trees start one
+  clock-to-output after the port, and sign-off counts those registers as driven with no tree (clocks:tree,
+  fanout 17 at the port). The divided trees reach the partitions' pins at about 3.4 ns and the top's clk_q
+  registers at 3.3 to 6.2 ns, so skew within clk_q (2.46 ns), clk_q insertion (6.21 ns) and skew at the
+  clk_core to clk_q crossing (5.67 ns) miss their targets. The clock generator's registers then differ by
+  more than 3 ns from the registers next to them on the scan chains, which leaves hold misses on scan data
+  inputs (-1.52 ns at the fast corner in the functional mode, where sign-off times them too) and port skew
+  in the shift mode.
+- Shift mode. The flow repairs on the functional SDC, whose false path to the partitions' scan inputs hides
+  the shift paths from `scan_in` into the partitions (-3.69 ns of hold at slow), and the shift SDC's port
+  delays are not given against the mean clock arrival (sdc check).
+- Electrical. 55 pins over the slew limit and 47 over capacitance at slow, in the covariance and on long
+  repair nets, and gated clock roots with fanout 16.
+- Setup. 31 covariance endpoints miss by up to 0.837 ns at slow after extraction, where the flow's own
+  extraction read +2.25 ns for clk_q.
+- Reset removal. The core reset register's release misses removal by up to 0.55 ns at four covariance
+  registers.
+- Routing. The rows next to the partitions' north and south edges carry supply rails half a rail into the
+  partitions' Metal1 obstruction (8 shorts).
+- Flat timing across both levels runs (`make flat-timing`), but the top SDC's false path names the
+  partitions' scan inputs, which flat timing reads as hierarchical pins (warning 1551), so every flat run
+  fails on its constraints as well as on the hold and skew above.
 - Five top mutants survive (the clk_ahb test-mux input, the link reset synchronizer's first stage, the
   snapshot fill clear, the tracker start held at 0, and the bank writer's swap pulse reset); the benches
   still catch 27 of 30 and 18 of 20, above the bars.
-- Both levels are above their planned cell counts (23,958 against 18,000 and 39,073 against 14,500), inside
+- Both levels are above their planned cell counts (23,958 against 18,000 and 39,081 against 14,500), inside
   the ceiling of 1.5 times the locked size. The tracker's two complex MAC lanes alone exceed the top's plan.
 - The partition's extraction in the flow reads clock nets lighter than the written SPEF does (insertion
   0.82 against 1.10 ns on rx_route_5); the own scripts and sign-off read the SPEF.
-- RTL freeze has not been declared: the top's clock tree work may still call for RTL changes.
