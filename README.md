@@ -53,6 +53,10 @@ All runs are listed in `runs/runs.csv`, with their records in `runs/`.
 | top hold buffers | < 10% of cell area | 2,350 cells, 4.75% | top_route_3, own script |
 | top channels | <= 30 um | 20.64 um | top_route_3, own script |
 | top router markers and antennas | 0 | 0 and 0 | top_route_3, router and sign-off |
+| top static IR drop | <= 1.5% | VDD 0.42%, VSS 1.08% | top_route_3, sign-off |
+| top LVS | clean | 13 of 13 | top_route_3, sign-off |
+| top DRC | clean | 762 markers (well spacing at the pocket's edges to the partitions, Metal1 spacing at one SRAM) | top_route_3, sign-off |
+| top power | | 120.4 mW | top_route_3, sign-off |
 
 ## Using it
 
@@ -112,6 +116,8 @@ run and the own scripts on top_route_3 (`runs/top_route.rst`), by cause:
   extraction read +2.25 ns for clk_q.
 - Reset removal. The core reset register's release misses removal by up to 0.55 ns at four covariance
   registers.
+- DRC. The pocket's rows abut the inner partitions with no well spacing to their edge (NBL.c 378, NBL.d 380,
+  NW.b1 4), and Metal1 spacing fails 52 times at the east edge of the tracker's low vector SRAM.
 - Routing. The rows next to the partitions' north and south edges carry supply rails half a rail into the
   partitions' Metal1 obstruction (8 shorts).
 - Flat timing across both levels runs (`make flat-timing`), but the top SDC's false path names the
