@@ -1,4 +1,6 @@
-THREADS ?= 8
+# Every stage runs at eight threads, whatever the command line says: placement and routing give other results at
+# another count, and the recorded figures come from runs at this one.
+override THREADS := 8
 
 export FLOW_DIR := $(CURDIR)/flow
 export CONSTRAINTS_DIR := $(CURDIR)/constraints
@@ -15,7 +17,7 @@ TOP_RTL := $(filter-out $(RX_RTL),$(wildcard rtl/*.sv)) $(RX_RTL)
 SYNTH_TCL := flow/lib/synth.tcl flow/lib/abc_delay.script flow/lib/abc_area.script
 PR_TCL := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/report.tcl
 
-.PHONY: test ci-floorplan-check pictures top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check handoff handoff-drx_rx handoff-drx_top signoff rx-synth rx-floorplan rx-place rx-abstract rx-check rx-check-fault \
+.PHONY: test ci-floorplan-check pictures top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-check handoff handoff-drx_rx handoff-drx_top signoff rx-synth rx-floorplan rx-place rx-abstract rx-check rx-check-fault \
   rx-cts rx-grt rx-route rx-final ci-place clean FORCE
 
 rx-synth: $(RX)/synth.v
@@ -23,9 +25,10 @@ rx-floorplan: $(RX)/floorplan.odb
 rx-place: $(RX)/place.odb
 
 # A stage reruns only when the content of its inputs changes: each .sum is rewritten only when its digest moves.
+# The thread count is part of it, since placement and routing give other results at another count.
 define digest
 	@mkdir -p $(@D)
-	@( md5sum $(filter-out FORCE,$^); echo $(1) ) > $@.new
+	@( md5sum $(filter-out FORCE,$^); echo $(1); echo THREADS=$(THREADS) ) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -86,7 +89,7 @@ $(RX)/route.odb: $(RX)/route.sum
 	cd $(RX) && LEVEL=drx_rx OUT_DIR=$(CURDIR)/$(RX) $(OPENROAD) -log route.log $(FLOW_DIR)/lib/route.tcl
 
 $(RX)/final.sum: $(RX)/route.odb constraints/drx_rx_func.sdc flow/drx_rx/setup.tcl flow/lib/finish.tcl \
-  flow/lib/clock_report.tcl $(PR_TCL) FORCE
+  flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 $(RX)/final.odb: $(RX)/final.sum
@@ -170,12 +173,15 @@ top-grt: $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.gds
 
-$(TOP)/cts.sum: $(TOP)/place.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/drx_top/clock.tcl flow/drx_top/root_cells.tcl \
-  flow/lib/clock_report.tcl $(PR_TCL) FORCE
+# The trees and the functional repair run in one session, the shift mode's test clock taps and repair in another.
+$(TOP)/cts.sum: $(TOP)/place.odb constraints/drx_top_func.sdc constraints/drx_top_shift.sdc flow/drx_top/setup.tcl \
+  flow/drx_top/clock.tcl flow/drx_top/clock_shift.tcl flow/drx_top/root_cells.tcl flow/lib/clock_report.tcl \
+  $(RX)/drx_rx_final_slow.lib $(PR_TCL) FORCE
 	$(call digest)
 
 $(TOP)/cts.odb: $(TOP)/cts.sum
 	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log cts.log $(FLOW_DIR)/drx_top/clock.tcl
+	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log cts_shift.log $(FLOW_DIR)/drx_top/clock_shift.tcl
 
 $(TOP)/grt.sum: $(TOP)/cts.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/global_route.tcl \
   flow/lib/clock_report.tcl $(PR_TCL) FORCE
@@ -193,12 +199,23 @@ $(TOP)/route.sum: $(TOP)/grt.odb flow/drx_top/setup.tcl flow/lib/route.tcl $(PR_
 $(TOP)/route.odb: $(TOP)/route.sum
 	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log route.log $(FLOW_DIR)/lib/route.tcl
 
-$(TOP)/final.sum: $(TOP)/route.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/finish.tcl \
-  flow/lib/clock_report.tcl $(PR_TCL) FORCE
+# The top's last slew, capacitance and timing misses are repaired on the routed database, timed with the
+# sign-off extraction, in both modes.
+top-eco: $(TOP)/eco.odb
+
+$(TOP)/eco.sum: $(TOP)/route.odb constraints/drx_top_func.sdc constraints/drx_top_shift.sdc flow/drx_top/setup.tcl \
+  flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
+	$(call digest)
+
+$(TOP)/eco.odb: $(TOP)/eco.sum
+	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco.log $(FLOW_DIR)/lib/eco.tcl
+
+$(TOP)/final.sum: $(TOP)/eco.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/finish.tcl \
+  flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 $(TOP)/final.odb: $(TOP)/final.sum
-	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log final.log $(FLOW_DIR)/lib/finish.tcl
+	cd $(TOP) && LEVEL=drx_top ROUTED=eco OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log final.log $(FLOW_DIR)/lib/finish.tcl
 
 TOP_SRAMS := $(RX_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist
 

@@ -2,7 +2,7 @@
 # Rebuilds both levels to GDS and their hand-off views, then runs sign-off and the own scripts on them.
 set -u
 cd "$(dirname "$0")/.."
-threads=${THREADS:-8}
+threads=8
 out=build/signoff_all
 mkdir -p $out
 failed=()
@@ -26,8 +26,8 @@ verdict() {
 }
 
 # BUILD
-run build_rx make THREADS=$threads handoff-drx_rx
-run build_top make THREADS=$threads handoff-drx_top
+run build_rx make handoff-drx_rx
+run build_top make handoff-drx_top
 
 # SIGN-OFF
 run signoff_rx verdict signoff/drx_rx.toml --out build/signoff/drx_rx -j $threads
