@@ -10,6 +10,7 @@ module drx_reset_ctrl (
   output logic stop_request,   // dividers run on to both low and wait
   output logic stop_force,     // dividers are surely both low
   output logic core_rst_n,
+  output logic core_release_n,  // core reset before the test bypass, for the clock generator
   output logic link_rst_n,
   output logic ahb_rst_n,
   output logic core_ready_ahb
@@ -71,8 +72,11 @@ module drx_reset_ctrl (
 
   // TEST BYPASS
   // The reset registers are scan flops on the chains, so in test mode the
-  // resets come straight from their ports, which shifting leaves alone.
+  // resets come straight from their ports, which shifting leaves alone. The
+  // clock generator keeps the sequenced reset: its dividers are deselected in
+  // test mode, and the reset port would otherwise reach them ahead of the tree.
   assign core_rst_n = test_mode ? rst_core_n : core_reset_n;
+  assign core_release_n = core_reset_n;
   assign link_rst_n = test_mode ? rst_link_n : link_reset_n;
   assign ahb_rst_n  = test_mode ? rst_ahb_n : ahb_reset_n;
 

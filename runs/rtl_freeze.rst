@@ -28,3 +28,20 @@ lines and 98.5% of branches, the partition 100% and 100%, against 90%.
 The freeze covers the function. The top's remaining sign-off misses (``signoff/pending``) lie in the layout,
 its trees and its constraints, and the next runs work there. The synthesis netlists of both levels were the
 same before and after 527feca, which touches simulation-only code.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - called for by
+   * - the clock generator's restart takes the sequenced core reset (``core_release_n``), not the one that
+       follows ``rst_core_n`` in test mode
+     - the top's sign-off on top_route_3, clocks check, item ``port_skew/shift/slow_1p08V_125C/clk_core``:
+       3.4665 ns against 1.2, ``u_clock_gen/restart_count[2]`` at 0.081 ns against a mean of 3.547 ns. In
+       shift the reset port reached the clock generator's registers at the clk_core root, which the clock
+       plan keeps ahead of every tree; the dividers are deselected in test mode, so their state does not
+       matter there. The functional mode is unchanged, since ``core_rst_n`` equals the sequenced reset while
+       ``test_mode`` is 0.

@@ -18,6 +18,7 @@ module clock_tb;
   logic core_rst_n;
   logic link_rst_n;
   logic ahb_rst_n;
+  logic core_release_n;
   logic core_ready_ahb;
   logic clear;
   logic phase_clear;
@@ -37,6 +38,7 @@ module clock_tb;
     .stop_request   (stop_request),
     .stop_force     (stop_force),
     .core_rst_n     (core_rst_n),
+    .core_release_n (core_release_n),
     .link_rst_n     (link_rst_n),
     .ahb_rst_n      (ahb_rst_n),
     .core_ready_ahb (core_ready_ahb)
@@ -50,7 +52,7 @@ module clock_tb;
     .sync_in      (sync_in),
     .stop_request (stop_request),
     .stop_force   (stop_force),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (core_release_n),
     .clk_h        (clk_h),
     .clk_q        (clk_q),
     .clk_link     (clk_link),
