@@ -1,3 +1,5 @@
+source /opt/signoff/sdc.tcl
+
 # CLOCKS
 create_clock -name clk_core -period 6.0 [get_ports clk_core]
 # The divided clocks start at their test muxes, which the case analysis on test_mode sets to the dividers.
@@ -56,16 +58,15 @@ set_output_delay -clock clk_ahb -max 11.0 [get_ports {ahb_hreadyout ahb_hresp ah
 set_output_delay -clock clk_ahb -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
 # SCAN
-set_input_delay -clock clk_core -max 3.0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk_core -max 3.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
+# Unlike the interfaces above, the scan budget counts from the mean clock arrival at the registers.
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 3.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 3.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # In the functional mode a scan output shows the functional state of its chain's last flop, which may be on any
 # clock and which nothing outside reads. The shift mode times these ports.
 set_false_path -to [get_ports {scan_out[*]}]
-# With scan_en at 0 the partitions' scan inputs reach only switched-off scan muxes, which their timing model cannot
-# show, so these paths do not exist in this mode.
-set_false_path -to [get_pins {u_rx*/scan_in[*]}]
 
 # RESETS
 # rst_core_n enters through a two-register synchronizer on clk_core, so only a bound of one period is needed.

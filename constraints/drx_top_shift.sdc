@@ -1,3 +1,5 @@
+source /opt/signoff/sdc.tcl
+
 # CLOCKS
 # In shift the test muxes put clk_core on every clock root, and the link and bus clock ports carry nothing.
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
@@ -33,7 +35,8 @@ set timed_inputs {}
 foreach port $data_inputs {
   if {[get_full_name $port] ni {test_mode scan_en}} { lappend timed_inputs $port }
 }
-set_input_delay -clock clk_core -max 20.0 $timed_inputs
-set_input_delay -clock clk_core -min 0.0 $timed_inputs
-set_output_delay -clock clk_core -max 20.0 [all_outputs]
-set_output_delay -clock clk_core -min 0.0 [all_outputs]
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 20.0 $timed_inputs
+set_input_delay {*}$outside -min 0.0 $timed_inputs
+set_output_delay {*}$outside -max 20.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]
