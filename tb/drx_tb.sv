@@ -155,11 +155,12 @@ module drx_tb;
     end
   end
 
+  // The tester stops the bus clock in test mode, where the bus runs on clk_core.
   initial begin
     #0.002;
     #(real'(random_below(2000)) / 100.0);
     forever begin
-      clk_ahb = 1'b1;
+      clk_ahb = !test_mode;
       #10.0;
       clk_ahb = 1'b0;
       #10.0;
@@ -570,9 +571,12 @@ module drx_tb;
   bit          ahb_cut = 1'b0;
   bit          ahb_now = 1'b0;      // drive the next address phase at once, not after the next edge
 
-  assign bus_rst_n = rst_ahb_n || bus_keeps_running;
+  logic        bus_clock;
 
-  always @(posedge clk_ahb or negedge bus_rst_n)
+  assign bus_rst_n = rst_ahb_n || bus_keeps_running;
+  assign bus_clock = test_mode ? clk_core : clk_ahb;
+
+  always @(posedge bus_clock or negedge bus_rst_n)
     if (!bus_rst_n)
       dut_data_phase <= 1'b0;
     else if (ahb_hready)
@@ -604,7 +608,7 @@ module drx_tb;
     int          waits = 0;
 
     while (ahb_taken)
-      @(posedge clk_ahb);
+      @(posedge bus_clock);
     ahb_taken = 1'b1;
     for (int i = 0; i < count; i++) begin
       xfer[i].done = 1'b0;
@@ -613,7 +617,7 @@ module drx_tb;
     end
 
     if (!ahb_now)
-      @(posedge clk_ahb);
+      @(posedge bus_clock);
     ahb_now = 1'b0;
     #2.0;
     while (address_index < count || data_index >= 0) begin
@@ -628,11 +632,11 @@ module drx_tb;
         ahb_hsel = 1'b0;
         ahb_htrans = 2'b00;
       end
-      @(negedge clk_ahb);
+      @(negedge bus_clock);
       ready = ahb_hready;
       response = ahb_hresp;
       rdata = ahb_hrdata;
-      @(posedge clk_ahb);
+      @(posedge bus_clock);
       if (ahb_cut)
         break;
       if (data_index >= 0) begin
@@ -1122,12 +1126,16 @@ module drx_tb;
   // SYNC in mid-stream at each divider phase, the last one with the covariance running from
   // its first snapshot, so that R follows the model from there. Each partition's ADC stream
   // comes two cycles early, one early, one late and on time across the four, which must give
-  // the same frames.
+  // the same frames. The last SYNC comes 11 clk_core edges after a multiple of 256 from the
+  // previous S, also divider phase 3: its phase_clear then falls on coil words 0 and 1 of a
+  // sample while words 2 and 3 still arrive, and that cut sample must not make a snapshot.
   task automatic run_sync();
     longint      previous_s;
     int          resumed_k;
     int          phases [4] = '{1, 2, 0, 3};
     int          shifts [4] = '{-2, -1, 1, 0};
+    int          period;
+    int          offset;
     logic [31:0] snapshot;
 
     load_case(case_name);
@@ -1140,10 +1148,12 @@ module drx_tb;
         reg_expect(SNAPSHOT_COUNT, 32'h0, "SNAPSHOT_COUNT with the covariance disabled");
         reg_write(CONTROL, 32'h1);
       end
+      period = (i == 3) ? 256 : 4;
+      offset = (i == 3) ? 11 : phases[i];
       do begin
         @(posedge clk_core);
         #0.8;
-      end while (((core_edge + 1 - previous_s) % 4) != phases[i]);
+      end while (((core_edge + 1 - previous_s) % period) != offset);
       sync_in = 1'b1;
       for (int k = 0; k < 4; k++)
         shift_request[k] = shifts[(i + k) % 4];
@@ -1153,6 +1163,11 @@ module drx_tb;
         @(posedge clk_core);
       #1.0;
       sync_in = 1'b0;
+      if (i == 3) begin
+        repeat (2000)
+          @(posedge clk_core);
+        reg_expect(SNAPSHOT_COUNT, 32'h0, "SNAPSHOT_COUNT after the SYNC that cut a sample");
+      end
       wait_vector(resumed_k);
     end
     for (int pass = 0; pass < 2; pass++)
@@ -1190,12 +1205,43 @@ module drx_tb;
       fail($sformatf("DROPPED_VECTORS is %0d but %0d vectors are missing", dropped, vectors_missing));
   endtask
 
+  // Test mode with scan_en low, from the start of the run: every clock root takes clk_core and the
+  // resets come straight from their ports. The bus clock port stays low, so the bus answers only
+  // through the test mux of clk_ahb. The mode changes only while every reset is asserted and clk_core
+  // is low, so an edge that a mux makes in the switch reaches no running logic.
+  task automatic check_test_mode();
+    @(negedge clk_core);
+    #1.0;
+    test_mode = 1'b1;
+    #100.0;
+    @(posedge clk_core);
+    #1.0;
+    rst_ahb_n = 1'b1;
+    rst_core_n = 1'b1;
+    wait_core_ready();
+    reg_expect(CONTROL, 32'h3, "CONTROL in test mode");
+    reg_write(NORM_FLOOR, 32'h0000_5A5A);
+    reg_expect(NORM_FLOOR, 32'h0000_5A5A, "NORM_FLOOR written in test mode");
+    $display("bus in test mode: ID, CONTROL and NORM_FLOOR answered on clk_core");
+
+    @(posedge clk_core);
+    #1.0;
+    rst_core_n = 1'b0;
+    rst_ahb_n = 1'b0;
+    repeat (8)
+      @(posedge clk_core);
+    @(negedge clk_core);
+    #1.0;
+    test_mode = 1'b0;
+  endtask
+
   task automatic run_ahb();
     logic [31:0] data;
     logic [31:0] snapshot;
     bit          error;
 
     load_case(case_name);
+    check_test_mode();
     release_resets();
     check_reset_values();
 
