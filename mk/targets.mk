@@ -11,17 +11,20 @@ TARGETS_STA := THREADS=$(TARGETS_THREADS) sta -no_init -exit
 RX_CLOCKS := clk_core clk_h clk_q
 TOP_CLOCKS := clk_core clk_h clk_q clk_link clk_ahb
 
-.PHONY: targets flat-timing clock-pairs targets-faults
+.PHONY: targets flat-timing clock-pairs targets-faults known-risks known-risks-faults integration-tables abstract-vs-flat \
+  top-flat-groups
 
 # EXTRACTION
 # finish.tcl writes no SPEF, so each routed level is extracted here, once for both corners. The databases are
 # other rules' outputs and are not made from here: a missing one fails.
+level_db = $(if $(filter drx_rx,$(1)),$(RX),$(TOP))/final.odb
+
 $(TARGETS_DIR)/%/final.spef: FORCE
 	@mkdir -p $(@D)
-	@test -f build/$*/final.odb || (echo "FAIL cannot read build/$*/final.odb"; false)
-	@if [ ! -f $@ ] || [ build/$*/final.odb -nt $@ ] || [ scripts/targets/extract.tcl -nt $@ ]; then \
-	  echo "extracting build/$*/final.odb"; \
-	  DATABASE=build/$*/final.odb SPEF_OUT=$@ $(TARGETS_OPENROAD) -log $(@D)/extract.log scripts/targets/extract.tcl \
+	@test -f $(call level_db,$*) || (echo "FAIL cannot read $(call level_db,$*)"; false)
+	@if [ ! -f $@ ] || [ $(call level_db,$*) -nt $@ ] || [ scripts/targets/extract.tcl -nt $@ ]; then \
+	  echo "extracting $(call level_db,$*)"; \
+	  DATABASE=$(call level_db,$*) SPEF_OUT=$@ $(TARGETS_OPENROAD) -log $(@D)/extract.log scripts/targets/extract.tcl \
 	    > /dev/null || (rm -f $@; false); fi
 
 # A routed database is read with its SPEF, a placed one with estimates.
@@ -53,9 +56,11 @@ targets:
 # times the partition alone).
 FLAT_DIR := $(TARGETS_DIR)/flat
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
-ifeq ($(FLAT_LEVEL),drx_top)
-FLAT_ENV = DESIGN=drx_top NETLIST=$(TOP)/final.v SPEF=$(TARGETS_DIR)/drx_top/final.spef \
+TOP_FLAT_ENV = DESIGN=drx_top NETLIST=$(TOP)/final.v SPEF=$(TARGETS_DIR)/drx_top/final.spef \
   BLOCKS="$(foreach k,0 1 2 3,u_rx$(k) $(RX)/final.v $(TARGETS_DIR)/drx_rx/final.spef)"
+TOP_SPEFS := $(TARGETS_DIR)/drx_rx/final.spef $(TARGETS_DIR)/drx_top/final.spef
+ifeq ($(FLAT_LEVEL),drx_top)
+FLAT_ENV = $(TOP_FLAT_ENV)
 FLAT_CLOCKS_func := $(TOP_CLOCKS)
 else
 FLAT_ENV = DESIGN=drx_rx NETLIST=$(RX)/final.v SPEF=$(TARGETS_DIR)/drx_rx/final.spef
@@ -65,10 +70,11 @@ FLAT_CLOCKS_shift := clk_core
 FLAT_SPEFS := $(TARGETS_DIR)/drx_rx/final.spef $(if $(filter drx_top,$(FLAT_LEVEL)),$(TARGETS_DIR)/drx_top/final.spef)
 
 # mode and corner of a run name such as func_slow
-flat_run = rm -f $(FLAT_DIR)/$(FLAT_LEVEL)_$(1).pairs; $(TARGETS_RUN) $(FLAT_DIR)/$(FLAT_LEVEL)_$(1).log $(3) env \
+flat_run = rm -f $(FLAT_DIR)/$(FLAT_LEVEL)_$(1).pairs $(FLAT_DIR)/$(FLAT_LEVEL)_$(1).groups; \
+  $(TARGETS_RUN) $(FLAT_DIR)/$(FLAT_LEVEL)_$(1).log $(3) env \
   $(FLAT_ENV) MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1))) \
   CLOCKS="$(FLAT_CLOCKS_$(word 1,$(subst _, ,$(1))))" SDC=$(2) PAIRS_OUT=$(FLAT_DIR)/$(FLAT_LEVEL)_$(1).pairs \
-  $(TARGETS_STA) scripts/targets/flat_timing.tcl
+  GROUPS_OUT=$(FLAT_DIR)/$(FLAT_LEVEL)_$(1).groups $(TARGETS_STA) scripts/targets/flat_timing.tcl
 
 flat-timing:
 	@rm -f $(FLAT_DIR)/failed
@@ -84,6 +90,61 @@ clock-pairs:
 	@$(foreach run,func_slow func_fast,$(call flat_run,$(run),constraints/$(FLAT_LEVEL)_func.sdc,pass);) true
 	python3 scripts/targets/clock_pairs.py --out doc/clock_pairs.rst $(FLAT_DIR)/$(FLAT_LEVEL)_func_slow.pairs \
 	  $(FLAT_DIR)/$(FLAT_LEVEL)_func_fast.pairs
+
+# KNOWN RISKS
+# Flat timing of the routed top in the functional mode at each corner: the divided clocks at their crossings, the
+# swap and partial-sum hops around the notch with the top's routed wire, and the clock arrivals. RUN names the
+# layouts in the generated text (RUN="top_route_3 and rx_route_6").
+RISKS_DIR := $(TARGETS_DIR)/risks
+RISKS_CORNERS := slow typ fast
+RISKS_ROWS = $(foreach corner,$(RISKS_CORNERS),$(RISKS_DIR)/func_$(corner).rows)
+TOP_FUNC_SDC ?= constraints/drx_top_func.sdc
+RUN ?=
+
+# log, expected verdict, corner, SDC and rows file of one session
+risk_run = $(TARGETS_RUN) $(1) $(2) env $(TOP_FLAT_ENV) MODE=func CORNER=$(3) SDC=$(4) ROWS_OUT=$(5) \
+  $(TARGETS_STA) scripts/targets/known_risks.tcl
+
+known-risks:
+	@rm -f $(RISKS_DIR)/failed
+	-@$(MAKE) --no-print-directory $(TOP_SPEFS)
+	@$(TARGETS_RUN) $(RISKS_DIR)/net_lengths.log pass env DATABASE=$(TARGETS_TOP_DB) \
+	  LENGTHS_OUT=$(RISKS_DIR)/net_lengths.txt $(TARGETS_OPENROAD) scripts/targets/net_lengths.tcl
+	@$(foreach corner,$(RISKS_CORNERS),$(call risk_run,$(RISKS_DIR)/func_$(corner).log,pass,$(corner),$(strip \
+	  $(TOP_FUNC_SDC)),$(RISKS_DIR)/func_$(corner).rows);) true
+	@if [ -s $(RISKS_DIR)/failed ]; then echo "KNOWN RISKS FAILED:"; cat $(RISKS_DIR)/failed; false; fi
+	python3 scripts/targets/handoff_tables.py risks --run "$(RUN)" --lengths $(RISKS_DIR)/net_lengths.txt \
+	  --out doc/known_risks.rst $(RISKS_ROWS)
+
+# The pin map and the clock arrivals in doc/integration.rst, from the top's database and the sessions above
+integration-tables: known-risks
+	@$(TARGETS_RUN) $(RISKS_DIR)/pin_map.log pass env DATABASE=$(TARGETS_TOP_DB) PINS_OUT=$(RISKS_DIR)/pins.txt \
+	  $(TARGETS_OPENROAD) scripts/targets/pin_map.tcl
+	@if [ -s $(RISKS_DIR)/failed ]; then echo "PIN MAP FAILED:"; cat $(RISKS_DIR)/failed; false; fi
+	python3 scripts/targets/handoff_tables.py integration --run "$(RUN)" --pins $(RISKS_DIR)/pins.txt \
+	  $(foreach corner,slow typ fast,--liberty $(corner)=$(TOP)/drx_top_final_$(corner).lib) \
+	  --doc doc/integration.rst $(RISKS_ROWS)
+
+# VIEWS AGAINST FLAT TIMING
+# The top's slack per path group with the partitions as their Liberty views, which the hand-off copies, and flat
+# on the same layout, at both corners. Flat timing fails on its own misses here, and its figures still count.
+COMPARE_DIR := $(TARGETS_DIR)/compare
+
+abstract-vs-flat:
+	@rm -f $(COMPARE_DIR)/failed $(COMPARE_DIR)/*.groups
+	-@$(MAKE) --no-print-directory $(TOP_SPEFS)
+	@$(foreach corner,slow fast,$(TARGETS_RUN) $(COMPARE_DIR)/abstract_$(corner).log pass env \
+	  DATABASE=$(TARGETS_TOP_DB) SPEF=$(TARGETS_DIR)/drx_top/final.spef SDC=$(TOP_FUNC_SDC) \
+	  LEVEL=drx_top CORNER=$(corner) BLOCK_LIBS=$(RX)/drx_rx_final_$(corner).lib \
+	  GROUPS_OUT=$(COMPARE_DIR)/abstract_$(corner).groups $(TARGETS_OPENROAD) scripts/targets/level_timing.tcl;) true
+	@if [ -s $(COMPARE_DIR)/failed ]; then echo "LEVEL TIMING FAILED:"; cat $(COMPARE_DIR)/failed; false; fi
+	@$(MAKE) --no-print-directory FLAT_LEVEL=drx_top top-flat-groups
+	python3 scripts/targets/handoff_tables.py compare --run "$(RUN)" --record runs/top_abstract_vs_flat.rst \
+	  $(COMPARE_DIR)/abstract_slow.groups $(COMPARE_DIR)/abstract_fast.groups \
+	  $(FLAT_DIR)/drx_top_func_slow.groups $(FLAT_DIR)/drx_top_func_fast.groups
+
+top-flat-groups:
+	@$(foreach run,func_slow func_fast,$(call flat_run,$(run),$(TOP_FUNC_SDC),pass);) true
 
 # FAULTS
 # Each script must fail on its bad input, made at run time from the partition and the placed top.
@@ -117,4 +178,16 @@ targets-faults: $(TARGETS_DIR)/drx_rx/final.spef
 	  PAIRS_OUT=$(FAULT_DIR)/none.pairs $(TARGETS_STA) scripts/targets/flat_timing.tcl
 	@$(TARGETS_RUN) $(FAULT_DIR)/pairs_unparsed.log "tests/faults/targets_pairs_unparsed.txt:2" python3 \
 	  scripts/targets/clock_pairs.py --out $(FAULT_DIR)/clock_pairs.rst tests/faults/targets_pairs_unparsed.txt
+	@echo "every fault seen"
+
+# The known-risk session must fail on a top with no clk_h path, and the table writer on a line it cannot read.
+known-risks-faults:
+	@mkdir -p $(FAULT_DIR)
+	-@$(MAKE) --no-print-directory $(TOP_SPEFS)
+	cat $(TOP_FUNC_SDC) tests/faults/known_risks_no_clk_h.sdc > $(FAULT_DIR)/no_clk_h.sdc
+	@$(call risk_run,$(FAULT_DIR)/no_clk_h.log,"known_risks: no setup path in group clk_h",slow,$(strip \
+	  $(FAULT_DIR)/no_clk_h.sdc),$(FAULT_DIR)/no_clk_h.rows)
+	@$(TARGETS_RUN) $(FAULT_DIR)/risks_unparsed.log "tests/faults/known_risks_unparsed.txt:3" python3 \
+	  scripts/targets/handoff_tables.py risks --lengths tests/faults/known_risks_unparsed.txt \
+	  --out $(FAULT_DIR)/known_risks.rst tests/faults/known_risks_unparsed.txt
 	@echo "every fault seen"

@@ -93,11 +93,12 @@ proc crossing_skews {index launch capture} {
 }
 
 # SKEW ON A CHECKED PATH
-# Signed skew of the worst path from one sink to an endpoint as the timer sees it, capture minus launch with the
-# common path's pessimism removed: {skew credit}. clk_skew subtracts the uncertainty, which is therefore set to
-# zero first (this changes the session's slacks). It also takes the pessimism credit off for hold as for setup,
-# so the credit is found apart, with removal off: with A = clk_skew and B = clk_skew without removal, setup skew
-# is -A and hold skew is A - 2B.
+# Signed skew of the worst path from one sink to an endpoint, capture minus launch with the common path's
+# pessimism removed: {skew credit}. The capture arrival is the check's target clock delay, the launch arrival the
+# sink's own, each with the derate of the check. clk_skew leaves a generated launch clock's insertion (the
+# divider's) out of the launch side while the capture side keeps it, so it gives the skew only where clk_core
+# launches. It still gives the credit, with removal on and off, since that difference cancels. clk_skew
+# subtracts the uncertainty, which is therefore set to zero first (this changes the session's slacks).
 proc path_skews {paths} {
   set_clock_uncertainty 0 [all_clocks]
   set with {}
@@ -105,18 +106,24 @@ proc path_skews {paths} {
     lassign $path start end side
     set path_end [lindex [find_timing_paths -from $start -to $end -path_delay $side] 0]
     if {$path_end eq ""} { error "no path from [get_full_name $start] to [get_full_name $end]" }
-    lappend with [ns [$path_end clk_skew]]
+    lappend with [list [ns [$path_end clk_skew]] [ns [$path_end target_clk_delay]]]
   }
   sta::set_crpr_enabled 0
-  set result {}
-  foreach path $paths removal $with {
+  set credits {}
+  foreach path $paths item $with {
     lassign $path start end side
     set path_end [lindex [find_timing_paths -from $start -to $end -path_delay $side] 0]
     if {$path_end eq ""} { error "no path from [get_full_name $start] to [get_full_name $end]" }
-    set without [ns [$path_end clk_skew]]
-    lappend result [list [expr {$side eq "max" ? -$removal : $removal - 2 * $without}] [expr {$without - $removal}]]
+    lappend credits [expr {[ns [$path_end clk_skew]] - [lindex $item 0]}]
   }
   sta::set_crpr_enabled 1
+  # A pin's arrival query ends the path ends of the last search, so the launch arrivals are read last.
+  set result {}
+  foreach path $paths item $with credit $credits {
+    lassign $path start end side
+    set skew [expr {[lindex $item 1] - [get_property $start arrival_${side}_rise]}]
+    lappend result [list [expr {$side eq "max" ? $skew + $credit : $skew - $credit}] $credit]
+  }
   return $result
 }
 

@@ -13,4 +13,24 @@ proc readable {path} {
   return $path
 }
 
+# LIBRARIES
+# The kit's cells and SRAMs at one corner. The SRAMs' fast views are characterized at -55 C.
+proc read_corner_libraries {corner} {
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set views {
+    slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
+    typ {sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
+  }
+  if {![dict exists $views $corner]} {
+    puts "FAIL no libraries for corner $corner"
+    exit 2
+  }
+  lassign [dict get $views $corner] cells suffix
+  read_liberty [readable $kit/sg13g2_stdcell/lib/$cells.lib]
+  foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    read_liberty [readable $kit/sg13g2_sram/lib/$macro$suffix.lib]
+  }
+}
+
 sta::set_thread_count [setting THREADS 3]

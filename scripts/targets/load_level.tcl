@@ -1,6 +1,5 @@
 # Opens one level's database at one corner, with the functional constraints and propagated clocks.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source [file dirname [info script]]/common.tcl
 
 set database [readable [setting DATABASE]]
@@ -9,15 +8,7 @@ set corner [setting CORNER slow]
 set level [setting LEVEL]
 
 # LIBRARIES
-set corner_views {
-  slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
-}
-lassign [dict get $corner_views $corner] cells suffix
-read_liberty [readable $kit/sg13g2_stdcell/lib/$cells.lib]
-foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-  read_liberty [readable $kit/sg13g2_sram/lib/$macro$suffix.lib]
-}
+read_corner_libraries $corner
 foreach library [setting BLOCK_LIBS none] {
   if {$library ne "none"} { read_liberty [readable $library] }
 }
