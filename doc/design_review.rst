@@ -190,3 +190,59 @@ schedule-dependent model: the covariance update that falls due while the
 tracker reads R waits, and a step runs after every fourth snapshot, so that
 steps come exactly 4,096 clk_q cycles apart. They have not been reviewed
 independently yet.
+
+Clock plan and third floorplan
+------------------------------
+
+The clock plan and the floorplan with the tracker's SRAMs under the pocket
+were reviewed as the specification gives them, by a reviewer who read only
+the requirements, the plan and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Each partition's three clock pins are fed by chains of their own, so
+       that only the root buffer is common to them. With 5% OCV on about
+       2.4 ns of unshared path, flat hold on the partition's internal
+       clk_core to clk_q and clk_q to clk_h crossings loses about 0.24 ns
+       at slow and 0.13 ns at fast, against the partition's own hold margin
+       of 0.066 ns.
+     - serious
+     - Open. The partition's constraints need a hold margin between its
+       three clocks, or a latency window per pin that the top meets, and
+       the partition must then be hardened again.
+     - flat timing of the routed top (``make flat-timing``)
+   * - C2
+     - The ADC and SYNC hold delay sized as L less the minimum input delay
+       misses hold by about 0.45 ns once OCV counts on a 4 ns clock and a
+       4 ns delay chain.
+     - moderate
+     - The delay is left to hold repair, which counts OCV, and the
+       specification sizes it at about (1.05 L - 0.5) / 0.95.
+     - sign-off hold on the routed top
+   * - C3
+     - The two dividers are clk_core sinks about L ahead of the other
+       fourteen top registers, so skew within clk_core is about L, and the
+       SYNC register at L lies about L/8 from the mean of the top's clk_core
+       registers, over the 0.5 ns port skew limit above L = 4.2 ns.
+     - moderate
+     - The skew within clk_core leaves out the clock generator's dividers,
+       whose outputs are the divided clocks' sources. The SYNC capture
+       register takes its clock one tree level up in the routed repair.
+     - own clock script; sign-off port skew
+   * - C4
+     - The paths from registers at L into the dividers at the root get
+       6 ns less L for clock-to-output, logic and OCV, which leaves about
+       0.1 ns of logic at L = 5.1 ns and fails with 0.5 ns of logic above
+       L = 4.7 ns.
+     - moderate
+     - Open at L = 4.7 ns: timing repair on these paths, and pre-decoded
+       divider inputs if it cannot close them.
+     - sign-off setup on the routed top

@@ -459,9 +459,17 @@ notch.
        its two 2P SRAMs (703 x 137 um each), tracker logic
    * - south band
      - 360 um tall
-     - link queue 2P 512x32 (685 x 220 um) near the link pins, the tracker's
-       two 1P SRAMs (417 x 119 um) clear of the inner partitions' port
-       columns, AHB slave near its pins, bank writer
+     - the tracker's two 1P SRAMs (417 x 119 um) side by side under the
+       pocket, between the inner partitions' port columns, with the tracker
+       logic around them; link queue 2P 512x32 (685 x 220 um) at the east
+       end near the link pins; AHB slave and registers at the west end near
+       their pins
+   * - row halo at a macro
+     - 4.8 um at its sides, one row (3.78 um) above and below
+     - the kit's NBL.c (3.2 um) and NW.b1 (1.8 um) between the top's wells and
+       a partition's own, which start 0.96 um inside its edge, and the
+       partitions' Metal1 obstruction and the SRAMs' edge pins, which the
+       rows' supply rails must not touch
 
 Inside a partition the matrix 2P SRAM sits at the south edge and the FIR 1P
 SRAM at mid height, both flush with the outer (west) side, with their
@@ -477,6 +485,59 @@ TopMetal1 and supply pins on TopMetal1; Metal5 stripes cross the SRAMs'
 Metal4 supply pins. The top routes signals up to TopMetal1 and carries power
 on TopMetal2, joined to the partitions' TopMetal1 pins. Static IR drop is
 limited to 1.5% in each level, 3% in total.
+
+Clock plan
+----------
+
+Every clock of the core starts at the clk_core pin on the notch floor. The
+plan balances all sinks of clk_core, clk_h and clk_q, inside the partitions
+too, at one common latency L, and keeps only the two divider registers
+ahead of the trees.
+
+- One buffer under the pin clocks the dividers and feeds the test muxes'
+  clock inputs. The divided trees start at the test muxes' outputs, a
+  divider's clock-to-output and a mux later than the clk_core tree.
+- The tree builder makes one tree for each clock over the top's registers,
+  SRAM clock pins and clock gates, and balances the gated branches against
+  the free ones. A gate whose registers lie more than 200 um from their
+  centre is copied for each cluster of at least 24 of them, so that the
+  trees under the gates stay local. A leaf net whose registers arrive more
+  than 0.6 ns before the latest of their clock then takes a delay cell.
+- Each partition clock pin has a buffer chain of its own from its clock's
+  root, a buffer every 300 um, down the pocket's side and along the channel
+  under the partitions.
+- Delay cells at the trees' roots and at the partition pins bring every
+  group to the latest group's mean arrival, which sets L. A partition's
+  registers count at its pin's arrival plus the insertion in its timing
+  view (1.26 to 1.37 ns at the slow corner).
+- The core reset sequence and the clock generator's registers other than
+  the dividers are ordinary clk_core sinks at L, the SYNC capture register
+  one tree level earlier (see below). The release of the core reset is then
+  timed against balanced clocks everywhere, and the one-bit clear towards
+  ``phase_clear`` crosses between balanced registers.
+- In ``shift`` the test muxes put the root on every tree. Their clock inputs
+  take delay cells so that each tree's sinks arrive at L there as well, the
+  divided trees' without the dividers and the link and bus trees' from the
+  root instead of their own ports.
+
+The targets are 5.1 ns of insertion for clk_core and 5.6 ns for the divided
+clocks at the slow corner, 0.8 ns of skew within a domain, and 0.5 ns at
+each clk_core to divided-clock crossing. Skew within clk_core leaves out the
+two dividers, whose outputs are the divided clocks' sources. The port
+registers of clk_core must arrive within 0.5 ns of the mean over the top's
+clk_core registers. Since the two dividers sit about L ahead of the other
+fourteen, that mean lies about L/8 before L, so the SYNC capture register
+takes its clock one tree level up in the routed repair. The paths from
+registers at L into the dividers get one clk_core period less L for
+clock-to-output, logic and OCV, which keeps L well under the insertion
+limit. The ADC and SYNC inputs are timed at the pin, so with 5% OCV each
+needs about (1.05 L - 0.5) / 0.95 of hold delay on its way in. Hold repair
+places it, for the ADC inputs in the eight rows above the partitions.
+
+The table gives the arrivals from the clk_core pin at each group of sinks
+on the routed top.
+
+.. include:: clock_plan_table.rst
 
 Timing budgets
 --------------

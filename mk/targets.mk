@@ -191,3 +191,20 @@ known-risks-faults:
 	  scripts/targets/handoff_tables.py risks --lengths tests/faults/known_risks_unparsed.txt \
 	  --out $(FAULT_DIR)/known_risks.rst tests/faults/known_risks_unparsed.txt
 	@echo "every fault seen"
+
+# CLOCK PLAN
+# Arrivals at each group of the top's clock sinks, at the slow and fast corners with the flow's sign-off
+# extraction, for the specification's clock plan. CLOCK_PLAN_RUN names the run in the generated text.
+CLOCK_PLAN_RUN ?= the final top
+.PHONY: clock-plan
+clock-plan:
+	@mkdir -p $(TARGETS_DIR)
+	@rm -f $(TARGETS_DIR)/clock_plan_slow.tsv $(TARGETS_DIR)/clock_plan_fast.tsv
+	@for corner in slow fast; do \
+	  $(TARGETS_RUN) $(TARGETS_DIR)/clock_plan_$$corner.log pass env DATABASE=$(TARGETS_TOP_DB) CORNER=$$corner \
+	    SPEF=$(TOP)/final_$$corner.spef SDC=constraints/drx_top_func.sdc LEVEL=drx_top \
+	    BLOCK_LIBS=$(RX)/drx_rx_final_$$corner.lib PARTITION_LIB=$(RX)/drx_rx_final_$$corner.lib \
+	    OUTPUT=$(TARGETS_DIR)/clock_plan_$$corner.tsv $(TARGETS_OPENROAD) scripts/targets/clock_plan.tcl || exit 1; \
+	done
+	python3 scripts/targets/clock_plan.py $(TARGETS_DIR)/clock_plan_slow.tsv $(TARGETS_DIR)/clock_plan_fast.tsv \
+	  doc/clock_plan_table.rst "$(CLOCK_PLAN_RUN)"

@@ -43,10 +43,10 @@ repair_design -slew_margin 40
 detailed_placement
 
 # CLOCK GATE CLONES
-# The tracker's and the partial-sum adder's gates each clock registers spread over much of the band and the
-# pocket, and the tree under such a gate spans the die, which the tree builder then matches by delaying every other
-# branch (18 levels of buffers in one run). Each gate is copied for every cluster of its registers and placed at
-# the cluster, so that the trees under the gates stay local.
+# The tracker's column file gate clocks 1,024 registers spread along the band, and the tree under it alone was
+# 2.3 ns deeper than the free branches of clk_q (top_cts_6). A gate whose registers lie more than 200 um from
+# their centre is copied for every cluster of at least 24 of them and placed at the cluster, so that the tree
+# builder balances small local trees under the gates against the free branches.
 proc cluster_points {points count} {
   set sorted [lsort -real -index 0 $points]
   set centres {}
@@ -148,47 +148,60 @@ estimate_parasitics -placement
 repair_design -slew_margin 40
 detailed_placement
 
-# CLOCK ROOT
-# The clock generator stays on the port's own net, ahead of the clk_core tree, so that the divided trees start one
-# clock-to-output after the port. A trunk buffer beside the port takes every other
-# clk_core sink.
-source $::env(FLOW_DIR)/drx_top/root_cells.tcl
+# CLOCK TREES
+# The dividers, the test muxes' clock inputs and the partitions' clock pins leave the clock nets before the trees
+# are built. The tree builder then balances the top's registers, SRAMs and gated branches of each clock, and the
+# partitions get feeds of their own, since the tree builder's own allowance for their insertion put the top's
+# registers 2 ns after the partitions' (top_cts_5). The dividers and test muxes return at the root afterwards.
 set port_net [[$block findBTerm clk_core] getNet]
-set trunk_loads {}
+set root_pins {}
 foreach iterm [$port_net getITerms] {
-  set name [[$iterm getInst] getName]
-  if {[port_cell $name]} continue
-  lappend trunk_loads [get_pins "$name/[[$iterm getMTerm] getName]"]
+  set inst [[$iterm getInst] getName]
+  if {[string match u_clock_gen/divider_* $inst] || [string match u_clock_gen/u_clk_*_mux/u_cell $inst]} {
+    lappend root_pins $iterm
+    $iterm disconnect
+  }
 }
-set root_box [[$block findBTerm clk_core] getBBox]
-set root_x [ord::dbu_to_microns [$root_box xMin]]
-set root_y [expr {[ord::dbu_to_microns [$root_box yMin]] - 40}]
-insert_buffer -buffer_cell sg13g2_buf_16 -net [$port_net getName] -load_pins $trunk_loads \
-  -location [list $root_x $root_y] -buffer_name clk_core_trunk -net_name clk_core_tree
-puts "clock root: [llength $trunk_loads] clk_core sinks behind the trunk, [expr {[llength [$port_net getITerms]] - 1}] on the port"
-
-# PARTITION CLOCK FEEDS
-# The partitions' clock pins leave the trees before they are built, since the tree builder would hold them back to
-# the latency of the deepest gated branch. Each gets a buffer chain of its own from its clock's root afterwards:
-# clk_core from the port, the divided clocks from their muxes.
 set feeds {}
 foreach k {0 1 2 3} {
   foreach clock {clk_core clk_h clk_q} {
     set iterm [[$block findInst u_rx$k] findITerm $clock]
-    set root [expr {$clock eq "clk_core" ? $port_net : [$iterm getNet]}]
-    lappend feeds [list $k $clock $root]
+    lappend feeds [list $k $clock [$iterm getNet]]
     $iterm disconnect
   }
 }
+puts "clock root: [llength $root_pins] divider and test mux pins and [llength $feeds] partition clock pins held back"
 
-# CLOCK TREES
-# The port's net is left as it is, so that nothing delays the clock generator to match the trunk. The partitions'
-# port budgets count from their clock pins, so the trees end at those pins and leave out the partitions' own insertion.
-set_cts_config -skip_nets [list [$port_net getName]]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -obstruction_aware \
-  -repair_clock_nets -apply_ndr none -no_insertion_delay
+  -distance_between_buffers 400 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -repair_clock_nets -apply_ndr none
+
+# Where the tree builder leaves more sinks on one clock net than the kit's fanout limit of 8 (a small net under
+# a gate), the sinks are split into groups of eight by position, each behind a buffer.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  if {[llength $loads] <= 8 || $driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set pins [lmap load $group {get_pins [lindex $load 2]}]
+    lassign [lindex $group 0] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_split$split \
+      -net_name clock_split$split
+    incr split
+  }
+}
+puts "clock nets over the fanout limit: $split buffers added"
 
 # The tree builder knows the die's bounding box only, and puts some buffers and clock gates over the partitions,
 # the SRAMs and the notch. Each is moved just outside the blockage that holds it, on the nearest free side.
@@ -221,10 +234,26 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "clock tree: $moved cells moved off blockages"
+
+# CLOCK ROOT
+# One buffer under the clk_core pin clocks the dividers and feeds the test muxes, ahead of the tree.
+set root_box [[$block findBTerm clk_core] getBBox]
+set root_x [ord::dbu_to_microns [$root_box xMin]]
+set root_y [expr {[ord::dbu_to_microns [$root_box yMin]] - 12}]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_core_root_buffer]
+set root_net [odb::dbNet_create $block clk_core_root]
+$root_net setSigType CLOCK
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm X] connect $root_net
+foreach iterm $root_pins { $iterm connect $root_net }
+$root_buffer setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu $root_y]
+$root_buffer setPlacementStatus PLACED
+global_connect
 detailed_placement
 
-# The chains run from the clock generator along the pocket's top, down its west or east side past the covariance
-# SRAMs, and under the partitions to their clock pins, a buffer every 150 um.
+# PARTITION FEEDS
+# Each partition clock pin gets a buffer chain of its own from its clock's root: down the pocket's side past the
+# covariance SRAMs and along the channel under the partitions, a buffer every 300 um.
 proc path_points {points step} {
   set samples {}
   set carry 0.0
@@ -243,19 +272,18 @@ proc path_points {points step} {
 }
 
 set feed_y [expr {[ord::dbu_to_microns [[[$block findInst u_rx0] getBBox] yMin]] - 12}]
-set feed_top [expr {$root_y - 12}]
 set feed_count 0
 foreach feed $feeds {
-  lassign $feed k clock root
+  lassign $feed k clock net
   set iterm [[$block findInst u_rx$k] findITerm $clock]
-  $iterm connect $root
+  $iterm connect $net
   set box [$iterm getBBox]
   set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set side_x [expr {$k < 2 ? [ord::dbu_to_microns [[[$block findInst u_rx1] getBBox] xMax]] + 48
                              : [ord::dbu_to_microns [[[$block findInst u_rx2] getBBox] xMin]] - 48}]
   set pin [get_pins u_rx$k/$clock]
-  foreach point [path_points [list $root_x $feed_top $side_x $feed_top $side_x $feed_y $pin_x $feed_y] 150.0] {
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+  foreach point [path_points [list $root_x $root_y $side_x $root_y $side_x $feed_y $pin_x $feed_y] 300.0] {
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
       -location $point -buffer_name clock_feed$feed_count -net_name clock_feed$feed_count
     incr feed_count
   }
@@ -263,195 +291,287 @@ foreach feed $feeds {
 puts "partition clock feeds: $feed_count buffers"
 detailed_placement
 
-# SRAM CLOCK PINS
-# The tree builder hangs the SRAMs on upper tree nets, one of them 900 um from its driver, which breaks the clock
-# slew limit at the pin. An SRAM clock pin far from its driver gets a buffer chain of its own, ending beside it.
-set sram_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} continue
-  set outline [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    if {![string match *_CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} { set driver $other }
-    }
-    if {$driver eq ""} continue
-    set box [$driver getBBox]
-    set driver_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set driver_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set box [$iterm getBBox]
-    set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set pin_y [ord::dbu_to_microns [expr {[$box yMin] > ([$outline yMin] + [$outline yMax]) / 2 ? [$outline yMax] + [ord::microns_to_dbu 6]
-                                                                                         : [$outline yMin] - [ord::microns_to_dbu 6]}]]
-    if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) < 120.0} continue
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    set points [path_points [list $driver_x $driver_y $pin_x $driver_y $pin_x $pin_y] 150.0]
-    foreach point [concat $points [list [list $pin_x $pin_y]]] {
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
-        -location $point -buffer_name sram_clock$sram_buffers -net_name sram_clock$sram_buffers
-      incr sram_buffers
-    }
-  }
-}
-puts "SRAM clock pins: $sram_buffers buffers"
-detailed_placement
-
-# PARTITION CLOCK PINS
-# Each partition times its ports from equal arrivals at its three clock pins. Buffers on the leaf nets of the earlier
-# pins bring every partition clock pin to the latest arrival among them, at the slow corner.
+# TREE BALANCE
+# Each tree ends balanced within itself, and the divided trees start a divider's clock-to-output later than the
+# clk_core tree. Delay cells at the trees' roots and at the partitions' pins then bring every group to the latest
+# group's arrival at the slow corner, counting a partition's registers at its pin's arrival plus its insertion from
+# its view.
 set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports $scan_enable]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-proc partition_clock_pins {} {
-  set pins {}
+proc partition_insertion {clock} {
+  set file [open $::env(BUILD_DIR)/drx_rx/drx_rx_final_slow.lib]
+  set text [read $file]
+  close $file
+  if {![regexp "pin\\(\"?$clock\"?\\)(.*?)max_clock_tree_path.*?values\\(\"(\[0-9.\]+)\"\\)" $text - - value]} {
+    error "no max_clock_tree_path for $clock in the partition's view"
+  }
+  return $value
+}
+
+proc tree_input {clock} {
+  if {$clock eq "clk_core"} {
+    set net [[[ord::get_db_block] findBTerm clk_core] getNet]
+  } else {
+    set net [[[[ord::get_db_block] findInst u_clock_gen/u_${clock}_mux/u_cell] findITerm X] getNet]
+  }
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && $name ne "clk_core_root_buffer" && ![string match clock_feed* $name]} {
+      return [get_pins "$name/[[$iterm getMTerm] getName]"]
+    }
+  }
+  error "no tree under $clock"
+}
+
+proc register_latency {clock} {
+  set values {}
+  foreach pin [clock_sinks] {
+    set name [get_full_name $pin]
+    if {[string match u_clock_gen/divider_* $name] || [string match u_rx* $name]} continue
+    if {[lsearch -exact [lmap c [get_property $pin clocks] {get_full_name $c}] $clock] < 0} continue
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc partition_latency {k clock} {
+  return [expr {[get_property [get_pins u_rx$k/$clock] arrival_max_rise] + [partition_insertion $clock]}]
+}
+
+set balance_cells 0
+proc add_delay {pins gap name} {
+  set cell [expr {$gap > 0.8 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+  set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+  set x [ord::dbu_to_microns [$box xMin]]
+  set y [ord::dbu_to_microns [$box yMin]]
+  insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] -load_pins $pins \
+    -location [list $x [expr {$y - 4}]] -buffer_name $name$::balance_cells -net_name $name$::balance_cells
+  incr ::balance_cells
+  estimate_parasitics -placement
+}
+
+set latency {}
+foreach clock {clk_core clk_h clk_q} {
+  dict set latency $clock [register_latency $clock]
+  foreach k {0 1 2 3} { dict set latency u_rx$k/$clock [partition_latency $k $clock] }
+}
+puts "latency before balance: $latency"
+set common [tcl::mathfunc::max {*}[dict values $latency]]
+foreach clock {clk_core clk_h clk_q} {
+  set step 0
+  while {$common - [register_latency $clock] > 0.05 && $step < 16} {
+    add_delay [list [tree_input $clock]] [expr {$common - [register_latency $clock]}] clock_balance
+    incr step
+  }
   foreach k {0 1 2 3} {
-    foreach clock {clk_core clk_h clk_q} { lappend pins u_rx$k/$clock }
-  }
-  return $pins
-}
-
-proc pin_arrival {name} {
-  return [get_property [get_pins $name] arrival_max_rise]
-}
-
-proc report_partition_pins {} {
-  foreach name [partition_clock_pins] {
-    puts [format "%-16s arrival %6.3f ns" $name [pin_arrival $name]]
+    set step 0
+    while {$common - [partition_latency $k $clock] > 0.05 && $step < 16} {
+      add_delay [list [get_pins u_rx$k/$clock]] [expr {$common - [partition_latency $k $clock]}] clock_balance
+      incr step
+    }
   }
 }
+set latency {}
+foreach clock {clk_core clk_h clk_q} {
+  dict set latency $clock [register_latency $clock]
+  foreach k {0 1 2 3} { dict set latency u_rx$k/$clock [partition_latency $k $clock] }
+}
+puts "latency after balance: $latency, $balance_cells delay cells, common [format %.3f $common] ns"
 
-estimate_parasitics -placement
-report_partition_pins
-set target 0.0
-foreach name [partition_clock_pins] { set target [expr {max($target, [pin_arrival $name])}] }
-set added 0
-foreach name [partition_clock_pins] {
-  set step 0
-  while {$target - [pin_arrival $name] > 0.06 && $step < 24} {
-    set gap [expr {$target - [pin_arrival $name]}]
-    set cell [expr {$gap > 0.8 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-    set pin [get_pins $name]
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {[$box yMin] - 10000}]]
-    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
-      -location [list $x $y] -buffer_name clock_balance$added -net_name clock_balance$added
-    estimate_parasitics -placement
-    incr added
-    incr step
+# LEAF TRIM
+# The tree builder balances gated against free branches coarsely, to within about 1.3 ns (top_cts_9). A leaf
+# driver whose registers arrive after 99% of their clock's takes its input from an earlier tree buffer, and
+# one whose registers arrive more than 0.6 ns before the latest takes a delay cell at its input, sized to no more
+# than the gap, in three passes. A delay cell at the leaf driver's input drives that one pin only, so the leaf
+# keeps its own clock slew at the registers.
+proc leaf_drivers {} {
+  set leaves {}
+  foreach pin [clock_sinks] {
+    set name [get_full_name $pin]
+    if {[string match u_clock_gen/divider_* $name] || [string match u_rx* $name]} continue
+    set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+    if {$clock ni {clk_core clk_h clk_q}} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    dict lappend leaves [get_full_name $driver] [list $clock [get_property $pin arrival_max_rise]]
   }
+  return $leaves
 }
-puts "partition clock pins: $added balance cells, target $target ns"
 
-# RESET CONTROLLER CLOCK
-# The core reset register drives every register of the core, whose clocks arrive 3.3 to 4.9 ns after the port,
-# and removal there wants the release no earlier. Its registers take a delay on their clock of their own, up to the
-# earliest partition clock pin less 1.6 ns, since the stop request from them into the clock generator at the root
-# passes the core reset's buffer tree and must fit in what is left of the clk_core period.
-set reset_groups {}
-foreach inst [$block getInsts] {
-  if {![root_cell [$inst getName]] || [port_cell [$inst getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  dict lappend reset_groups [[$clock_pin getNet] getName] [get_pins "[$inst getName]/CLK"]
-}
-set earliest Inf
-foreach name [partition_clock_pins] { set earliest [expr {min($earliest, [pin_arrival $name])}] }
-set reset_target [expr {$earliest - 1.6}]
-set reset_delays 0
-set reset_x [ord::dbu_to_microns [[[$block findBTerm clk_core] getBBox] xMin]]
-dict for {net_name pins} $reset_groups {
-  set step 0
-  while {[get_property [lindex $pins 0] arrival_max_rise] < $reset_target - 0.06 && $step < 24} {
-    set gap [expr {$reset_target - [get_property [lindex $pins 0] arrival_max_rise]}]
-    set cell [expr {$gap > 0.8 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] -load_pins $pins \
-      -location [list $reset_x $root_y] -buffer_name reset_clock$reset_delays -net_name reset_clock$reset_delays
-    estimate_parasitics -placement
-    incr reset_delays
-    incr step
+proc driver_input {driver} {
+  set inst [[sta::sta_to_db_pin [get_pins $driver]] getInst]
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return [get_pins "[$inst getName]/$name"] }
   }
-  puts [format "reset controller clock: %d registers at %.3f ns against %.3f ns" [llength $pins] \
-    [get_property [lindex $pins 0] arrival_max_rise] $reset_target]
+  return ""
 }
-puts "reset controller clock: $reset_delays delay cells"
+
+set delay_cells {{0.55 sg13g2_dlygate4sd3_1} {0.27 sg13g2_dlygate4sd2_1} {0.19 sg13g2_dlygate4sd1_1} {0.09 sg13g2_buf_2}}
+set lifted 0
+set added {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set leaves [leaf_drivers]
+  set latest {}
+  set all {}
+  dict for {driver entries} $leaves {
+    foreach entry $entries {
+      lassign $entry clock arrival
+      dict lappend all $clock $arrival
+    }
+  }
+  dict for {clock values} $all {
+    set values [lsort -real $values]
+    # The latest registers of a clock, leaving out the last 1%, which the lift below brings in.
+    dict set latest $clock [lindex $values [expr {int(0.99 * ([llength $values] - 1))}]]
+  }
+  set median {}
+  dict for {clock values} $all {
+    set values [lsort -real $values]
+    dict set median $clock [lindex $values [expr {[llength $values] / 2}]]
+  }
+  set tree_outputs {}
+  if {$pass == 0} {
+    foreach inst [$block getInsts] {
+      if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set pin [get_pins "[$inst getName]/X"]
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1} continue
+      lassign [$inst getLocation] x y
+      dict lappend tree_outputs [get_full_name [lindex $clocks 0]] \
+        [list [get_property $pin arrival_max_rise] $pin [expr {[llength [[$output getNet] getITerms]] - 1}] $x $y]
+    }
+  }
+  set trimmed 0
+  dict for {driver entries} $leaves {
+    set clock [lindex $entries 0 0]
+    set arrivals [lmap entry $entries {lindex $entry 1}]
+    set input [driver_input $driver]
+    if {$input eq ""} continue
+    if {$pass == 0 && [tcl::mathfunc::min {*}$arrivals] > [dict get $latest $clock] + 0.05} {
+      # A late leaf takes its input from the nearest tree buffer of its clock that arrives early enough, with
+      # room under the fanout limit.
+      set lead [expr {[tcl::mathfunc::min {*}$arrivals] - [dict get $median $clock]}]
+      set want [expr {[get_property $input arrival_max_rise] - $lead}]
+      lassign [[[sta::sta_to_db_pin $input] getInst] getLocation] leaf_x leaf_y
+      set best ""
+      set candidates [expr {[dict exists $tree_outputs $clock] ? [dict get $tree_outputs $clock] : {}}]
+      foreach candidate $candidates {
+        lassign $candidate arrival pin fanout x y
+        if {[dict exists $added $pin]} { incr fanout [dict get $added $pin] }
+        if {$arrival > $want || $arrival < $want - 0.4 || $fanout >= 8} continue
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $pin] }
+      }
+      if {$best eq ""} continue
+      set iterm [sta::sta_to_db_pin $input]
+      $iterm disconnect
+      $iterm connect [[sta::sta_to_db_pin [lindex $best 1]] getNet]
+      dict incr added [lindex $best 1]
+      incr lifted
+      continue
+    }
+    set gap [expr {[dict get $latest $clock] - 0.6 - [tcl::mathfunc::max {*}$arrivals]}]
+    foreach entry $delay_cells {
+      lassign $entry delay cell
+      if {$gap < $delay} continue
+      set box [[sta::sta_to_db_pin $input] getBBox]
+      insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $input]] -load_pins [list $input] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name leaf_trim$balance_cells -net_name leaf_trim$balance_cells
+      incr balance_cells
+      incr trimmed
+      break
+    }
+  }
+  estimate_parasitics -placement
+  puts "leaf trim pass $pass: $trimmed leaf drivers delayed, $lifted lifted, latest $latest"
+}
+
+# The trim moves each clock's registers later, so the partition pins follow to the registers' median.
+foreach clock {clk_core clk_h clk_q} {
+  set values [lsort -real [lmap entry [concat {*}[dict values [leaf_drivers]]] {
+    if {[lindex $entry 0] ne $clock} continue
+    lindex $entry 1
+  }]]
+  set target [lindex $values [expr {[llength $values] / 2}]]
+  foreach k {0 1 2 3} {
+    set step 0
+    while {$target - [partition_latency $k $clock] > 0.05 && $step < 8} {
+      add_delay [list [get_pins u_rx$k/$clock]] [expr {$target - [partition_latency $k $clock]}] clock_balance
+      incr step
+    }
+  }
+  puts [format "partition pins of %s balanced to %.3f ns" $clock $target]
+}
 detailed_placement
-estimate_parasitics -placement
-report_partition_pins
 
-# PORT BUDGETS
-set ::clock_tree_built 1
-read_sdc $sdc_func
-unset_case_analysis [get_ports $scan_enable]
-set_propagated_clock [all_clocks]
+# The earliest and latest sinks of each divided clock, with the cell that drives each
+foreach clock {clk_h clk_q} {
+  set values {}
+  foreach pin [clock_sinks] {
+    if {[lsearch -exact [lmap c [get_property $pin clocks] {get_full_name $c}] $clock] < 0} continue
+    lappend values [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+  set values [lsort -real -index 0 $values]
+  foreach entry [concat [lrange $values 0 4] [lrange $values end-4 end]] {
+    lassign $entry arrival name
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] 0]
+    puts [format "%-8s %7.3f ns  %-60s driven by %s" $clock $arrival $name [get_full_name $driver]]
+  }
+}
+detailed_placement
+
+# Functional arrivals at the test muxes' outputs and the trees' depth below them, for the shift session's taps
+set taps [open $out/clock_taps.tcl w]
+foreach clock {clk_h clk_q clk_link clk_ahb} {
+  set arrival [get_property [get_pins u_clock_gen/u_${clock}_mux/u_cell/X] arrival_max_rise]
+  if {$clock in {clk_h clk_q}} {
+    set depth [expr {$common - $arrival}]
+  } else {
+    set values {}
+    foreach pin [clock_sinks] {
+      if {[lsearch -exact [lmap c [get_property $pin clocks] {get_full_name $c}] $clock] < 0} continue
+      lappend values [get_property $pin arrival_max_rise]
+    }
+    set depth [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $arrival}]
+  }
+  puts $taps "dict set tap_depth $clock $depth"
+}
+puts $taps "set common $common"
+close $taps
+
+# HOLD MARGIN AT THE SRAMS
 # Repair only: the SRAMs' input hold read up to 0.18 ns worse after extraction than on estimated wires, so their
 # clock pins get 0.2 ns more hold uncertainty.
 set_clock_uncertainty -hold 0.25 [get_pins -of_objects [get_cells -hier -filter "ref_name =~ RM_IHPSG13*"] -filter "name =~ *CLK"]
 estimate_parasitics -placement
 report_stage cts_built
 report_clock_tree cts_built
+write_db $out/cts_built.odb
+if {[info exists ::env(STOP_AFTER_TREES)]} { exit }
 
 # REPAIR
 # The packed root cells stand three sites apart, too close for a larger size, so from here on the legalizer may
 # move them by a few sites. Setup is repaired first at the slow corner, then hold at the fast one with a margin that
-# routing may take back.
+# routing may take back, keeping setup. The shift mode is repaired in a session of its own, since a port delay
+# counted from the mean clock arrival cannot be replaced by another mode's.
+source $::env(FLOW_DIR)/drx_top/root_cells.tcl
 foreach inst [$block getInsts] {
   if {[root_cell [$inst getName]]} { $inst setPlacementStatus PLACED }
 }
 repair_timing -setup -setup_margin 0.05
-# Hold repair keeps setup: allowed to break it, repair delayed the core reset on its branch back into the clock
-# generator at the root as well (-3.9 ns there).
 repair_timing -hold -hold_margin 0.08
 detailed_placement
 
-# PARTITION ANTENNAS
-# The partition's abstract carries no antenna areas, so the router and the antenna check cannot see the gates behind
-# its inputs, nor the diffusion of its outputs. A diode goes beside each partition input and beside each gate that
-# a partition output drives.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] $::diode "partition_antenna$::diodes"]
-  [$inst findITerm A] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr ::diodes
-}
-foreach k {0 1 2 3} {
-  set partition [$block findInst u_rx$k]
-  foreach iterm [$partition getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {[$iterm isInputSignal]} {
-      set outline [$partition getBBox]
-      set y [expr {[$box yMin] > ([$outline yMin] + [$outline yMax]) / 2 ? [$outline yMax] + [ord::microns_to_dbu 4]
-                                                                         : [$outline yMin] - [ord::microns_to_dbu 8]}]
-      add_diode $net $x $y
-      continue
-    }
-    foreach sink [$net getITerms] {
-      if {[$sink isOutputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
-      lassign [[$sink getInst] getLocation] sink_x sink_y
-      add_diode $net $sink_x $sink_y
-    }
-  }
-}
-puts "partition antennas: $diodes diodes"
-global_connect
-detailed_placement
-check_placement -verbose
-
 # REPORT
 estimate_parasitics -placement
-report_stage cts
-report_clock_tree cts
-report_partition_pins
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+report_stage cts_func
+report_clock_tree cts_func
 global_connect
-write_db $out/cts.odb
+write_db $out/clock.odb

@@ -69,20 +69,30 @@ odb::dbBlockage_create $block [ord::microns_to_dbu $notch_east] $pocket_top [$bo
 odb::dbBlockage_create $block [$box2 xMax] [$box2 yMin] [$box3 xMin] $die_top
 
 # SRAMS
-# The covariance SRAMs stand in the pocket under the notch, pins facing each other across the covariance logic.
-# The tracker SRAMs sit in the band on either side of the pocket, clear of the inner partitions' port columns,
-# where a first floorplan with them below the ports overflowed global routing. The link queue stands at the east
-# end of the band, next to the link pins. Band SRAMs are flipped so that their pins face north.
+# The covariance SRAMs stand in the pocket under the notch, pins facing each other across the covariance logic,
+# 70 um above the partitions' south edges, so that the band's signals enter the pocket under them too: 20 um
+# above left the side channels alone and overflowed the pocket's floor (top_grt_8).
+# The tracker's two vector SRAMs stand side by side in the band right under the pocket, flush with the south edge
+# and between the inner partitions' port columns, so that the tracker's two lanes stay together under the
+# covariance. Their keep-out is 20 um, since with 10 um global routing overflowed 306 edges around them, where
+# their pins, the tracker's logic and the west partitions' signals meet (top_grt_7). The link queue stands at the
+# east end of the band, next to the link pins. Band SRAMs are flipped so that their pins face north.
 set pocket_west [expr {$notch_west - $channel}]
 set pocket_east [expr {$notch_east + $channel}]
 set band_top [expr {$band + $floor_channel}]
-set covariance_x [expr {($notch_west + $notch_east) / 2 - 351.4}]
-place_sram [[ord::get_db_block] findInst u_covariance/u_r_re/u_macro] $covariance_x [expr {$band_top + 20}] MX 10
-place_sram [[ord::get_db_block] findInst u_covariance/u_r_im/u_macro] $covariance_x [expr {$band_top + 260}] R0 10
-place_sram [[ord::get_db_block] findInst u_tracker/u_vectors_low/u_macro] 900 [expr {$y1 + 20}] MX 10
-place_sram [[ord::get_db_block] findInst u_tracker/u_vectors_high/u_macro] [expr {$width - 1330}] [expr {$y1 + 20}] MX 10
+set middle [expr {($notch_west + $notch_east) / 2}]
+set covariance_x [expr {$middle - 351.4}]
+place_sram [[ord::get_db_block] findInst u_covariance/u_r_re/u_macro] $covariance_x [expr {$band_top + 80}] MX 10
+place_sram [[ord::get_db_block] findInst u_covariance/u_r_im/u_macro] $covariance_x [expr {$band_top + 320}] R0 10
+place_sram [[ord::get_db_block] findInst u_tracker/u_vectors_low/u_macro] [expr {$middle - 426.72}] $y1 MX 20
+place_sram [[ord::get_db_block] findInst u_tracker/u_vectors_high/u_macro] [expr {$middle + 10.08}] $y1 MX 20
 place_sram [[ord::get_db_block] findInst u_link_queue/u_memory/u_macro] [expr {$width - 700}] $y1 MX 10
-cut_rows -halo_width_x 0 -halo_width_y 0
+
+# ROWS
+# Rows stop 4.8 um short of a macro's side and one row short of its top and bottom. At the side that keeps the
+# top's wells 5.8 um from the partitions' own (the kit's NBL.c asks 3.2 um), and above and below it keeps the rails
+# out of the partitions' Metal1 obstruction and the SRAMs' edge pins.
+cut_rows -halo_width_x 4.8 -halo_width_y 3.78
 
 # The row pieces left in the channels between the partitions get no supply strap and hold no cells, so they go.
 foreach row [[ord::get_db_block] getRows] {
@@ -92,8 +102,8 @@ foreach row [[ord::get_db_block] getRows] {
 
 # PINS
 # Each ADC bus enters straight above its partition's own pins, clk_core and SYNC on the notch floor, and the rest
-# on the south edge: the bus at the west end, the link between the tracker's east SRAM and the link queue, which
-# stands flush with the edge.
+# on the south edge: the bus at the west end, the link beside the link queue, which stands flush with the edge,
+# and the test ports west of the tracker's SRAMs.
 foreach k {0 1 2 3} {
   set inst [[ord::get_db_block] findInst u_rx$k]
   foreach iterm [$inst getITerms] {
@@ -105,7 +115,6 @@ foreach k {0 1 2 3} {
     place_pin -pin_name $top_port -layer Metal4 -location [list $x $height] -pin_size {0.2 1.0} -force_to_die_boundary
   }
 }
-set middle [expr {($notch_west + $notch_east) / 2}]
 place_pin -pin_name clk_core -layer Metal4 -location [list $middle $notch_floor] -pin_size {0.4 1.0}
 place_pin -pin_name sync_in -layer Metal4 -location [list [expr {$middle + 10}] $notch_floor] -pin_size {0.2 1.0}
 
@@ -115,7 +124,7 @@ set test [port_names {rst_core_n test_mode scan_en scan_in* scan_out*}]
 # place_pins fails on a die with a notch, so these ports are spread by hand.
 spread_pins $bus Metal4 100 600 0
 spread_pins $link Metal4 [expr {$width - 895}] [expr {$width - 705}] 0
-spread_pins $test Metal4 $pocket_west $pocket_east 0
+spread_pins $test Metal4 [expr {$middle - 900}] [expr {$middle - 460}] 0
 
 # SCAN FLOPS
 # Flops become scan flops before the grid is built, since scan_replace fails on this kit once it is.

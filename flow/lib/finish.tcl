@@ -1,8 +1,10 @@
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/clock_report.tcl
+source $::env(FLOW_DIR)/lib/extract.tcl
 
-read_db $out/route.odb
+# ROUTED names the routed stage that the outputs come from: route, or eco after a repair on the routed database.
+read_db $out/[expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "route"}].odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
@@ -15,8 +17,7 @@ write_def $out/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $out/final.v
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_corners final
 
 # REPORT
 report_stage final
