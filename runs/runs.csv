@@ -41,3 +41,16 @@ top_place_10,drx_top,place,b37efb6,48279,703305,,2.011,0.000,-0.303,,not run,sam
 top_cts_6,drx_top,cts,b37efb6,53471,808088,,0.217,0.000,-2.186,,not run,as top_cts_5
 top_grt_6,drx_top,grt,b37efb6,53625,809870,,0.046,0.000,-2.898,0,not run,no hold repair at global route; no overflow
 top_route_3,drx_top,route,b37efb6,53625,810039,,1.991,0.000,-0.626,0,0 router markers,the signed-off top of this pass; flow extraction clk_core +1.991 clk_h +2.272 clk_q +2.252; 2350 hold buffers (4.75%); full sign-off run in runs/signoff.csv and runs/top_route.rst
+rx_route_7,drx_rx,route,787ed41,,452240,51.6,0.558,0.000,0.066,0,0 markers,the partition rebuilt at eight threads; full sign-off SIGNOFF PASS with the same figures as rx_route_6 (runs/signoff.csv unchanged)
+top_place_11,drx_top,place,b07cc0c (third floorplan),48591,706605,,0.037,0.000,-0.305,,not run,tracker SRAMs side by side under the pocket; rows 4.8 um from macro sides; clk_core +0.751 clk_h +1.625 clk_q +0.037
+top_place_12,drx_top,place,b07cc0c (third floorplan),,,,,,,,not run,a region for the tracker over the band centre; GPL-0302 density fallback to -0.1 and RSZ-2008 in timing-driven repair; dropped
+top_cts_7,drx_top,cts,b07cc0c (clock plan),,,,,,,,not run,partitions as tree sinks with their insertion: top registers 2 ns after the partitions' registers (clk_q up to 5.98 ns); stopped
+top_cts_8,drx_top,cts,b07cc0c (clock plan),,,,,,,,not run,partition feeds and -no_insertion_delay: clk_q spread 2.31 ns (column file gate tree at 5.59 ns) and clk_h 1.27 ns; stopped before repair
+top_cts_9,drx_top,cts,b07cc0c (clock plan),,,,,,,,not run,94 gate clones and the tree builder's latency balancing: common latency 4.73 ns; clk_q spread 1.29 ns and clk_h 0.86 ns; stopped before repair
+top_cts_10,drx_top,cts,b07cc0c (clock plan),,,,,,,,not run,first leaf trim on whole leaf nets overshot (clk_q latest 6.10 ns); stopped
+top_cts_11,drx_top,cts,b07cc0c (clock plan),53840,819530,,-1.578,-4.856,-2.091,,not run,leaf trim at leaf driver inputs and lift of the latest 1%: clk_q 1% to 95% within 4.87 to 5.11 ns but latest 6.02 ns; hold repair left 2042 endpoints
+top_grt_7,drx_top,grt,b07cc0c (clock plan),,,,,,,306,not run,overflow around the tracker SRAMs (Metal5 236); SRAM keep-out raised to 30 um
+top_cts_12,drx_top,cts,b07cc0c (clock plan),,,,,,,,not run,buffer beside each test mux: divided registers at 5.2 ns before balance and a tail 2.3 ns later; buffer removed; stopped
+top_place_13,drx_top,place,b07cc0c (clock plan),48948,709806,,-0.178,-0.178,-0.301,,not run,tracker SRAM keep-out 30 um
+top_cts_13,drx_top,cts,b07cc0c (clock plan),53665,814352,,-0.717,-0.746,-1.919,,not run,late leaves re-parented; common latency 4.40 ns; clk_q spread 0.75 ns and clk_h 1.13 ns (one leaf at 5.37 ns); hold repair keeping setup left clk_q at -1.92 ns
+top_grt_8,drx_top,grt,b07cc0c (clock plan),,,,,,,586,not run,overflow at the pocket's floor under the low covariance SRAM (x 2000 to 2600 um) and west of the tracker SRAMs; covariance SRAMs raised 60 um and tracker SRAM keep-out 20 um

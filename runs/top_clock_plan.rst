@@ -96,3 +96,20 @@ stage runs led to it, each stopped once its arrivals were read.
 - top_cts_13: a late leaf now takes its input from the nearest tree buffer of its clock that arrives early
   enough and has room under the fanout limit, and the partition pins follow the registers' median after the
   trim.
+
+Congestion
+----------
+
+top_grt_8, on top_cts_13's tree over top_place_13: 586 edges of overflow (Metal5 287, TopMetal1 124,
+Metal4 110). The 30 um keep-out did not clear the column west of the tracker's SRAMs (x = 1,800 um, y = 0 to
+300 um, about 150 edges), and a new hot spot took the pocket's floor under the low covariance SRAM
+(x = 2,000 to 2,600 um, y = 400 to 500 um, about 220 edges). That SRAM stood 13 um above the partitions'
+south edges, so every signal between the band and the pocket had to pass one of the pocket's two side
+channels of 129 um. Its row of the ``congestion.rpt`` summary:
+
+::
+
+   Metal5          637098        214747           33.71%             3 /  0 / 287
+
+The covariance SRAMs now stand 60 um higher, 73 um above the partitions' south edges, and the tracker's
+SRAM keep-out is 20 um (top_place_14).
