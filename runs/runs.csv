@@ -54,3 +54,7 @@ top_cts_12,drx_top,cts,b07cc0c (clock plan),,,,,,,,not run,buffer beside each te
 top_place_13,drx_top,place,b07cc0c (clock plan),48948,709806,,-0.178,-0.178,-0.301,,not run,tracker SRAM keep-out 30 um
 top_cts_13,drx_top,cts,b07cc0c (clock plan),53665,814352,,-0.717,-0.746,-1.919,,not run,late leaves re-parented; common latency 4.40 ns; clk_q spread 0.75 ns and clk_h 1.13 ns (one leaf at 5.37 ns); hold repair keeping setup left clk_q at -1.92 ns
 top_grt_8,drx_top,grt,b07cc0c (clock plan),,,,,,,586,not run,overflow at the pocket's floor under the low covariance SRAM (x 2000 to 2600 um) and west of the tracker SRAMs; covariance SRAMs raised 60 um and tracker SRAM keep-out 20 um
+top_place_14,drx_top,place,b07cc0c (clock plan),48948,709806,,-0.178,-0.178,-0.301,,not run,covariance SRAMs 73 um above the partitions' south edges; tracker SRAM keep-out 20 um
+top_cts_14,drx_top,cts,b07cc0c (clock plan),54309,826759,,-1.683,-4.436,-2.080,,not run,common latency 4.81 ns; clk_q spread 0.85 ns and clk_h 1.22 ns; setup misses into the dividers and hold left by repair that keeps setup
+top_grt_9,drx_top,grt,b07cc0c (clock plan),,,,,,,299,not run,pocket floor cleared; overflow left in the column x 1600 to 2000 um west of the tracker SRAMs (Metal5 164); SRAMs moved 40 um east
+top_place_15,drx_top,place,45f4eac (tracker SRAMs 40 um east),48439,705321,,-0.160,-0.160,-0.308,,not run,tracker registers middle 80% x 756 to 3363 um; first run with the partitions' insertion read right (1.25 to 1.26 ns)

@@ -58,7 +58,8 @@ band centre for the middle 80% of its registers, but its outliers still reach bo
      - 417 15 554 91
 
 (top_place_11, ``scripts/unit_boxes.tcl``). Placed setup is +0.037 ns at clk_q, +0.751 ns at clk_core and
-+1.625 ns at clk_h with ideal clocks; ``runs/drx_top_place.png`` is its picture.
++1.625 ns at clk_h with ideal clocks. ``runs/drx_top_place.png`` shows the placement of top_place_15, the
+last floorplan below.
 
 Clock plan
 ----------
@@ -113,3 +114,23 @@ channels of 129 um. Its row of the ``congestion.rpt`` summary:
 
 The covariance SRAMs now stand 60 um higher, 73 um above the partitions' south edges, and the tracker's
 SRAM keep-out is 20 um (top_place_14).
+
+top_grt_9, on top_place_14 and its tree top_cts_14: 299 edges (Metal5 164, Metal3 87). The pocket's floor is
+clear, and what is left lies in one column, x = 1,600 to 2,000 um and y = 0 to 500 um, where the west pair's
+signals come down beside ``u_rx1``'s ports and pass west of the tracker's low SRAM on their way east. The two
+SRAMs moved 40 um east of the pocket's centre line (top_place_15). That tree came out with a common latency
+of 4.81 ns, clk_q spread 0.85 ns and clk_h 1.22 ns, and its repair kept clk_core at -1.68 ns of setup on the
+paths into the dividers (review case C4) and clk_q at -2.08 ns of hold.
+
+A fault in the partitions' latency
+----------------------------------
+
+The first clock plan table, made by ``scripts/targets/clock_plan.tcl`` from top_cts_14's database with
+placement estimates, showed the partitions' registers only 0.233 ns after their pins. The pattern that read
+each pin's ``max_clock_tree_path`` from the partition's view began with an optional quote, which made the
+whole Tcl pattern greedy, so it took the last value in the file (0.23328) for every clock instead of 1.25142,
+1.25662 and 1.25905 ns. The flow's balance used the same pattern, so top_cts_7 to top_cts_14 put the
+partitions' registers about 1.02 ns after the top's. Both patterns now name the pin with its quotes, and
+top_place_15 is the first run with the right insertion. The common latencies above are right, since the top's
+registers were the latest group before balance in both runs, but the balance then brought the partitions'
+pins up to them, so the partitions' registers of those runs ended about 1.02 ns late.

@@ -306,7 +306,7 @@ proc partition_insertion {clock} {
   set file [open $::env(BUILD_DIR)/drx_rx/drx_rx_final_slow.lib]
   set text [read $file]
   close $file
-  if {![regexp "pin\\(\"?$clock\"?\\)(.*?)max_clock_tree_path.*?values\\(\"(\[0-9.\]+)\"\\)" $text - - value]} {
+  if {![regexp "pin\\(\"$clock\"\\).*?max_clock_tree_path.*?values\\(\"(\[0-9.\]+)\"\\)" $text - value]} {
     error "no max_clock_tree_path for $clock in the partition's view"
   }
   return $value

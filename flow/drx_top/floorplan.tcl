@@ -74,8 +74,8 @@ odb::dbBlockage_create $block [$box2 xMax] [$box2 yMin] [$box3 xMin] $die_top
 # above left the side channels alone and overflowed the pocket's floor (top_grt_8).
 # The tracker's two vector SRAMs stand side by side in the band right under the pocket, flush with the south edge
 # and between the inner partitions' port columns, so that the tracker's two lanes stay together under the
-# covariance. Their keep-out is 20 um, since with 10 um global routing overflowed 306 edges around them, where
-# their pins, the tracker's logic and the west partitions' signals meet (top_grt_7). The link queue stands at the
+# covariance. They stand 40 um east of the pocket's centre line, since the west pair's signals pass west of
+# them on their way east and overflowed 299 edges there (top_grt_9), and their keep-out is 20 um. The link queue stands at the
 # east end of the band, next to the link pins. Band SRAMs are flipped so that their pins face north.
 set pocket_west [expr {$notch_west - $channel}]
 set pocket_east [expr {$notch_east + $channel}]
@@ -84,8 +84,8 @@ set middle [expr {($notch_west + $notch_east) / 2}]
 set covariance_x [expr {$middle - 351.4}]
 place_sram [[ord::get_db_block] findInst u_covariance/u_r_re/u_macro] $covariance_x [expr {$band_top + 80}] MX 10
 place_sram [[ord::get_db_block] findInst u_covariance/u_r_im/u_macro] $covariance_x [expr {$band_top + 320}] R0 10
-place_sram [[ord::get_db_block] findInst u_tracker/u_vectors_low/u_macro] [expr {$middle - 426.72}] $y1 MX 20
-place_sram [[ord::get_db_block] findInst u_tracker/u_vectors_high/u_macro] [expr {$middle + 10.08}] $y1 MX 20
+place_sram [[ord::get_db_block] findInst u_tracker/u_vectors_low/u_macro] [expr {$middle - 386.88}] $y1 MX 20
+place_sram [[ord::get_db_block] findInst u_tracker/u_vectors_high/u_macro] [expr {$middle + 49.92}] $y1 MX 20
 place_sram [[ord::get_db_block] findInst u_link_queue/u_memory/u_macro] [expr {$width - 700}] $y1 MX 10
 
 # ROWS

@@ -11,7 +11,7 @@ set file [open [readable $partition_lib]]
 set view [read $file]
 close $file
 proc partition_insertion {clock} {
-  if {![regexp "pin\\(\"?$clock\"?\\)(.*?)max_clock_tree_path.*?values\\(\"(\[0-9.\]+)\"\\)" $::view - - value]} {
+  if {![regexp "pin\\(\"$clock\"\\).*?max_clock_tree_path.*?values\\(\"(\[0-9.\]+)\"\\)" $::view - value]} {
     puts "FAIL no max_clock_tree_path for $clock in $::partition_lib"
     exit 2
   }

@@ -12,7 +12,8 @@ and clk_ahb asynchronous), two modes (functional and scan shift), 13 SRAMs.
 ![Routed top level: partitions (light), SRAMs (grey), top units by colour, buffers and delay cells (dark)](runs/drx_top_final.png)
 
 The design is **not signed off**. The partition `drx_rx` is routed to GDS and its full `signoff run`
-passes (SIGNOFF PASS, 29 checks, both modes, three corners). The top `drx_top` is routed to GDS with no
+passes (SIGNOFF PASS, 29 checks, both modes, three corners), rebuilt at the flow's pinned eight threads
+(rx_route_7, the same figures as rx_route_6). The top `drx_top` is routed to GDS with no
 router marker, and its full `signoff run` has run on that layout (run top_route_3). Its misses stand in
 `signoff/pending` with their figures, and "Open items" below gives their causes. The RTL is frozen at commit
 527feca (`runs/rtl_freeze.rst`).
@@ -31,7 +32,7 @@ All runs are listed in `runs/runs.csv`, with their records in `runs/`.
 | output rate | >= 651.0 kS/s | 651.04 | bench `+test=workload` |
 | lost vectors in the workload | 0 | 0 | bench `+test=workload` |
 | coverage, lines and branches | >= 90% | top 98.9% and 98.5%, partition 100% and 100% | `signoff --only coverage` |
-| mutants caught, top / partition | 85% of 30, 70% of 20 control | 27 and 18 / 28 and 17 | `signoff --only mutants` |
+| mutants caught, top / partition | 85% of 30, 70% of 20 control | 29 and 18 / 28 and 17 | `signoff --only mutants` (top at commit 8721e45) |
 | partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,958 | `make rx-synth` |
 | top cells, synthesis | about 14,500 (ceiling 43,500) | 39,081 | `make top-synth` |
 | partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 452,243 um2, macros 145,755 um2 | rx_route_6 |
@@ -70,6 +71,9 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make rx-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make rx-final`, `make top-final` | a level through clock trees, routing, fill and GDS (the top reads the routed partition's views) |
+| `make top-eco` | the top's repair on its routed database (slew, capacitance, setup and hold), timed with the sign-off extraction and corners, and routed again |
+| `make clock-plan` | the clock plan's arrival table (`doc/clock_plan_table.rst`) from the routed top at both corners |
+| `make known-risks`, `make integration-tables`, `make abstract-vs-flat` | the known risks' paths (`doc/known_risks.rst`), the generated tables of `doc/integration.rst`, and the partition views against flat timing |
 | `make handoff` | the hand-off views of both levels under `build/<level>/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of both modes |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the own scripts (hours) |
 | `make targets`, `make flat-timing`, `make clock-pairs` | own scripts for insertion, skew, crossing skew, hold-buffer area, utilization, channels, flat timing across both levels, and the clock-pair table in `doc/clock_pairs.rst` |
@@ -96,37 +100,50 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-Every miss of a check stands in `signoff/pending` with its figure. The top's misses, from its full sign-off
-run and the own scripts on top_route_3 (`runs/top_route.rst`), by cause:
+Every miss of a check stands in `signoff/pending` with its figure. The figures there and in the table above
+come from the top's layout of record, top_route_3 (built at commit b37efb6, records in `runs/top_route.rst`).
 
-- Clock trees. The clock generator stays on the clk_core port's net, so that the divided trees start one
-  clock-to-output after the port, and sign-off counts those registers as driven with no tree (clocks:tree,
-  fanout 17 at the port). The divided trees reach the partitions' pins at about 3.4 ns and the top's clk_q
-  registers at 3.3 to 6.2 ns, so skew within clk_q (2.46 ns), clk_q insertion (6.21 ns) and skew at the
-  clk_core to clk_q crossing (5.67 ns) miss their targets. The clock generator's registers then differ by
-  more than 3 ns from the registers next to them on the scan chains, which leaves hold misses on scan data
-  inputs (-1.52 ns at the fast corner in the functional mode, where sign-off times them too) and port skew
-  in the shift mode.
-- Shift mode. The flow repairs on the functional SDC, whose false path to the partitions' scan inputs hides
-  the shift paths from `scan_in` into the partitions (-3.69 ns of hold at slow), and the shift SDC's port
-  delays are not given against the mean clock arrival (sdc check).
-- Electrical. 55 pins over the slew limit and 47 over capacitance at slow, in the covariance and on long
-  repair nets, and gated clock roots with fanout 16.
+The flow at this commit builds the top from a new floorplan and clock plan (the specification's "Floorplan"
+and "Clock plan", records in `runs/top_clock_plan.rst`), which is not routed yet:
+
+- Its global route still overflows, so `make top-final` and `make signoff` stop at the top's global route
+  stage with GRT-0116. The last run (top_grt_9) left 299 edges in one column west of the tracker's SRAMs,
+  after 306 and 586 in the runs before it; the SRAMs have moved again for the next run.
+- The clock plan's trees reach one common latency at the slow corner (4.40 and 4.81 ns in top_cts_13 and
+  top_cts_14, against 6.21 ns of clk_q insertion on top_route_3), with clk_q spread 0.75 to 0.85 ns and
+  clk_h 1.13 to 1.22 ns, against 0.8 ns. One clk_h leaf of the tree builder's register tree stays about
+  1 ns late in every run.
+- At that latency the paths from the balanced registers into the dividers at the root miss setup by up to
+  1.68 ns at clk_core (review case C4 in `doc/design_review.rst`), and hold repair that keeps setup then
+  leaves up to -2.08 ns of hold at clk_q. Pre-decoded divider inputs, an RTL change, are the fix that the
+  review names.
+- The scripted repair on the routed database (`make top-eco`, timed with the sign-off extraction and its
+  corners) has not run yet, since no routed database of this floorplan exists.
+- Review case C1: each partition's three clock pins have feeds of their own, so OCV on the unshared paths
+  costs the partition's internal clock crossings about 0.24 ns of hold at slow in flat timing. The
+  partition's constraints need a margin between its clocks, and the partition must then be hardened again.
+- The partition's Liberty views read a path out of `u_rx3/scan_out[1]` 1.55 ns more optimistic than flat
+  timing of the same layout (`runs/top_abstract_vs_flat.rst`).
+
+On top_route_3, by cause:
+
+- Clock trees. The clock generator stays on the clk_core port's net (clocks:tree, fanout 17 at the port),
+  skew within clk_q is 2.46 ns, clk_q insertion 6.21 ns and skew at the clk_core to clk_q crossing
+  5.67 ns. The clock plan above replaces that structure.
+- Electrical. 55 pins over the slew limit and 47 over capacitance at slow, and gated clock roots with
+  fanout 16.
 - Setup. 31 covariance endpoints miss by up to 0.837 ns at slow after extraction, where the flow's own
-  extraction read +2.25 ns for clk_q.
-- Reset removal. The core reset register's release misses removal by up to 0.55 ns at four covariance
-  registers.
-- DRC. The pocket's rows abut the inner partitions with no well spacing to their edge (NBL.c 378, NBL.d 380,
-  NW.b1 4), and Metal1 spacing fails 52 times at the east edge of the tracker's low vector SRAM.
-- Routing. The rows next to the partitions' north and south edges carry supply rails half a rail into the
-  partitions' Metal1 obstruction (8 shorts).
-- Flat timing across both levels runs (`make flat-timing`), but the top SDC's false path names the
-  partitions' scan inputs, which flat timing reads as hierarchical pins (warning 1551), so every flat run
-  fails on its constraints as well as on the hold and skew above.
-- Five top mutants survive (the clk_ahb test-mux input, the link reset synchronizer's first stage, the
-  snapshot fill clear, the tracker start held at 0, and the bank writer's swap pulse reset); the benches
-  still catch 27 of 30 and 18 of 20, above the bars.
+  extraction read +2.25 ns for clk_q. The flow's final stage and the repair stage now extract as sign-off
+  does, with capacitance scaled by 1.12 at slow and 0.88 at fast.
+- Hold and removal. Scan data inputs next to the clock generator miss hold by 1.52 ns at fast, and the core
+  reset's release misses removal by 0.55 ns at four covariance registers. The shift mode was not repaired
+  (-3.69 ns); the flow now repairs it in a session of its own.
+- DRC and routing. The pocket's rows abutted the inner partitions with no well spacing (762 markers) and the
+  rows next to the partitions' edges carried rails into their Metal1 obstruction (8 shorts). The new
+  floorplan keeps rows 4.8 um from macro sides and a row from their ends; that has not run through DRC yet.
+- Flat timing no longer warns on the constraints (the scan-input false path is gone), but misses hold.
+- Three top mutants survive, each with its reason: the link reset synchronizer's first stage (its only
+  effect is a flush about 16 ns shorter, which no specified behaviour fixes), the tracker start held at 0 and
+  the bank writer's swap pulse reset (both redundant with other logic, so no port can tell them apart).
 - Both levels are above their planned cell counts (23,958 against 18,000 and 39,081 against 14,500), inside
-  the ceiling of 1.5 times the locked size. The tracker's two complex MAC lanes alone exceed the top's plan.
-- The partition's extraction in the flow reads clock nets lighter than the written SPEF does (insertion
-  0.82 against 1.10 ns on rx_route_5); the own scripts and sign-off read the SPEF.
+  the ceiling of 1.5 times the locked size.
