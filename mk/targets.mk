@@ -208,3 +208,10 @@ clock-plan:
 	done
 	python3 scripts/targets/clock_plan.py $(TARGETS_DIR)/clock_plan_slow.tsv $(TARGETS_DIR)/clock_plan_fast.tsv \
 	  doc/clock_plan_table.rst "$(CLOCK_PLAN_RUN)"
+
+# The table's join must fail on a row that lacks its figures.
+.PHONY: clock-plan-faults
+clock-plan-faults:
+	! python3 scripts/targets/clock_plan.py tests/faults/clock_plan_short_row.tsv tests/faults/clock_plan_short_row.tsv \
+	  $(TARGETS_DIR)/clock_plan_fault.rst fault 2> $(TARGETS_DIR)/clock_plan_fault.log
+	grep -q "^FAIL tests/faults/clock_plan_short_row.tsv:1" $(TARGETS_DIR)/clock_plan_fault.log
