@@ -58,3 +58,5 @@ top_place_14,drx_top,place,b07cc0c (clock plan),48948,709806,,-0.178,-0.178,-0.3
 top_cts_14,drx_top,cts,b07cc0c (clock plan),54309,826759,,-1.683,-4.436,-2.080,,not run,common latency 4.81 ns; clk_q spread 0.85 ns and clk_h 1.22 ns; setup misses into the dividers and hold left by repair that keeps setup
 top_grt_9,drx_top,grt,b07cc0c (clock plan),,,,,,,299,not run,pocket floor cleared; overflow left in the column x 1600 to 2000 um west of the tracker SRAMs (Metal5 164); SRAMs moved 40 um east
 top_place_15,drx_top,place,45f4eac (tracker SRAMs 40 um east),48439,705321,,-0.160,-0.160,-0.308,,not run,tracker registers middle 80% x 756 to 3363 um; first run with the partitions' insertion read right (1.25 to 1.26 ns)
+top_cts_15,drx_top,cts,cbfdaef,54237,830505,,-1.480,-11.564,-1.095,,not run,partitions' insertion read right; common latency 4.99 ns; clk_q latest 5.85 ns after re-parenting; setup misses into the dividers
+top_grt_10,drx_top,grt,cbfdaef,,,,,,,107,not run,overflow down from 299 to 107 (Metal5 76 and Metal3 31) in the same column x 1800 to 2200 um beside the tracker's low SRAM

@@ -134,3 +134,34 @@ partitions' registers about 1.02 ns after the top's. Both patterns now name the 
 top_place_15 is the first run with the right insertion. The common latencies above are right, since the top's
 registers were the latest group before balance in both runs, but the balance then brought the partitions'
 pins up to them, so the partitions' registers of those runs ended about 1.02 ns late.
+
+top_grt_10, on top_place_15 and top_cts_15: 107 edges (Metal5 76, Metal3 31), still in the column beside the
+tracker's low SRAM (x = 1,800 to 2,200 um, y = 100 to 400 um), down from 299. Its tree, the first with the
+partitions' insertion read right, balanced at 4.99 ns, with the latest clk_q registers at 5.85 ns after the
+re-parenting and setup into the dividers at -1.48 ns. No detailed route has started on the third floorplan.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner)
+     - top_cts_6 (second floorplan)
+     - top_cts_13
+     - top_cts_15
+   * - clk_q top registers, earliest to latest
+     - 3.35 to 6.29 ns
+     - 4.40 to 5.16 ns
+     - 4.15 to 5.85 ns
+   * - clk_h top registers, earliest to latest
+     - 3.09 to 4.14 ns
+     - 4.24 to 5.37 ns
+     - 3.72 to 5.90 ns (with the partition pins)
+   * - global route overflow
+     - 0 (top_grt_6)
+     - 586 (top_grt_8)
+     - 107 (top_grt_10)
+
+Not run on the third floorplan: detailed routing, the repair on the routed database, sign-off, DRC, the own
+clock scripts and flat timing.
