@@ -147,21 +147,28 @@ Before and after
    :header-rows: 1
 
    * - figure (slow corner)
-     - top_cts_6 (second floorplan)
-     - top_cts_13
-     - top_cts_15
-   * - clk_q top registers, earliest to latest
-     - 3.35 to 6.29 ns
-     - 4.40 to 5.16 ns
-     - 4.15 to 5.85 ns
-   * - clk_h top registers, earliest to latest
-     - 3.09 to 4.14 ns
-     - 4.24 to 5.37 ns
-     - 3.72 to 5.90 ns (with the partition pins)
+     - top_route_3 (second floorplan, own clock script on the routed top)
+     - top_cts_13 (tree stage report)
+     - top_cts_15 (tree stage report)
+   * - clk_q insertion
+     - 6.21 ns
+     - 5.16 ns
+     - 5.85 ns
+   * - clk_q spread
+     - 2.46 ns
+     - 0.75 ns
+     - 1.70 ns, partition pins included
+   * - clk_h spread
+     - 0.94 ns
+     - 1.13 ns
+     - 2.19 ns, partition pins included
    * - global route overflow
-     - 0 (top_grt_6)
+     - 0
      - 586 (top_grt_8)
      - 107 (top_grt_10)
+
+The tree stage reports count the partitions' clock pins as sinks. In top_cts_15 those pins sit a partition's
+insertion (1.26 ns) ahead of the registers, as the plan wants, so its spreads are not the registers' own.
 
 Not run on the third floorplan: detailed routing, the repair on the routed database, sign-off, DRC, the own
 clock scripts and flat timing.
