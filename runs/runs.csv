@@ -60,3 +60,7 @@ top_grt_9,drx_top,grt,b07cc0c (clock plan),,,,,,,299,not run,pocket floor cleare
 top_place_15,drx_top,place,45f4eac (tracker SRAMs 40 um east),48439,705321,,-0.160,-0.160,-0.308,,not run,tracker registers middle 80% x 756 to 3363 um; first run with the partitions' insertion read right (1.25 to 1.26 ns)
 top_cts_15,drx_top,cts,cbfdaef,54237,830505,,-1.480,-11.564,-1.095,,not run,partitions' insertion read right; common latency 4.99 ns; clk_q latest 5.85 ns after re-parenting; setup misses into the dividers
 top_grt_10,drx_top,grt,cbfdaef,,,,,,,107,not run,overflow down from 299 to 107 (Metal5 76 and Metal3 31) in the same column x 1800 to 2200 um beside the tracker's low SRAM
+top_place_16,drx_top,place,9130f4d,48439,705321,,-0.160,-0.160,-0.308,,not run,top_place_15 rebuilt from an empty build folder: the same figures
+top_cts_16,drx_top,cts,9130f4d,55115,836986,,-1.480,-11.564,-1.095,,not run,top_cts_15 rebuilt: the same figures; common latency 4.93 ns with 68 delay cells
+top_grt_11,drx_top,grt,9130f4d,,,,,,,139,not run,top_cts_16 routed globally with congestion allowed: Metal5 107 and Metal3 32 edges in x 1900 to 2100 um and y 100 to 500 um beside and over the tracker's low SRAM; the nets are the tracker's (1171 of the edges' sources) then partial-sum adder and covariance; wire 5.41 m
+top_grt_12,drx_top,grt,9130f4d (Metal5 adjustment 0.05),55242,837997,,-1.020,-3.470,-1.189,0,not run,top_cts_16 with 0.05 of Metal5 reserved instead of 0.15: no overflow and wire 5.03 m; 0.45 on Metal3 as well also cleared it and was not needed
