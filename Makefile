@@ -189,9 +189,10 @@ $(TOP)/grt.sum: $(TOP)/cts.odb constraints/drx_top_func.sdc flow/drx_top/setup.t
 
 # The top's hold is repaired at its clock stage only, where repair keeps setup. With two corners loaded, the global
 # route stage's repair met hold misses on the core reset that the slow corner's latency puts at the fast one, and
-# took recovery and setup down to -5.0 and -4.4 ns for them (top_grt_4).
+# took recovery and setup down to -5.0 and -4.4 ns for them (top_grt_4). At 30 congestion rounds the top kept 3
+# edges of overflow beside the tracker's low SRAM (top_grt_13); 100 rounds cleared them on the same tree stage.
 $(TOP)/grt.odb: $(TOP)/grt.sum
-	cd $(TOP) && LEVEL=drx_top HOLD_REPAIR=0 OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log grt.log $(FLOW_DIR)/lib/global_route.tcl
+	cd $(TOP) && LEVEL=drx_top HOLD_REPAIR=0 GRT_ITERATIONS=100 OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log grt.log $(FLOW_DIR)/lib/global_route.tcl
 
 $(TOP)/route.sum: $(TOP)/grt.odb flow/drx_top/setup.tcl flow/lib/route.tcl $(PR_TCL) FORCE
 	$(call digest)

@@ -64,3 +64,9 @@ top_place_16,drx_top,place,9130f4d,48439,705321,,-0.160,-0.160,-0.308,,not run,t
 top_cts_16,drx_top,cts,9130f4d,55115,836986,,-1.480,-11.564,-1.095,,not run,top_cts_15 rebuilt: the same figures; common latency 4.93 ns with 68 delay cells
 top_grt_11,drx_top,grt,9130f4d,,,,,,,139,not run,top_cts_16 routed globally with congestion allowed: Metal5 107 and Metal3 32 edges in x 1900 to 2100 um and y 100 to 500 um beside and over the tracker's low SRAM; the nets are the tracker's (1171 of the edges' sources) then partial-sum adder and covariance; wire 5.41 m
 top_grt_12,drx_top,grt,9130f4d (Metal5 adjustment 0.05),55242,837997,,-1.020,-3.470,-1.189,0,not run,top_cts_16 with 0.05 of Metal5 reserved instead of 0.15: no overflow and wire 5.03 m; 0.45 on Metal3 as well also cleared it and was not needed
+top_place_17,drx_top,place,de40319,48533,706301,,0.006,0.000,-0.303,,not run,placed with 0.05 of Metal5 reserved: setup met at placement
+top_cts_17,drx_top,cts,de40319,53528,817293,,-1.506,-7.649,-2.289,,not run,common latency 4.99 ns; misses at estimate: recovery of the core reset at tracker and bank writer registers (-0.98 ns at clk_q) and scan_in into the partitions (-0.87 ns)
+top_grt_13,drx_top,grt,de40319,,,,,,,3,not run,30 congestion rounds left 3 edges (Metal5 2 and Metal3 1) at x 1900 um beside the tracker's low SRAM: GRT-0116
+top_grt_14,drx_top,grt,de40319 (100 congestion rounds),54636,826936,,-1.171,-6.266,-2.448,0,not run,100 rounds: no overflow; wire 5.12 m
+top_eco_1,drx_top,eco,de40319 (scratch),,,,-1.151,-18.247,-1.207,,not run,repair on the routed top_grt_12 layout with the sign-off extraction: worst setup the scan inputs into the partitions (-1.15 ns at clk_q from scan_in through 1 mm of wire to u_rx3); its detailed route stopped with DRT-1010 on an untouched tie net at the link queue SRAM whose stored wire is orthogonal
+top_eco_2,drx_top,eco,de40319 (scratch),,,,,,,,0 router markers,same repair with every wire routed again from the guides: the router converged to 0 markers before the antenna round

@@ -100,6 +100,18 @@ puts "eco: [llength [lsort -unique $changed]] cells new, resized or moved, $rero
 global_route -end_incremental
 global_connect
 
+# The router cannot read back all of its own wires: on the top it stopped with DRT-1010 (a non-orthogonal wire) on
+# an untouched tie net at an off-grid SRAM pin, whose stored path is orthogonal. So every signal and clock wire is
+# routed again from the guides, the new nets' from the incremental global route and the rest's from the routed
+# stage's.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco: wires of $cleared nets cleared for detailed route"
+
 # DETAILED ROUTE
 set route_args [list -output_drc $out/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args

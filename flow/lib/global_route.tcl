@@ -14,7 +14,9 @@ set_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose
+# GRT_ITERATIONS gives a level more rounds against overflow than the default 30.
+set iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 30}]
+global_route -congestion_iterations $iterations -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt_routed
 
