@@ -70,3 +70,6 @@ top_grt_13,drx_top,grt,de40319,,,,,,,3,not run,30 congestion rounds left 3 edges
 top_grt_14,drx_top,grt,de40319 (100 congestion rounds),54636,826936,,-1.171,-6.266,-2.448,0,not run,100 rounds: no overflow; wire 5.12 m
 top_eco_1,drx_top,eco,de40319 (scratch),,,,-1.151,-18.247,-1.207,,not run,repair on the routed top_grt_12 layout with the sign-off extraction: worst setup the scan inputs into the partitions (-1.15 ns at clk_q from scan_in through 1 mm of wire to u_rx3); its detailed route stopped with DRT-1010 on an untouched tie net at the link queue SRAM whose stored wire is orthogonal
 top_eco_2,drx_top,eco,de40319 (scratch),,,,,,,,0 router markers,same repair with every wire routed again from the guides: the router converged to 0 markers before the antenna round
+top_route_4,drx_top,route,de40319 (scratch),,,,-1.645,-22.488,-1.259,0,0 router markers,scratch: top_grt_12 routed and repaired at seven threads (top_eco_2); a sign-off run without the function and deck checks read func setup -0.492 ns (the dividers only) and recovery -0.664 ns (core reset at 153 endpoints) at slow and shift hold -1.718 ns; routing with no short and antennas clean
+top_route_5,drx_top,route,3c6a41e,54822,847584,75,-3.843,-91.460,-1.630,0,0 router markers,layout of record of this floorplan: top_grt_14 routed then repaired on the routed database (top_eco_3); flow figures with the scan enable free; 3751 hold buffers (7.2% of cell area)
+top_eco_3,drx_top,eco,3c6a41e,,,,-4.058,-105.438,-2.709,,0 router markers,before repair at the sign-off extraction: clk_q -4.06 ns in the covariance (max_diag from product_1 over about 30 weak gates); resizing took it to -1.78 ns on the old wires and 1182 hold buffers went in; after every wire was routed again the flow read -3.84 ns
