@@ -73,3 +73,4 @@ top_eco_2,drx_top,eco,de40319 (scratch),,,,,,,,0 router markers,same repair with
 top_route_4,drx_top,route,de40319 (scratch),,,,-1.645,-22.488,-1.259,0,0 router markers,scratch: top_grt_12 routed and repaired at seven threads (top_eco_2); a sign-off run without the function and deck checks read func setup -0.492 ns (the dividers only) and recovery -0.664 ns (core reset at 153 endpoints) at slow and shift hold -1.718 ns; routing with no short and antennas clean
 top_route_5,drx_top,route,3c6a41e,54822,847584,75,-3.843,-91.460,-1.630,0,0 router markers,layout of record of this floorplan: top_grt_14 routed then repaired on the routed database (top_eco_3); flow figures with the scan enable free; 3751 hold buffers (7.2% of cell area)
 top_eco_3,drx_top,eco,3c6a41e,,,,-4.058,-105.438,-2.709,,0 router markers,before repair at the sign-off extraction: clk_q -4.06 ns in the covariance (max_diag from product_1 over about 30 weak gates); resizing took it to -1.78 ns on the old wires and 1182 hold buffers went in; after every wire was routed again the flow read -3.84 ns
+top_cts_18,drx_top,cts,3c6a41e (lift kept below its own clock gate),,,,,,,,not run,common latency 4.99 ns; 5 leaves lifted, each below its own clock gate; sign-off's equivalence check passes on the tree stage's database (it failed on top_cts_17's with the same 11 bank writer registers as top_route_5)

@@ -410,6 +410,24 @@ proc driver_input {driver} {
   return ""
 }
 
+# The clock gate that a clock net hangs below, found through the buffers and delay cells above it, or none
+proc gate_above {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return none }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *lgcp* $master]} { return [$inst getName] }
+    set input [$inst findITerm A]
+    if {![regexp {buf|dlygate} $master] || $input eq "NULL"} { return none }
+    set net [$input getNet]
+  }
+  return none
+}
+
 set delay_cells {{0.55 sg13g2_dlygate4sd3_1} {0.27 sg13g2_dlygate4sd2_1} {0.19 sg13g2_dlygate4sd1_1} {0.09 sg13g2_buf_2}}
 set lifted 0
 set added {}
@@ -444,7 +462,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
       if {[llength $clocks] != 1} continue
       lassign [$inst getLocation] x y
       dict lappend tree_outputs [get_full_name [lindex $clocks 0]] \
-        [list [get_property $pin arrival_max_rise] $pin [expr {[llength [[$output getNet] getITerms]] - 1}] $x $y]
+        [list [get_property $pin arrival_max_rise] $pin [expr {[llength [[$output getNet] getITerms]] - 1}] $x $y \
+          [gate_above [$output getNet]]]
     }
   }
   set trimmed 0
@@ -455,16 +474,18 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$input eq ""} continue
     if {$pass == 0 && [tcl::mathfunc::min {*}$arrivals] > [dict get $latest $clock] + 0.05} {
       # A late leaf takes its input from the nearest tree buffer of its clock that arrives early enough, with
-      # room under the fanout limit.
+      # room under the fanout limit. The buffer must hang below the same clock gate as the leaf: a lift across
+      # gates put 11 bank writer registers on a copy of the tracker's file clock gate (top_route_5, equivalence).
+      set gate [gate_above [[sta::sta_to_db_pin $input] getNet]]
       set lead [expr {[tcl::mathfunc::min {*}$arrivals] - [dict get $median $clock]}]
       set want [expr {[get_property $input arrival_max_rise] - $lead}]
       lassign [[[sta::sta_to_db_pin $input] getInst] getLocation] leaf_x leaf_y
       set best ""
       set candidates [expr {[dict exists $tree_outputs $clock] ? [dict get $tree_outputs $clock] : {}}]
       foreach candidate $candidates {
-        lassign $candidate arrival pin fanout x y
+        lassign $candidate arrival pin fanout x y candidate_gate
         if {[dict exists $added $pin]} { incr fanout [dict get $added $pin] }
-        if {$arrival > $want || $arrival < $want - 0.4 || $fanout >= 8} continue
+        if {$candidate_gate ne $gate || $arrival > $want || $arrival < $want - 0.4 || $fanout >= 8} continue
         set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $pin] }
       }
