@@ -71,6 +71,9 @@ top_grt_14,drx_top,grt,de40319 (100 congestion rounds),54636,826936,,-1.171,-6.2
 top_eco_1,drx_top,eco,de40319 (scratch),,,,-1.151,-18.247,-1.207,,not run,repair on the routed top_grt_12 layout with the sign-off extraction: worst setup the scan inputs into the partitions (-1.15 ns at clk_q from scan_in through 1 mm of wire to u_rx3); its detailed route stopped with DRT-1010 on an untouched tie net at the link queue SRAM whose stored wire is orthogonal
 top_eco_2,drx_top,eco,de40319 (scratch),,,,,,,,0 router markers,same repair with every wire routed again from the guides: the router converged to 0 markers before the antenna round
 top_route_4,drx_top,route,de40319 (scratch),,,,-1.645,-22.488,-1.259,0,0 router markers,scratch: top_grt_12 routed and repaired at seven threads (top_eco_2); a sign-off run without the function and deck checks read func setup -0.492 ns (the dividers only) and recovery -0.664 ns (core reset at 153 endpoints) at slow and shift hold -1.718 ns; routing with no short and antennas clean
-top_route_5,drx_top,route,3c6a41e,54822,847584,75,-3.843,-91.460,-1.630,0,0 router markers,layout of record of this floorplan: top_grt_14 routed then repaired on the routed database (top_eco_3); flow figures with the scan enable free; 3751 hold buffers (7.2% of cell area)
+top_route_5,drx_top,route,3c6a41e,55995,847584,75,-3.843,-91.460,-1.630,0,0 router markers,layout of record of this floorplan: top_grt_14 routed then repaired on the routed database (top_eco_3); flow figures with the scan enable free; 3751 hold buffers (7.2% of cell area)
 top_eco_3,drx_top,eco,3c6a41e,,,,-4.058,-105.438,-2.709,,0 router markers,before repair at the sign-off extraction: clk_q -4.06 ns in the covariance (max_diag from product_1 over about 30 weak gates); resizing took it to -1.78 ns on the old wires and 1182 hold buffers went in; after every wire was routed again the flow read -3.84 ns
 top_cts_18,drx_top,cts,3c6a41e (lift kept below its own clock gate),,,,,,,,not run,common latency 4.99 ns; 5 leaves lifted, each below its own clock gate; sign-off's equivalence check passes on the tree stage's database (it failed on top_cts_17's with the same 11 bank writer registers as top_route_5)
+top_grt_15,drx_top,grt,a5743e0,54634,826466,,-1.136,-5.697,-2.108,0,not run,tree stage of top_cts_18; no overflow at 100 congestion rounds
+top_eco_4,drx_top,eco,a5743e0,,,,-2.640,-70.875,-2.522,,0 router markers,before repair at the sign-off extraction clk_q -2.64 ns; resizing on 15 cells, 63 buffers for slew and capacitance, 1018 hold buffers, 95 antenna diodes; every wire routed again to 0 markers
+top_route_6,drx_top,route,a5743e0,,844353,75,-2.080,-47.184,-1.434,0,0 router markers,layout of record: the corrected lift (top_cts_18) routed and repaired; flow figures with the scan enable free; 3546 hold buffers (6.9% of cell area)

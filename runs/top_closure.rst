@@ -133,9 +133,9 @@ clock. It matched buffers by the clock that the timer propagates, and that clock
 Two leaves of the bank writer were lifted onto the tree under a copy of the tracker's column-file gate. Their 11
 registers then loaded only when the tracker's file clock ran, which is what the equivalence check, the RTL
 check and every gate-level test found. The same move put a leaf of one covariance gate copy under another copy
-of that gate, far from its registers, which gave the 1,971 ps clock slew. The lift now takes only a buffer that
-hangs below the same clock gate as the leaf, or below none. The gate is found by walking up through buffers and
-delay cells.
+of that gate, far from its registers. The lift now takes only a buffer that hangs below the same clock gate as
+the leaf, or below none. The gate is found by walking up through buffers and delay cells. The 1,971 ps clock
+slew at typ was first put down to the same move, but top_route_6 still has it (see below).
 
 **Estimated against extracted wires.** The placement estimate reads the covariance's worst path far more
 optimistically than the sign-off extraction does. On the routed top_route_5, the path from
@@ -174,11 +174,63 @@ to 0.54 pF with 1.2 to 1.7 ns of slew.
 **Electrical.** The partitions' antenna diodes sit at the far ends of nets into the partitions, which the flow
 places before global route. The repair's wire buffers on long routed nets drive up to 625 fF.
 
+Sign-off on top_route_6
+-----------------------
+
+top_route_6 is built by ``make top-final`` at commit a5743e0, with the corrected lift from the tree stage on
+(top_cts_18, top_grt_15, top_eco_4). Global route had no overflow, the router 0 markers and the antenna
+check nothing. The sign-off run again left out the deck checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top_route_5
+     - top_route_6
+   * - equiv, gatesim
+     - 11 registers differ, every test fails
+     - pass
+   * - power, ir
+     - not run (workload failed)
+     - pass, 121.6 mW, static drop 0.12% on VDD and VSS
+   * - setup, functional, slow
+     - -2.323 ns, 25 endpoints
+     - -1.413 ns, 15 endpoints (the clk_h divider's scan data input from the covariance, and the dividers)
+   * - hold, functional
+     - -0.107 ns at slow, -0.051 ns at fast
+     - -0.062 ns at slow (``scan_in[2]`` to ``u_rx1/scan_in[0]``), fast passes
+   * - hold, shift, slow
+     - -2.049 ns, 185 endpoints
+     - -1.774 ns, 178 endpoints (bus registers to the register file)
+   * - output hold, shift, slow
+     - -1.294 ns
+     - -1.185 ns on 67 of 75 bus read data ports
+   * - clock slew, typ
+     - 1,971 ps on 126 pins
+     - 1,979 ps on 120 pins
+   * - port skew, shift, clk_core
+     - 1.895 ns
+     - 1.786 ns
+   * - electrical, slow
+     - 89 slew, 38 capacitance
+     - 84 slew, 33 capacitance
+   * - routing, antenna, grid, placement, macros, lvs, sdc, constrained, exceptions, crossings, bench, coverage,
+       mutants, levels, goals
+     - pass (routing and the other listed checks)
+     - pass
+
+The own scripts on top_route_6 give clk_core insertion 5.231 ns, clk_h 5.828 ns and clk_q 6.718 ns at slow,
+skew 0.670 ns within clk_h (now inside 0.8 ns) and 1.454 ns within clk_q, and 6.069 ns at the clk_core to clk_q
+crossing. Hold buffers take 6.86% of cell area.
+
+The clock slew at typ stays on covariance registers whose leaf buffer takes one of the leaf trim's delay
+cells at its input. The slow and fast corners pass the same pins, and we have not traced why typ alone reads
+about 2 ns there.
+
 Open
 ----
 
-- The corrected lift (top_cts_18 onwards) is checked in this record only as far as its own run reaches. The
-  deck checks ran on top_route_5 only.
+- The deck checks ran on top_route_5 only, whose floorplan and rows top_route_6 shares.
 - Correlated wire estimates before routing, a timed core reset distribution, the clock balance's corner
   spread, shift repair on the routed database and the partition antenna diodes are not done.
 - The flow's timing is not yet tabled against sign-off per clock and corner. The flow reports with the scan

@@ -12,18 +12,22 @@ and clk_ahb asynchronous), two modes (functional and scan shift), 13 SRAMs.
 ![Routed top level: partitions (light), SRAMs (grey), top units by colour, buffers and delay cells (dark)](runs/drx_top_final.png)
 
 The design is **not signed off**. The partition `drx_rx` is routed to GDS and its full `signoff run`
-passes (SIGNOFF PASS, 29 checks, both modes, three corners), rebuilt at the flow's pinned eight threads
-(rx_route_7, the same figures as rx_route_6). The top `drx_top` is routed to GDS with no
-router marker, and its full `signoff run` has run on that layout (run top_route_3). Its misses stand in
+passes (SIGNOFF PASS, both modes, three corners). Its figures are those of rx_route_7, built at the flow's
+pinned eight threads, and a rebuild from an empty build folder gave the same GDS and the same sign-off
+figures. The top `drx_top` is routed to GDS on its third floorplan and clock plan with no router marker
+(top_route_6, built at commit a5743e0). Its sign-off run without the deck checks fails on timing, clocks and
+electrical checks, and the deck checks ran on the layout before it (top_route_5). The misses stand in
 `signoff/pending` with their figures, and "Open items" below gives their causes. The RTL is frozen at commit
-527feca (`runs/rtl_freeze.rst`).
+527feca, with one change since (a4a823e, the clock generator's restart), both recorded in
+`runs/rtl_freeze.rst`.
 
 ## Targets and results
 
 Bench figures come from `signoff run signoff/drx_top.toml --only bench` on commit 7c3888e; partition layout
-figures from its recorded sign-off run on the layout of rx_route_6 (`runs/signoff.csv`); top layout figures
-from the top's full sign-off run on top_route_3 and from the own scripts (`make targets`) on the same layout.
-All runs are listed in `runs/runs.csv`, with their records in `runs/`.
+figures from its recorded sign-off run on the layout of rx_route_6 (`runs/signoff.csv`), which rx_route_7
+repeats; top layout figures from the top's sign-off run on top_route_6 (built at commit a5743e0, every check but
+the decks) and from the own scripts (`make targets`) on the same layout. The deck figures come from
+top_route_5 or top_route_3 as named. All runs are listed in `runs/runs.csv`, with their records in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,19 +49,20 @@ All runs are listed in `runs/runs.csv`, with their records in `runs/`.
 | partition hold buffers | < 10% of cell area | 790 cells, 2.85% | rx_route_6, own script |
 | partition static IR drop | <= 1.5% | 0.05% | rx_route_6, sign-off |
 | partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_6, sign-off |
-| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_3 |
-| top setup, slow corner | >= 0 | -0.837 ns, 31 of 9,657 endpoints (covariance) | top_route_3, sign-off |
-| top hold, fast corner | >= 0 | -1.519 ns, 44 endpoints (scan data inputs); shift mode -3.69 ns at slow | top_route_3, sign-off |
-| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.75, 4.04, 6.21 ns | top_route_3, own clock script |
-| top skew within a domain | <= 0.8 ns | clk_h 0.94 ns, clk_q 2.46 ns, others under 0.05 ns | top_route_3, own clock script |
-| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 5.67 ns | top_route_3, own clock script |
-| top hold buffers | < 10% of cell area | 2,350 cells, 4.75% | top_route_3, own script |
-| top channels | <= 30 um | 20.64 um | top_route_3, own script |
-| top router markers and antennas | 0 | 0 and 0 | top_route_3, router and sign-off |
-| top static IR drop | <= 1.5% | VDD 0.42%, VSS 1.08% | top_route_3, sign-off |
-| top LVS | clean | 13 of 13 | top_route_3, sign-off |
-| top DRC | clean | 762 markers (well spacing at the pocket's edges to the partitions, Metal1 spacing at one SRAM) | top_route_3, sign-off |
-| top power | | 120.4 mW | top_route_3, sign-off |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_6 |
+| top setup, slow corner | >= 0 | -1.413 ns, 15 of 9,668 endpoints (dividers and covariance) | top_route_6, sign-off |
+| top hold | >= 0 | functional -0.062 ns at slow (one scan input); shift mode -1.774 ns at slow on 178 endpoints | top_route_6, sign-off |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.23, 5.83, 6.72 ns | top_route_6, own clock script |
+| top skew within a domain | <= 0.8 ns | clk_h 0.67 ns, clk_q 1.45 ns, others under 0.07 ns | top_route_6, own clock script |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 6.07 ns | top_route_6, own clock script |
+| top hold buffers | < 10% of cell area | 3,546 cells, 6.86% | top_route_6, own script |
+| top channels | <= 30 um | 20.64 um | top_route_6, own script |
+| top router markers and antennas | 0 | 0 and 0 | top_route_6, router and sign-off |
+| top equivalence and gate-level bench | pass | pass | top_route_6, sign-off |
+| top static IR drop | <= 1.5% | VDD 0.12%, VSS 0.12% | top_route_6, sign-off |
+| top LVS | clean | 13 of 13 | top_route_6, sign-off |
+| top DRC | clean | 762 markers on top_route_3 (well spacing at the pocket's edges, Metal1 spacing at one SRAM); the deck run on top_route_5 had not ended at this commit | top_route_3 and top_route_5, sign-off |
+| top power | | 121.6 mW | top_route_6, sign-off |
 
 ## Using it
 
@@ -101,49 +106,42 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 ## Open items
 
 Every miss of a check stands in `signoff/pending` with its figure. The figures there and in the table above
-come from the top's layout of record, top_route_3 (built at commit b37efb6, records in `runs/top_route.rst`).
+come from the top's layout of record, top_route_6 (built at commit a5743e0, records in `runs/top_closure.rst`,
+earlier floorplans in `runs/top_clock_plan.rst` and `runs/top_route.rst`). `make top-final` builds it from the
+committed files, and `make signoff` runs through both levels.
 
-The flow at this commit builds the top from a new floorplan and clock plan (the specification's "Floorplan"
-and "Clock plan", records in `runs/top_clock_plan.rst`), which is not routed yet:
+On top_route_6, by cause:
 
-- Its global route still overflows, so `make top-final` and `make signoff` stop at the top's global route
-  stage with GRT-0116. The last run (top_grt_9) left 299 edges in one column west of the tracker's SRAMs,
-  after 306 and 586 in the runs before it; the SRAMs have moved again for the next run.
-- The clock plan's trees reach one common latency at the slow corner (4.40 and 4.81 ns in top_cts_13 and
-  top_cts_14, against 6.21 ns of clk_q insertion on top_route_3), with clk_q spread 0.75 to 0.85 ns and
-  clk_h 1.13 to 1.22 ns, against 0.8 ns. One clk_h leaf of the tree builder's register tree stays about
-  1 ns late in every run.
-- At that latency the paths from the balanced registers into the dividers at the root miss setup by up to
-  1.68 ns at clk_core (review case C4 in `doc/design_review.rst`), and hold repair that keeps setup then
-  leaves up to -2.08 ns of hold at clk_q. Pre-decoded divider inputs, an RTL change, are the fix that the
-  review names.
-- The scripted repair on the routed database (`make top-eco`, timed with the sign-off extraction and its
-  corners) has not run yet, since no routed database of this floorplan exists.
+- Setup. 15 functional endpoints miss by up to 1.413 ns at slow: the dividers at the clock root take paths
+  from registers at the common latency (review case C4, whose fix is pre-decoded divider inputs), and the
+  covariance's longest paths. The stages before routing estimate the covariance's wires about 19% lighter
+  than the sign-off extraction does, and the repair on the routed database can only resize
+  (`runs/top_closure.rst`).
+- Shift mode. The repair on the routed database times the functional mode only, and the clk_h, clk_q and
+  clk_ahb test clock taps were sized on estimated wires. The bus registers take clk_core 1.79 ns ahead of the
+  mean, so shift hold misses by 1.774 ns at 178 endpoints and output hold by 1.185 ns at the bus read ports.
+- Clocks. The trees balance to 4.99 ns on estimated wires at the tree stage and reach 5.23, 5.83 and 6.72 ns
+  routed, where the test muxes drive 0.4 to 0.5 pF. clk_q spreads 1.45 ns, and the dividers at the root stand
+  6.07 ns ahead of the latest clk_q registers at their crossings. The clock balance brings clk_core to the
+  common latency with delay cells and the divided trees with buffers and wire, so the two drift apart by
+  about 0.6 ns at fast. Clock slew reads 1,979 ps at typ on 120 covariance pins, which the slow and fast
+  corners pass; it is not traced.
+- Electrical. The partitions' antenna diodes sit at the far ends of long nets into the partitions (84 pins
+  over the slew limit at slow), and the repair's wire buffers drive up to 619 fF.
+- DRC. The decks ran on top_route_5, which has the same floorplan and rows (see the table); they have not run
+  on top_route_6.
+- Core reset. On a scratch layout of the same floorplan (top_route_4), hold repair put delay cells into the
+  core reset's buffer tree and recovery then missed by 0.664 ns. top_route_6 passes recovery and removal, but
+  the distribution is still an untimed buffer tree.
 - Review case C1: each partition's three clock pins have feeds of their own, so OCV on the unshared paths
   costs the partition's internal clock crossings about 0.24 ns of hold at slow in flat timing. The
   partition's constraints need a margin between its clocks, and the partition must then be hardened again.
-- The partition's Liberty views read a path out of `u_rx3/scan_out[1]` 1.55 ns more optimistic than flat
-  timing of the same layout (`runs/top_abstract_vs_flat.rst`).
-
-On top_route_3, by cause:
-
-- Clock trees. The clock generator stays on the clk_core port's net (clocks:tree, fanout 17 at the port),
-  skew within clk_q is 2.46 ns, clk_q insertion 6.21 ns and skew at the clk_core to clk_q crossing
-  5.67 ns. The clock plan above replaces that structure.
-- Electrical. 55 pins over the slew limit and 47 over capacitance at slow, and gated clock roots with
-  fanout 16.
-- Setup. 31 covariance endpoints miss by up to 0.837 ns at slow after extraction, where the flow's own
-  extraction read +2.25 ns for clk_q. The flow's final stage and the repair stage now extract as sign-off
-  does, with capacitance scaled by 1.12 at slow and 0.88 at fast.
-- Hold and removal. Scan data inputs next to the clock generator miss hold by 1.52 ns at fast, and the core
-  reset's release misses removal by 0.55 ns at four covariance registers. The shift mode was not repaired
-  (-3.69 ns); the flow now repairs it in a session of its own.
-- DRC and routing. The pocket's rows abutted the inner partitions with no well spacing (762 markers) and the
-  rows next to the partitions' edges carried rails into their Metal1 obstruction (8 shorts). The new
-  floorplan keeps rows 4.8 um from macro sides and a row from their ends; that has not run through DRC yet.
-- Flat timing no longer warns on the constraints (the scan-input false path is gone), but misses hold.
+- Flat timing misses where sign-off does and also reads the partitions' reset recovery 0.68 ns short at slow,
+  which the partition's views do not show (`runs/top_abstract_vs_flat.rst`).
 - Three top mutants survive, each with its reason: the link reset synchronizer's first stage (its only
   effect is a flush about 16 ns shorter, which no specified behaviour fixes), the tracker start held at 0 and
   the bank writer's swap pulse reset (both redundant with other logic, so no port can tell them apart).
 - Both levels are above their planned cell counts (23,958 against 18,000 and 39,081 against 14,500), inside
   the ceiling of 1.5 times the locked size.
+- Release 1.0 is not made. The hand-off documents' tables are generated from top_route_6, but the power and
+  IR figures in `doc/integration.rst` and the clock-pair table's shift mode are not redone.
