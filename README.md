@@ -133,15 +133,17 @@ On top_route_6, by cause:
 - Core reset. On a scratch layout of the same floorplan (top_route_4), hold repair put delay cells into the
   core reset's buffer tree and recovery then missed by 0.664 ns. top_route_6 passes recovery and removal, but
   the distribution is still an untimed buffer tree.
-- Review case C1: each partition's three clock pins have feeds of their own, so OCV on the unshared paths
-  costs the partition's internal clock crossings about 0.24 ns of hold at slow in flat timing. The
-  partition's constraints need a margin between its clocks, and the partition must then be hardened again.
-- Flat timing misses where sign-off does and also reads the partitions' reset recovery 0.68 ns short at slow,
-  which the partition's views do not show (`runs/top_abstract_vs_flat.rst`).
+- Review case C1: each partition's three clock pins have feeds of their own, balanced at the slow corner
+  only. Flat timing of top_route_6 reads hold inside partition 0 at -1.369 ns at slow and -0.585 ns at fast
+  on its internal crossings, where the partition's views read +0.012 and -0.010 ns, against the 0.24 ns that
+  the review worked out. It also reads the partitions' reset recovery at -0.678 ns at slow, where the views
+  read +0.097 ns (`runs/top_abstract_vs_flat.rst`). The partition's constraints need a margin between its
+  clocks and the top a shared feed, and the partition must then be hardened again.
 - Three top mutants survive, each with its reason: the link reset synchronizer's first stage (its only
   effect is a flush about 16 ns shorter, which no specified behaviour fixes), the tracker start held at 0 and
   the bank writer's swap pulse reset (both redundant with other logic, so no port can tell them apart).
 - Both levels are above their planned cell counts (23,958 against 18,000 and 39,081 against 14,500), inside
   the ceiling of 1.5 times the locked size.
-- Release 1.0 is not made. The hand-off documents' tables are generated from top_route_6, but the power and
-  IR figures in `doc/integration.rst` and the clock-pair table's shift mode are not redone.
+- Release 1.0 is not made. The hand-off documents (`doc/integration.rst`, `doc/known_risks.rst`,
+  `doc/clock_pairs.rst`, `runs/top_abstract_vs_flat.rst`) are generated from top_route_6, which is not signed
+  off, and the clock-pair table covers the functional mode only.
