@@ -76,4 +76,6 @@ top_eco_3,drx_top,eco,3c6a41e,,,,-4.058,-105.438,-2.709,,0 router markers,before
 top_cts_18,drx_top,cts,3c6a41e (lift kept below its own clock gate),,,,,,,,not run,common latency 4.99 ns; 5 leaves lifted, each below its own clock gate; sign-off's equivalence check passes on the tree stage's database (it failed on top_cts_17's with the same 11 bank writer registers as top_route_5)
 top_grt_15,drx_top,grt,a5743e0,54634,826466,,-1.136,-5.697,-2.108,0,not run,tree stage of top_cts_18; no overflow at 100 congestion rounds
 top_eco_4,drx_top,eco,a5743e0,,,,-2.640,-70.875,-2.522,,0 router markers,before repair at the sign-off extraction clk_q -2.64 ns; resizing on 15 cells, 63 buffers for slew and capacitance, 1018 hold buffers, 95 antenna diodes; every wire routed again to 0 markers
-top_route_6,drx_top,route,a5743e0,,844353,75,-2.080,-47.184,-1.434,0,0 router markers,layout of record: the corrected lift (top_cts_18) routed and repaired; flow figures with the scan enable free; 3546 hold buffers (6.9% of cell area)
+top_route_6,drx_top,route,a5743e0,55836,844353,75,-2.080,-47.184,-1.434,0,0 router markers,layout of record: the corrected lift (top_cts_18) routed and repaired; flow figures with the scan enable free; 3546 hold buffers (6.9% of cell area)
+signoff_top_route_5,drx_top,signoff,3c6a41e,,,,-2.323,,-2.049,,decks run separately,every check but the decks: equivalence, RTL match and gate-level bench fail (11 bank writer registers under the tracker's file clock gate after a lift across gates); power and IR not run
+signoff_top_route_6,drx_top,signoff,a5743e0,,844353,,-1.413,,-1.774,,not run,every check but the decks: SIGNOFF FAIL only on pending rows that the run made stale (equiv, rtl, gatesim, power, ir now pass), with slack, clocks, electrical and record open; 121.6 mW, IR 0.12%

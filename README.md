@@ -59,6 +59,8 @@ top_route_5 or top_route_3 as named. All runs are listed in `runs/runs.csv`, wit
 | top channels | <= 30 um | 20.64 um | top_route_6, own script |
 | top router markers and antennas | 0 | 0 and 0 | top_route_6, router and sign-off |
 | top equivalence and gate-level bench | pass | pass | top_route_6, sign-off |
+| scan shift through every chain | pass | 8 chains, 15,185 flops, zeros, ones and a random pattern | top_route_6 and rx_route_7, `make scan-sim` |
+| no unknown control output after reset, four-state | pass | pass | RTL, `make xcheck` |
 | top static IR drop | <= 1.5% | VDD 0.12%, VSS 0.12% | top_route_6, sign-off |
 | top LVS | clean | 13 of 13 | top_route_6, sign-off |
 | top DRC | clean | 762 markers on top_route_3 (well spacing at the pocket's edges, Metal1 spacing at one SRAM); the deck run on top_route_5 had not ended at this commit | top_route_3 and top_route_5, sign-off |
