@@ -217,8 +217,11 @@ the requirements, the plan and the specification.
      - serious
      - Open. The partition's constraints need a hold margin between its
        three clocks, or a latency window per pin that the top meets, and
-       the partition must then be hardened again.
-     - flat timing of the routed top (``make flat-timing``)
+       the partition must then be hardened again. On top_route_6 flat hold
+       inside partition 0 reads -1.369 ns at slow and -0.585 ns at fast,
+       so the loss is larger than worked out here.
+     - flat timing of the routed top (``make flat-timing``,
+       ``runs/top_abstract_vs_flat.rst``)
    * - C2
      - The ADC and SYNC hold delay sized as L less the minimum input delay
        misses hold by about 0.45 ns once OCV counts on a 4 ns clock and a
