@@ -71,8 +71,8 @@ Sign-off on top_route_5
 -----------------------
 
 top_route_5 is the layout of record of this floorplan, built by ``make top-final`` at commit 3c6a41e. It has 0
-router markers and no antenna violation. The sign-off run left out only the deck checks, which ran in a run of
-their own (``--only drc``, own ``--out``).
+router markers and no antenna violation. The sign-off run left out only the deck checks, which were started in a run
+of their own (``--only drc``, own ``--out``).
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +230,8 @@ about 2 ns there.
 Open
 ----
 
-- The deck checks ran on top_route_5 only, whose floorplan and rows top_route_6 shares.
+- A deck run on top_route_5, whose floorplan and rows top_route_6 shares, had not ended after 2 h 43 min when
+  this record was written. The decks have not run on top_route_6.
 - Correlated wire estimates before routing, a timed core reset distribution, the clock balance's corner
   spread, shift repair on the routed database and the partition antenna diodes are not done.
 - The flow's timing is not yet tabled against sign-off per clock and corner. The flow reports with the scan

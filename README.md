@@ -16,7 +16,8 @@ passes (SIGNOFF PASS, both modes, three corners). Its figures are those of rx_ro
 pinned eight threads, and a rebuild from an empty build folder gave the same GDS and the same sign-off
 figures. The top `drx_top` is routed to GDS on its third floorplan and clock plan with no router marker
 (top_route_6, built at commit a5743e0). Its sign-off run without the deck checks fails on timing, clocks and
-electrical checks, and the deck checks ran on the layout before it (top_route_5). The misses stand in
+electrical checks. A deck run on the layout before it (top_route_5), which has the same floorplan and rows,
+had not ended after 2 h 43 min at this commit, so the third floorplan has no DRC figure yet. The misses stand in
 `signoff/pending` with their figures, and "Open items" below gives their causes. The RTL is frozen at commit
 527feca, with one change since (a4a823e, the clock generator's restart), both recorded in
 `runs/rtl_freeze.rst`.
@@ -130,8 +131,9 @@ On top_route_6, by cause:
   corners pass; it is not traced.
 - Electrical. The partitions' antenna diodes sit at the far ends of long nets into the partitions (84 pins
   over the slew limit at slow), and the repair's wire buffers drive up to 619 fF.
-- DRC. The decks ran on top_route_5, which has the same floorplan and rows (see the table); they have not run
-  on top_route_6.
+- DRC. A deck run on top_route_5, which has the same floorplan and rows, had not ended after 2 h 43 min, and
+  the decks have not run on top_route_6. The last DRC figure is top_route_3's 762 markers, whose row halos
+  the third floorplan changed.
 - Core reset. On a scratch layout of the same floorplan (top_route_4), hold repair put delay cells into the
   core reset's buffer tree and recovery then missed by 0.664 ns. top_route_6 passes recovery and removal, but
   the distribution is still an untimed buffer tree.
