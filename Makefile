@@ -173,14 +173,18 @@ top-grt: $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.gds
 
+# In the tree stage's repairs no driver of the top takes more than 1 mm of wire: a configuration net to the four
+# partitions ran 2.7 mm behind one buffer, 0.71 pF with 5.1 ns of slew at the far partition's input (top_route_6).
+TOP_MAX_WIRE := 1000
+
 # The trees and the functional repair run in one session, the shift mode's test clock taps and repair in another.
 $(TOP)/cts.sum: $(TOP)/place.odb constraints/drx_top_func.sdc constraints/drx_top_shift.sdc flow/drx_top/setup.tcl \
   flow/drx_top/clock.tcl flow/drx_top/clock_shift.tcl flow/drx_top/root_cells.tcl flow/lib/clock_report.tcl \
-  $(RX)/drx_rx_final_slow.lib $(PR_TCL) FORCE
-	$(call digest)
+  flow/lib/repair.tcl $(RX)/drx_rx_final_slow.lib $(PR_TCL) FORCE
+	$(call digest,MAX_WIRE_LENGTH=$(TOP_MAX_WIRE))
 
 $(TOP)/cts.odb: $(TOP)/cts.sum
-	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log cts.log $(FLOW_DIR)/drx_top/clock.tcl
+	cd $(TOP) && LEVEL=drx_top MAX_WIRE_LENGTH=$(TOP_MAX_WIRE) OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log cts.log $(FLOW_DIR)/drx_top/clock.tcl
 	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log cts_shift.log $(FLOW_DIR)/drx_top/clock_shift.tcl
 
 $(TOP)/grt.sum: $(TOP)/cts.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/global_route.tcl \
@@ -202,21 +206,29 @@ $(TOP)/route.odb: $(TOP)/route.sum
 
 # The top's last slew, capacitance and timing misses are repaired on the routed database, timed with the
 # sign-off extraction, in both modes.
-top-eco: $(TOP)/eco.odb
+top-eco: $(TOP)/eco_shift.odb
 
 $(TOP)/eco.sum: $(TOP)/route.odb constraints/drx_top_func.sdc constraints/drx_top_shift.sdc flow/drx_top/setup.tcl \
-  flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
+  flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 $(TOP)/eco.odb: $(TOP)/eco.sum
 	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco.log $(FLOW_DIR)/lib/eco.tcl
 
-$(TOP)/final.sum: $(TOP)/eco.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/finish.tcl \
+# The shift mode's repair follows in a session of its own: its test clock taps and hold.
+$(TOP)/eco_shift.sum: $(TOP)/eco.odb constraints/drx_top_shift.sdc flow/drx_top/setup.tcl flow/drx_top/eco_shift.tcl \
+  flow/lib/eco_route.tcl flow/lib/extract.tcl $(PR_TCL) FORCE
+	$(call digest)
+
+$(TOP)/eco_shift.odb: $(TOP)/eco_shift.sum
+	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_shift.log $(FLOW_DIR)/drx_top/eco_shift.tcl
+
+$(TOP)/final.sum: $(TOP)/eco_shift.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/finish.tcl \
   flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 $(TOP)/final.odb: $(TOP)/final.sum
-	cd $(TOP) && LEVEL=drx_top ROUTED=eco OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log final.log $(FLOW_DIR)/lib/finish.tcl
+	cd $(TOP) && LEVEL=drx_top ROUTED=eco_shift OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log final.log $(FLOW_DIR)/lib/finish.tcl
 
 TOP_SRAMS := $(RX_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist
 

@@ -84,12 +84,11 @@ flat-timing:
 	  else echo "FLAT TIMING PASSED"; fi
 
 # CLOCK PAIRS
-# The table is written from the functional runs at both corners, even where a run misses its slack.
+# The table is written from the runs of both modes at both corners, even where a run misses its slack.
 clock-pairs:
 	-@$(MAKE) --no-print-directory $(FLAT_SPEFS)
-	@$(foreach run,func_slow func_fast,$(call flat_run,$(run),constraints/$(FLAT_LEVEL)_func.sdc,pass);) true
-	python3 scripts/targets/clock_pairs.py --out doc/clock_pairs.rst $(FLAT_DIR)/$(FLAT_LEVEL)_func_slow.pairs \
-	  $(FLAT_DIR)/$(FLAT_LEVEL)_func_fast.pairs
+	@$(foreach run,$(FLAT_RUNS),$(call flat_run,$(run),constraints/$(FLAT_LEVEL)_$(word 1,$(subst _, ,$(run))).sdc,pass);) true
+	python3 scripts/targets/clock_pairs.py --out doc/clock_pairs.rst $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(FLAT_LEVEL)_$(run).pairs)
 
 # KNOWN RISKS
 # Flat timing of the routed top in the functional mode at each corner: the divided clocks at their crossings, the

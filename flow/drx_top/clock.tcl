@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/drx_top/setup.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/clock_report.tcl
+source $::env(FLOW_DIR)/lib/repair.tcl
 
 read_db $out/place.odb
 read_sdc $sdc_func
@@ -8,6 +9,8 @@ unset_case_analysis [get_ports $scan_enable]
 set_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
+# MAX_WIRE_LENGTH (um) bounds the wire that one driver takes in the design repairs.
+set max_wire_length $::env(MAX_WIRE_LENGTH)
 
 # SCAN OUTPUT NETS
 # A partition's chain output keeps the net that drove the top port in the RTL, and its name. Renamed, since a
@@ -39,7 +42,7 @@ foreach pin [get_pins -of_objects [get_cells -hier -filter "ref_name =~ RM_IHPSG
   incr count
 }
 estimate_parasitics -placement
-repair_design -slew_margin 40
+repair_design -slew_margin 40 -max_wire_length $max_wire_length
 detailed_placement
 
 # CLOCK GATE CLONES
@@ -145,7 +148,7 @@ foreach entry $gates {
 puts "clock gate clones: $clones"
 global_connect
 estimate_parasitics -placement
-repair_design -slew_margin 40
+repair_design -slew_margin 40 -max_wire_length $max_wire_length
 detailed_placement
 
 # CLOCK TREES
@@ -202,6 +205,89 @@ foreach net [$block getNets] {
   }
 }
 puts "clock nets over the fanout limit: $split buffers added"
+
+# TREE BUFFERS TO THEIR LOADS
+# The tree builder left many buffers far from what they drive: on top_route_6, 120 covariance registers hung on
+# leaf buffers 600 to 740 um away, at the pocket's mouth, and took 1,979 ps of clock slew at typ; some clk_q and
+# clk_h leaves stood over 1,000 um from their registers. Each tree buffer goes to the centre of its loads, the
+# lowest first, so that each level follows the one below it. A tree's first buffer stays where it is when the
+# clock comes from a test mux, the root or a port: those are the trunks. The tree builder's dummy loads follow
+# their driver.
+proc tree_buffer {inst} {
+  expr {[regexp {^(clkbuf_|delaybuf_|clock_split)} [$inst getName]] && [string match sg13g2_buf* [[$inst getMaster] getName]]}
+}
+proc tree_height {inst} {
+  if {[dict exists $::heights $inst]} { return [dict get $::heights $inst] }
+  set height 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[tree_buffer [$iterm getInst]]} { set height [expr {max($height, 1 + [tree_height [$iterm getInst]])}] }
+  }
+  dict set ::heights $inst $height
+  return $height
+}
+set heights {}
+set tree {}
+foreach inst [$block getInsts] {
+  if {![tree_buffer $inst] || [[$inst findITerm X] getNet] eq "NULL"} continue
+  set upper ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set upper [$iterm getInst] }
+  }
+  if {$upper eq "" || (![tree_buffer $upper] && ![string match *lgcp* [[$upper getMaster] getName]])} continue
+  lappend tree [list [tree_height $inst] $inst]
+}
+set recentred 0
+set travel 0.0
+foreach entry [lsort -integer -index 0 $tree] {
+  set inst [lindex $entry 1]
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  set dummies {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} { lappend dummies [$iterm getInst]; continue }
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+  }
+  if {$loads == 0} continue
+  lassign [$inst getLocation] x0 y0
+  set x [expr {int($sum_x / $loads)}]
+  set y [expr {int($sum_y / $loads)}]
+  $inst setLocation $x $y
+  foreach dummy $dummies { $dummy setLocation $x $y }
+  set travel [expr {$travel + abs($x - $x0) + abs($y - $y0)}]
+  incr recentred
+}
+puts [format "clock tree: %d buffers moved to the centre of their loads, %.0f um in all" $recentred \
+  [ord::dbu_to_microns [expr {int($travel)}]]]
+
+# TEST MUX DRIVE
+# A test mux is a small cell: on top_route_6 the clk_q mux drove the 1,100 um wire to its tree's first buffer, 484 fF
+# at 1.53 ns of slew and 1.29 ns of delay at slow. Where its loads stand more than 100 um away, a strong buffer
+# beside it takes the wire.
+foreach clock {clk_h clk_q clk_link clk_ahb} {
+  set mux [$block findInst u_clock_gen/u_${clock}_mux/u_cell]
+  set net [[$mux findITerm X] getNet]
+  lassign [$mux getLocation] mx my
+  set far 0
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set far [expr {max($far, abs($x - $mx) + abs($y - $my))}]
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  if {[ord::dbu_to_microns $far] <= 100} continue
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins \
+    -location [list [ord::dbu_to_microns $mx] [expr {[ord::dbu_to_microns $my] - 4}]] \
+    -buffer_name ${clock}_mux_drive -net_name ${clock}_mux_drive
+  puts [format "test mux %s: a buffer beside it drives %d loads up to %.0f um away" $clock [llength $pins] \
+    [ord::dbu_to_microns $far]]
+}
 
 # The tree builder knows the die's bounding box only, and puts some buffers and clock gates over the partitions,
 # the SRAMs and the notch. Each is moved just outside the blockage that holds it, on the nearest free side.
@@ -587,6 +673,9 @@ foreach inst [$block getInsts] {
   if {[root_cell [$inst getName]]} { $inst setPlacementStatus PLACED }
 }
 repair_timing -setup -setup_margin 0.05
+# Chains of six or more rebuffer cells that the setup repair strings are taken out again: one of 44 put a clk_core
+# path 3.26 ns over (top_cts_19), and without it the path met with no new hold miss.
+remove_rebuffer_chains 6
 repair_timing -hold -hold_margin 0.08
 detailed_placement
 

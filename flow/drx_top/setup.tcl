@@ -13,10 +13,32 @@ read_kit $macros drx_rx
 # Metal5 straps take a sixth of it. With the kit's adjustment of 0.15 there, global route left 139 edges of overflow
 # (Metal5 107, Metal3 32) in the column x = 1,900 to 2,100 um beside the low SRAM (top_grt_11), at 34% Metal5 use
 # over the whole top. The top reserves 0.05 of Metal5: that routed the same tree stage with no overflow (top_grt_12).
+#
+# WIRE ESTIMATE
+# The platform's layer values come from small designs. On the covariance's long paths the placement estimate read
+# a register's arrival at 27.79 ns where the sign-off extraction of the routed layout read 33.06 ns at slow
+# (top_route_6); capacitance 1.4 times the platform's with 20 ohm vias read 32.87 ns. The estimate before routing
+# takes those values at slow, and the same ratio to the extraction's corner scales at typ and fast (1.12, 1.0 and
+# 0.88 of the rules' nominal), so that repair and the tree's balance see the delays that sign-off sees.
 rename set_layers kit_set_layers
+set wire_scale {slow 1.4 typ 1.25 fast 1.1}
 proc set_layers {} {
   kit_set_layers
   set_global_routing_layer_adjustment Metal5 0.05
+  set layer_rc {Metal2 2.53519E-03 1.69121E-04 Metal3 1.54329E-03 1.82832E-04 Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 8.57431E-05}
+  set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+  foreach corner $corners {
+    set k [dict get $::wire_scale $corner]
+    foreach {layer r c} $layer_rc {
+      set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * $k}]
+    }
+    set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $k}]
+    set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $k}]
+    foreach via {Via1 Via2 Via3 Via4} { set_layer_rc -corner $corner -via $via -resistance 20.0E-3 }
+    set_layer_rc -corner $corner -via TopVia1 -resistance 4.0E-3
+    set_layer_rc -corner $corner -via TopVia2 -resistance 2.2E-3
+  }
 }
 
 # Scan chains: chain 2k+i runs through partition k's chain i and ends in top flops

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/clock_report.tcl
 source $::env(FLOW_DIR)/lib/extract.tcl
+source $::env(FLOW_DIR)/lib/eco_route.tcl
 
 read_db $out/route.odb
 set ::clock_tree_built 1
@@ -19,12 +20,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REPAIR
 # Cells in place before the repair are locked for legalization, so that only new and resized cells move.
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-global_route -start_incremental
+eco_open
+set block [ord::get_db_block]
 
 # SYNC CAPTURE
 # The port skew of clk_core counts the SYNC capture register against the mean over the top's clk_core registers,
@@ -59,73 +56,5 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {![$inst isFixed]} { $inst setPlacementStatus LOCKED }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} { lappend changed $inst }
-}
-
-# Nets whose pins changed lose their wires and are routed again.
-set rerouted 0
-foreach inst [lsort -unique $changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-}
-foreach net [lsort -unique $moved_clock] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "eco: [llength [lsort -unique $changed]] cells new, resized or moved, $rerouted nets to route again"
-global_route -end_incremental
-global_connect
-
-# The router cannot read back all of its own wires: on the top it stopped with DRT-1010 (a non-orthogonal wire) on
-# an untouched tie net at an off-grid SRAM pin, whose stored path is orthogonal. So every signal and clock wire is
-# routed again from the guides, the new nets' from the incremental global route and the rest's from the routed
-# stage's.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
-}
-puts "eco: wires of $cleared nets cleared for detailed route"
-
-# DETAILED ROUTE
-set route_args [list -output_drc $out/eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas -ratio_margin 10
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $out/eco_antennas.rpt
-
-# FILL
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
+eco_close eco $moved_clock
 write_db $out/eco.odb
