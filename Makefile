@@ -17,7 +17,7 @@ TOP_RTL := $(filter-out $(RX_RTL),$(wildcard rtl/*.sv)) $(RX_RTL)
 SYNTH_TCL := flow/lib/synth.tcl flow/lib/abc_delay.script flow/lib/abc_area.script
 PR_TCL := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/report.tcl
 
-.PHONY: test ci-floorplan-check pictures top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-check handoff handoff-drx_rx handoff-drx_top signoff rx-synth rx-floorplan rx-place rx-abstract rx-check rx-check-fault \
+.PHONY: test handoff-check ci-floorplan-check pictures top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-check handoff handoff-drx_rx handoff-drx_top signoff rx-synth rx-floorplan rx-place rx-abstract rx-check rx-check-fault \
   rx-cts rx-grt rx-route rx-final ci-place clean FORCE
 
 rx-synth: $(RX)/synth.v
@@ -256,22 +256,43 @@ $(TOP)/drx_top_final.lef: $(TOP)/drx_top_final_slow.lib
 # GDS, LEF, Liberty per corner, netlist, SPEF and the constraints of both modes, for each level under build/<level>/handoff
 handoff: handoff-drx_rx handoff-drx_top
 
+# The SPEF is written as extracted (typ) and scaled to the slow and fast corners; the LEF gains the antenna areas
+# of the cells behind each pin. $(2) names the LEFs of the cells and macros inside the level.
 define handoff_recipe
 	mkdir -p build/$(1)/handoff
-	cd build/$(1) && LEVEL=$(1) OUT_DIR=$(CURDIR)/build/$(1) $(OPENROAD) -log handoff.log $(FLOW_DIR)/lib/handoff.tcl
+	cd build/$(1) && LEVEL=$(1) CORNERS="slow typ fast" OUT_DIR=$(CURDIR)/build/$(1) $(OPENROAD) -log handoff.log \
+	  $(FLOW_DIR)/lib/handoff.tcl
 	cp build/$(1)/final.gds build/$(1)/handoff/$(1).gds
 	cp build/$(1)/final.v build/$(1)/handoff/$(1).v
-	cp build/$(1)/$(1)_final.lef build/$(1)/handoff/$(1).lef
+	python3 flow/lib/lef_antenna.py build/$(1)/$(1)_final.lef build/$(1)/handoff/pin_loads.txt \
+	  build/$(1)/handoff/$(1).lef $(IHP)/lef/sg13g2_stdcell.lef $(2)
 	for corner in slow fast typ; do cp build/$(1)/$(1)_final_$$corner.lib build/$(1)/handoff/$(1)_$$corner.lib; done
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc build/$(1)/handoff/
 	ls -l build/$(1)/handoff
 endef
 
-handoff-drx_rx: $(RX)/final.gds $(addprefix $(RX)/drx_rx_final_,slow.lib fast.lib typ.lib) flow/lib/handoff.tcl
-	$(call handoff_recipe,drx_rx)
+SRAM_LEF = $(foreach m,$(1),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
 
-handoff-drx_top: $(TOP)/final.gds $(addprefix $(TOP)/drx_top_final_,slow.lib fast.lib typ.lib) flow/lib/handoff.tcl
-	$(call handoff_recipe,drx_top)
+handoff-drx_rx: $(RX)/final.gds $(addprefix $(RX)/drx_rx_final_,slow.lib fast.lib typ.lib) flow/lib/handoff.tcl \
+  flow/lib/lef_antenna.py
+	$(call handoff_recipe,drx_rx,$(call SRAM_LEF,$(RX_SRAMS)))
+
+handoff-drx_top: handoff-drx_rx $(TOP)/final.gds $(addprefix $(TOP)/drx_top_final_,slow.lib fast.lib typ.lib) \
+  flow/lib/handoff.tcl flow/lib/lef_antenna.py
+	$(call handoff_recipe,drx_top,$(call SRAM_LEF,$(TOP_SRAMS)) $(RX)/handoff/drx_rx.lef)
+
+# The LEF antenna writer on a two-pin case, with the areas that the cell LEF gives, and on a load it cannot find.
+handoff-check:
+	mkdir -p build/handoff_check
+	python3 flow/lib/lef_antenna.py tests/cases/lef_antenna_abstract.lef tests/cases/lef_antenna_loads.txt \
+	  build/handoff_check/good.lef $(IHP)/lef/sg13g2_stdcell.lef
+	grep -A3 "PIN data_in" build/handoff_check/good.lef | grep -q "ANTENNAGATEAREA 0.1807 LAYER Metal1"
+	grep -A3 "PIN data_in" build/handoff_check/good.lef | grep -q "ANTENNADIFFAREA 2.0154 LAYER Metal1"
+	grep -A3 "PIN data_out" build/handoff_check/good.lef | grep -q "ANTENNADIFFAREA 0.7086 LAYER Metal1"
+	! python3 flow/lib/lef_antenna.py tests/cases/lef_antenna_abstract.lef tests/faults/lef_antenna_unknown_cell.txt \
+	  build/handoff_check/bad.lef $(IHP)/lef/sg13g2_stdcell.lef > build/handoff_check/bad.log 2>&1
+	grep -q "FAIL.*sg13g2_no_such_cell" build/handoff_check/bad.log
+	@echo "HANDOFF CHECK PASSED"
 
 top-check: $(TOP)/place.odb
 	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log check.log $(CURDIR)/scripts/check_floorplan.tcl

@@ -41,6 +41,9 @@ step model python3 tests/test_model.py
 signoff_step rx_function signoff/drx_rx.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_rx_function -j 8
 signoff_step top_function signoff/drx_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_function -j 8
 
+# HAND-OFF LEF WRITER
+step handoff_check make handoff-check
+
 # PARTITION PLACEMENT
 step rx_place make ci-place
 step floorplan_check make ci-floorplan-check
