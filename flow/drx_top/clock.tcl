@@ -424,6 +424,21 @@ proc register_latency {clock} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# The delay cells of a partition pin go ahead of its feed's last buffer, which keeps driving the pin: the
+# partition's view gives the pin's own capacitance only, and the wire inside the partition to its first clock buffer
+# is up to 0.19 pF. On top_route_6 a delay cell drove that wire with 1.22 ns of slew in flat timing, 1.03 ns of delay
+# that the views do not show, and partition-internal hold from clk_core to clk_q missed by 1.369 ns at slow (review
+# case C1).
+proc feed_input {k clock} {
+  set net [[[[ord::get_db_block] findInst u_rx$k] findITerm $clock] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clock_feed* [[$iterm getInst] getName]]} {
+      return [get_pins "[[$iterm getInst] getName]/A"]
+    }
+  }
+  error "u_rx$k/$clock is not driven by its feed's last buffer"
+}
+
 proc partition_latency {k clock} {
   return [expr {[get_property [get_pins u_rx$k/$clock] arrival_max_rise] + [partition_insertion $clock]}]
 }
@@ -456,7 +471,7 @@ foreach clock {clk_core clk_h clk_q} {
   foreach k {0 1 2 3} {
     set step 0
     while {$common - [partition_latency $k $clock] > 0.05 && $step < 16} {
-      add_delay [list [get_pins u_rx$k/$clock]] [expr {$common - [partition_latency $k $clock]}] clock_balance
+      add_delay [list [feed_input $k $clock]] [expr {$common - [partition_latency $k $clock]}] clock_balance
       incr step
     }
   }
@@ -610,7 +625,7 @@ foreach clock {clk_core clk_h clk_q} {
   foreach k {0 1 2 3} {
     set step 0
     while {$target - [partition_latency $k $clock] > 0.05 && $step < 8} {
-      add_delay [list [get_pins u_rx$k/$clock]] [expr {$target - [partition_latency $k $clock]}] clock_balance
+      add_delay [list [feed_input $k $clock]] [expr {$target - [partition_latency $k $clock]}] clock_balance
       incr step
     }
   }
