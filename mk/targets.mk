@@ -11,7 +11,7 @@ TARGETS_STA := THREADS=$(TARGETS_THREADS) sta -no_init -exit
 RX_CLOCKS := clk_core clk_h clk_q
 TOP_CLOCKS := clk_core clk_h clk_q clk_link clk_ahb
 
-.PHONY: targets flat-timing clock-pairs targets-faults known-risks known-risks-faults integration-tables abstract-vs-flat \
+.PHONY: targets correlation correlation-faults flat-timing clock-pairs targets-faults known-risks known-risks-faults integration-tables abstract-vs-flat \
   top-flat-groups
 
 # EXTRACTION
@@ -144,6 +144,24 @@ abstract-vs-flat:
 
 top-flat-groups:
 	@$(foreach run,func_slow func_fast,$(call flat_run,$(run),$(TOP_FUNC_SDC),pass);) true
+
+# FLOW AGAINST SIGN-OFF
+# The top's last flow stage against its last sign-off run, per clock, setup at slow and hold at fast. The table
+# is written even where a clock lies outside the bound, and the rule then fails.
+SIGNOFF_TOP_DIR ?= build/signoff/drx_top
+
+correlation:
+	python3 scripts/targets/correlation.py --metrics $(TOP)/final.metrics --signoff $(SIGNOFF_TOP_DIR)/timing/func \
+	  --run "$(RUN)" --out runs/top_correlation.rst
+
+# The comparison must fail on a sign-off report that lacks a clock of the flow's.
+correlation-faults:
+	@mkdir -p $(FAULT_DIR)/correlation/slow_1p08V_125C $(FAULT_DIR)/correlation/fast_1p32V_m40C
+	cp tests/faults/correlation_setup.rpt $(FAULT_DIR)/correlation/slow_1p08V_125C/setup.rpt
+	cp tests/faults/correlation_hold.rpt $(FAULT_DIR)/correlation/fast_1p32V_m40C/hold.rpt
+	@$(TARGETS_RUN) $(FAULT_DIR)/correlation.log "clock clk_q has no setup path" python3 scripts/targets/correlation.py \
+	  --metrics tests/faults/correlation_final.metrics --signoff $(FAULT_DIR)/correlation --run fault \
+	  --out $(FAULT_DIR)/correlation.rst
 
 # FAULTS
 # Each script must fail on its bad input, made at run time from the partition and the placed top.

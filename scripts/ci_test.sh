@@ -43,6 +43,7 @@ signoff_step top_function signoff/drx_top.toml --only lock,design,bench,mutants,
 
 # HAND-OFF LEF WRITER
 step handoff_check make handoff-check
+step correlation_faults make correlation-faults
 
 # PARTITION PLACEMENT
 step rx_place make ci-place
