@@ -212,11 +212,20 @@ $(TOP)/eco.sum: $(TOP)/route.odb constraints/drx_top_func.sdc constraints/drx_to
   flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
 	$(call digest)
 
+# One corner a session: design and setup at slow, then hold at fast, since the timer mixes two loaded corners in
+# the divided clocks' latency.
 $(TOP)/eco.odb: $(TOP)/eco.sum
-	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco.log $(FLOW_DIR)/lib/eco.tcl
+	cd $(TOP) && LEVEL=drx_top CORNERS=slow OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco.log $(FLOW_DIR)/lib/eco.tcl
+
+$(TOP)/eco_hold.sum: $(TOP)/eco.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/eco_hold.tcl \
+  flow/lib/eco_route.tcl flow/lib/extract.tcl $(PR_TCL) FORCE
+	$(call digest)
+
+$(TOP)/eco_hold.odb: $(TOP)/eco_hold.sum
+	cd $(TOP) && LEVEL=drx_top CORNERS=fast OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_hold.log $(FLOW_DIR)/lib/eco_hold.tcl
 
 # The shift mode's repair follows in a session of its own: its test clock taps and hold.
-$(TOP)/eco_shift.sum: $(TOP)/eco.odb constraints/drx_top_shift.sdc flow/drx_top/setup.tcl flow/drx_top/eco_shift.tcl \
+$(TOP)/eco_shift.sum: $(TOP)/eco_hold.odb constraints/drx_top_shift.sdc flow/drx_top/setup.tcl flow/drx_top/eco_shift.tcl \
   flow/lib/eco_route.tcl flow/lib/extract.tcl $(PR_TCL) FORCE
 	$(call digest)
 

@@ -1,12 +1,12 @@
-# Repair of the shift mode on the routed top, after the functional repair (flow/lib/eco.tcl), timed with the
-# sign-off extraction. The two modes' constraints cannot share one session.
+# Repair of the shift mode on the routed top, after the functional repairs (flow/lib/eco.tcl at slow, then
+# flow/lib/eco_hold.tcl at fast), timed with the sign-off extraction. The two modes' constraints cannot share one session.
 source $::env(FLOW_DIR)/drx_top/setup.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/clock_report.tcl
 source $::env(FLOW_DIR)/lib/extract.tcl
 source $::env(FLOW_DIR)/lib/eco_route.tcl
 
-read_db $out/eco.odb
+read_db $out/eco_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/drx_top_shift.sdc
 set_propagated_clock [all_clocks]

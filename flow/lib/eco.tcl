@@ -14,8 +14,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
 # EXTRACTION
+# CORNERS names the one corner of this session. With the slow and fast corners in one session the timer mixes them
+# in the divided clocks' latency: on top_route_6 the flow read clk_q setup at -2.080 ns and hold at -1.434 ns where
+# sign-off, one corner at a time, read -0.575 and +0.058 ns (runs/top_correlation.rst), and a session with the
+# slow corner alone read -0.90 ns. So the design and setup repair run here at slow, and hold at fast in a session
+# of its own (flow/lib/eco_hold.tcl).
 extract_corners eco_before
-report_stage eco_before
+report_corner_stage eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REPAIR
@@ -54,7 +59,6 @@ if {$design eq "drx_top"} {
 }
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.03
 
 eco_close eco $moved_clock
 write_db $out/eco.odb

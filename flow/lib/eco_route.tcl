@@ -83,3 +83,19 @@ proc eco_close {stage moved_nets} {
   global_connect
   check_placement -verbose
 }
+
+# Worst slack per path group at the session's one corner (CORNERS): setup at slow, hold at fast.
+proc report_corner_stage {stage} {
+  if {![info exists ::env(CORNERS)] || [llength $::env(CORNERS)] != 1} { error "$stage: one corner expected in CORNERS" }
+  set name $::env(CORNERS)
+  set side [expr {$name eq "fast" ? "min" : "max"}]
+  set lines {}
+  foreach group [lsort [sta::path_group_names]] {
+    if {![llength [get_clocks -quiet $group]]} continue
+    lassign [clock_slack $group $name $side] worst total
+    if {$worst eq ""} continue
+    lappend lines [format "%-10s %s %s WNS %7.3f  TNS %9.3f" $group $name [expr {$side eq "max" ? "setup" : "hold"}] \
+      $worst $total]
+  }
+  puts "$stage:\n[join $lines \n]"
+}
