@@ -187,8 +187,8 @@ $(TOP)/cts.odb: $(TOP)/cts.sum
 	cd $(TOP) && LEVEL=drx_top MAX_WIRE_LENGTH=$(TOP_MAX_WIRE) OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log cts.log $(FLOW_DIR)/drx_top/clock.tcl
 	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log cts_shift.log $(FLOW_DIR)/drx_top/clock_shift.tcl
 
-$(TOP)/grt.sum: $(TOP)/cts.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/global_route.tcl \
-  flow/lib/clock_report.tcl $(PR_TCL) FORCE
+$(TOP)/grt.sum: $(TOP)/cts.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/drx_top/global_route.tcl \
+  flow/lib/global_route.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 # The top's hold is repaired at its clock stage only, where repair keeps setup. With two corners loaded, the global
@@ -196,7 +196,7 @@ $(TOP)/grt.sum: $(TOP)/cts.odb constraints/drx_top_func.sdc flow/drx_top/setup.t
 # took recovery and setup down to -5.0 and -4.4 ns for them (top_grt_4). At 30 congestion rounds the top kept 3
 # edges of overflow beside the tracker's low SRAM (top_grt_13); 100 rounds cleared them on the same tree stage.
 $(TOP)/grt.odb: $(TOP)/grt.sum
-	cd $(TOP) && LEVEL=drx_top HOLD_REPAIR=0 GRT_ITERATIONS=100 OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log grt.log $(FLOW_DIR)/lib/global_route.tcl
+	cd $(TOP) && LEVEL=drx_top HOLD_REPAIR=0 GRT_ITERATIONS=100 OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log grt.log $(FLOW_DIR)/drx_top/global_route.tcl
 
 $(TOP)/route.sum: $(TOP)/grt.odb flow/drx_top/setup.tcl flow/lib/route.tcl $(PR_TCL) FORCE
 	$(call digest)
