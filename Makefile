@@ -187,8 +187,8 @@ $(TOP)/cts.odb: $(TOP)/cts.sum
 	cd $(TOP) && LEVEL=drx_top MAX_WIRE_LENGTH=$(TOP_MAX_WIRE) OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log cts.log $(FLOW_DIR)/drx_top/clock.tcl
 	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log cts_shift.log $(FLOW_DIR)/drx_top/clock_shift.tcl
 
-$(TOP)/grt.sum: $(TOP)/cts.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/global_route.tcl \
-  flow/lib/clock_report.tcl $(PR_TCL) FORCE
+$(TOP)/grt.sum: $(TOP)/cts.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/drx_top/global_route.tcl \
+  flow/lib/global_route.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 # The top's hold is repaired at its clock stage only, where repair keeps setup. With two corners loaded, the global
@@ -196,7 +196,7 @@ $(TOP)/grt.sum: $(TOP)/cts.odb constraints/drx_top_func.sdc flow/drx_top/setup.t
 # took recovery and setup down to -5.0 and -4.4 ns for them (top_grt_4). At 30 congestion rounds the top kept 3
 # edges of overflow beside the tracker's low SRAM (top_grt_13); 100 rounds cleared them on the same tree stage.
 $(TOP)/grt.odb: $(TOP)/grt.sum
-	cd $(TOP) && LEVEL=drx_top HOLD_REPAIR=0 GRT_ITERATIONS=100 OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log grt.log $(FLOW_DIR)/lib/global_route.tcl
+	cd $(TOP) && LEVEL=drx_top HOLD_REPAIR=0 GRT_ITERATIONS=100 OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log grt.log $(FLOW_DIR)/drx_top/global_route.tcl
 
 $(TOP)/route.sum: $(TOP)/grt.odb flow/drx_top/setup.tcl flow/lib/route.tcl $(PR_TCL) FORCE
 	$(call digest)
@@ -212,11 +212,20 @@ $(TOP)/eco.sum: $(TOP)/route.odb constraints/drx_top_func.sdc constraints/drx_to
   flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
 	$(call digest)
 
+# One corner a session: design and setup at slow, then hold at fast, since the timer mixes two loaded corners in
+# the divided clocks' latency.
 $(TOP)/eco.odb: $(TOP)/eco.sum
-	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco.log $(FLOW_DIR)/lib/eco.tcl
+	cd $(TOP) && LEVEL=drx_top CORNERS=slow OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco.log $(FLOW_DIR)/lib/eco.tcl
+
+$(TOP)/eco_hold.sum: $(TOP)/eco.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/eco_hold.tcl \
+  flow/lib/eco_route.tcl flow/lib/extract.tcl $(PR_TCL) FORCE
+	$(call digest)
+
+$(TOP)/eco_hold.odb: $(TOP)/eco_hold.sum
+	cd $(TOP) && LEVEL=drx_top CORNERS=fast OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_hold.log $(FLOW_DIR)/lib/eco_hold.tcl
 
 # The shift mode's repair follows in a session of its own: its test clock taps and hold.
-$(TOP)/eco_shift.sum: $(TOP)/eco.odb constraints/drx_top_shift.sdc flow/drx_top/setup.tcl flow/drx_top/eco_shift.tcl \
+$(TOP)/eco_shift.sum: $(TOP)/eco_hold.odb constraints/drx_top_shift.sdc flow/drx_top/setup.tcl flow/drx_top/eco_shift.tcl \
   flow/lib/eco_route.tcl flow/lib/extract.tcl $(PR_TCL) FORCE
 	$(call digest)
 
