@@ -79,3 +79,10 @@ top_eco_4,drx_top,eco,a5743e0,,,,-2.640,-70.875,-2.522,,0 router markers,before 
 top_route_6,drx_top,route,a5743e0,55836,844353,75,-2.080,-47.184,-1.434,0,0 router markers,layout of record: the corrected lift (top_cts_18) routed and repaired; flow figures with the scan enable free; 3546 hold buffers (6.9% of cell area)
 signoff_top_route_5,drx_top,signoff,3c6a41e,,,,-2.323,,-2.049,,decks run separately,every check but the decks: equivalence, RTL match and gate-level bench fail (11 bank writer registers under the tracker's file clock gate after a lift across gates); power and IR not run
 signoff_top_route_6,drx_top,signoff,a5743e0,,844353,,-1.413,,-1.774,,not run,every check but the decks: SIGNOFF FAIL only on pending rows that the run made stale (equiv, rtl, gatesim, power, ir now pass), with slack, clocks, electrical and record open; 121.6 mW, IR 0.12%
+top_place_18,drx_top,place,4b675e8 (its wire estimate),49050,712863,74,-0.260,-0.419,-0.305,,not run,layer capacitance scaled to the sign-off extraction per corner (1.4 at slow) and 20 ohm vias: setup -0.260 ns at the estimate (top_place_17 +0.006 ns on the platform's values)
+top_cts_19,drx_top,cts,4b675e8 (without its chain removal and wire bound),54237,826646,,-3.005,-14.554,-2.327,,not run,tree buffers moved to the centre of their loads and a buffer at each test mux: clk_q insertion 6.64 ns and setup -1.41 ns at the scaled estimate (top_cts_17 read at the same values: 7.14 ns and -3.25 ns); clk_core -3.005 ns from a chain of 44 rebuffer cells between sync_delayed and restart_count
+top_grt_16,drx_top,grt,4b675e8 (without its chain removal and wire bound),,,,,,,,not run,stopped: its script was edited while the stage ran (invalid command name at line 51); no figures
+top_cts_20,drx_top,cts,4b675e8,54465,832966,,-1.402,-7.338,-2.292,,not run,59 rebuffer cells in 2 chains taken out after the setup repair: clk_core -0.965 ns (top_cts_19 -3.005 ns)
+top_grt_17,drx_top,grt,4b675e8,,,,,,,,not run,stopped with GRT-0228 in repair_timing under incremental global route (edge usage 65535 against 3400)
+top_cts_21,drx_top,cts,2d1ae79,54471,832868,,-1.628,-6.640,-2.292,,not run,a partition pin's delay cells ahead of its feed's last buffer (review case C1): clk_h -0.672 ns and clk_q -1.628 ns at the estimate
+top_grt_18,drx_top,grt,f3f3029,55414,840154,,-1.791,-22.807,-1.813,0,not run,tree stage of top_cts_21; repair on the scaled placement estimate and the top routed globally again after it: no overflow and 4.86 m of wire

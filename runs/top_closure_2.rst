@@ -1,0 +1,85 @@
+Wire estimate, tree buffers and both modes on the routed top
+============================================================
+
+This record follows ``runs/top_closure.rst``. It takes the causes that the sign-off run on top_route_6 left
+(wire estimates lighter than the extraction, far clock leaves, the shift mode unrepaired after routing) into the
+flow, and adds three that the runs of this record found: rebuffer chains, the timer's mix of two loaded corners
+in the divided clocks, and the partition pins' wire that the partition's view leaves out. Every stage runs at
+eight threads on the partition's routed views (rx_route_6), from the third floorplan.
+
+Causes and fixes
+----------------
+
+**Wire estimate.** The top's layer capacitance is now the platform's times 1.4 at slow, 1.25 at typ and 1.1 at
+fast, with 20 ohm vias (4 and 2.2 ohm on the top vias), which matched the sign-off extraction on the covariance's
+worst path of top_route_5 (``runs/top_closure.rst``). Placement then read setup at -0.260 ns (top_place_18)
+where the platform's values had read +0.006 ns (top_place_17). Read at the new values, the old tree stage
+top_cts_17 has clk_q setup at -3.246 ns and insertion 7.14 ns.
+
+**Far clock leaves.** The 1,979 ps of clock slew at typ on top_route_6 is at covariance registers whose leaf
+buffer stood 600 to 740 um away at the pocket's mouth, with 1.02 pF of wire. Sign-off limits clock slew at typ
+only, so slow and fast show nothing there. Listing every clock net of the tree stage with a load more than
+250 um from its driver found the same on the clk_q and clk_h trees (up to 1,340 um) and on the gate subtrees in
+the pocket. The tree stage now moves each tree buffer to the centre of its loads, the lowest level first, and
+leaves only a tree's first buffer below a test mux, the root or a port where it is (1,009 buffers, 91.5 mm in
+all). The clk_q test mux drove 484 fF over 1,100 um at 1.53 ns of slew. A buffer beside each test mux now
+takes that wire.
+
+**Rebuffer chains.** On top_cts_19 the setup repair left 44 one-drive rebuffer cells in one chain between
+``u_clock_gen/sync_delayed`` and ``restart_count[0]``, 5.7 ns of delay and clk_core setup at -3.26 ns. With the
+chains of six or more taken out again (59 cells in 2 chains) the path met and no hold miss came back on it
+(top_cts_20, clk_core -0.965 ns).
+
+**Long nets into the partitions.** The 84 slew misses at the partitions' antenna diodes on top_route_6 are at
+configuration nets that one repair buffer drove over 2.7 mm to all four partitions (0.71 pF, 5.1 ns at the far
+partition). The tree stage's design repairs now bound a driver's wire at 1 mm.
+
+**Two corners in one session.** The flow's final report on top_route_6 read clk_q setup at -2.080 ns and hold at
+-1.434 ns, where sign-off read -0.575 and +0.058 ns. clk_core, clk_ahb and clk_link agreed within 0.1 ns. A
+session with the slow corner alone read clk_q at -0.90 ns on the same SPEF. With slow and fast loaded, the timer
+mixes them in the divided clocks' latency. The routed repair now runs one corner a session: design and setup at
+slow, then hold at fast, then the shift mode, whose only clock is clk_core. The tree and global route stages
+still load both corners.
+
+**Partition pin wire.** Flat timing of top_route_6 missed hold inside ``u_rx0`` by 1.369 ns, from
+``frame_core[46]`` (clk_core) to ``frame_data[46]`` (clk_q). The partition's clk_q pin arrived 1.6 ns after
+its clk_core pin: the last of the top's delay cells on the clk_q feed, a ``dlygate4sd1``, drove the partition's
+internal wire to its first clock buffer, 0.19 pF that the partition's view does not carry, with 1.22 ns of slew
+and 1.03 ns of delay. The delay cells of a partition pin now go ahead of its feed's last buffer, which keeps
+driving the pin.
+
+**Shift mode after routing.** A stage of its own on the routed top reads the shift constraints with the sign-off
+extraction, brings each test mux tree's registers to the mean arrival of the top's registers with delay cells at
+the mux's test input, and repairs hold. Tried on top_route_6's routed database, it added 3 delay cells at the
+clk_link and clk_ahb taps each (the bus registers from 3.88 to 5.64 ns against a mean of 5.76 ns), 61 hold
+buffers, and routed to 0 markers; the flow's shift hold went from -0.905 to +0.022 ns.
+
+**Incremental global route.** The global route stage of top_cts_20 stopped in ``repair_timing`` with::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (255, 151) usage=65535 limit=3400
+
+an underflowed edge count under incremental global routing. The top's stage now repairs on the scaled placement
+estimate and routes the whole top globally again after the repair, at the stage's 100 congestion rounds.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changed
+     - result
+   * - top_place_18
+     - wire estimate scaled to the extraction
+     - setup -0.260 ns at the estimate
+   * - top_cts_19, top_grt_16
+     - tree buffers to their loads, test mux buffers
+     - clk_q setup -1.406 ns and insertion 6.64 ns at the estimate; clk_core -3.005 ns from a rebuffer chain.
+       The global route stage stopped when its script was edited during the run.
+   * - top_cts_20, top_grt_17
+     - rebuffer chains taken out, 1 mm wire bound
+     - clk_core -0.965 ns, clk_h -0.790 ns, clk_q -1.402 ns at the estimate; global route stopped with GRT-0228
+   * - top_cts_21
+     - partition pins driven by their feed's last buffer
+     - clk_h -0.672 ns, clk_q -1.628 ns at the estimate

@@ -75,18 +75,19 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs (`scripts/ci_test.sh`): model self-test, `signoff run --only lock,design,bench,mutants,coverage` on both levels, synthesis, floorplan and placement of `drx_rx`, the floorplan and scan check, and `signoff run --early` on both levels |
+| `make test` | the test command that CI runs (`scripts/ci_test.sh`): model self-test, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the hand-off LEF writer and the timing comparison on their cases, synthesis, floorplan and placement of `drx_rx`, the floorplan and scan check, and `signoff run --early` on both levels |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make rx-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make rx-final`, `make top-final` | a level through clock trees, routing, fill and GDS (the top reads the routed partition's views) |
-| `make top-eco` | the top's repair on its routed database (slew, capacitance, setup and hold), timed with the sign-off extraction and corners, and routed again |
+| `make top-eco` | the top's repair on its routed database, timed with the sign-off extraction one corner a session: slew, capacitance and setup at slow, hold at fast, then the shift mode's test clock taps and hold; each routed again |
 | `make clock-plan` | the clock plan's arrival table (`doc/clock_plan_table.rst`) from the routed top at both corners |
 | `make known-risks`, `make integration-tables`, `make abstract-vs-flat` | the known risks' paths (`doc/known_risks.rst`), the generated tables of `doc/integration.rst`, and the partition views against flat timing |
-| `make handoff` | the hand-off views of both levels under `build/<level>/handoff`: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of both modes |
+| `make handoff` | the hand-off views of both levels under `build/<level>/handoff`: GDS, LEF with each pin's antenna areas, Liberty per corner, netlist, SPEF as extracted and scaled to the slow and fast corners, and the SDC of both modes |
+| `make correlation` | the flow's last timing report against the last sign-off run, per clock, setup at slow and hold at fast, in `runs/top_correlation.rst` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the own scripts (hours) |
 | `make targets`, `make flat-timing`, `make clock-pairs` | own scripts for insertion, skew, crossing skew, hold-buffer area, utilization, channels, flat timing across both levels, and the clock-pair table in `doc/clock_pairs.rst` |
 | `make scan-sim`, `make xcheck` | scan shift simulation through every chain of the final netlists, and the four-state Icarus run of the top |
-| `make targets-faults`, `make sim-faults`, `make rx-check-fault` | each own check run on its bad input, where it must fail |
+| `make targets-faults`, `make sim-faults`, `make rx-check-fault`, `make correlation-faults`, `make handoff-check` | each own check run on its bad input, where it must fail (the last two also run in CI) |
 | `make rx-abstract` | the placed partition's views, for a top placement ahead of the partition's routing |
 | `make pictures` | the layout pictures in `runs/` |
 | `signoff run signoff/drx_top.toml --only design,bench` | the top-level bench on the RTL |
