@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Adds antenna areas to a level's abstract LEF for the hand-off.
-
-OpenROAD's abstract of a routed level carries no antenna values, so the level above cannot see the gates behind an
-input pin nor the diffusion behind an output. For each pin this sums, over the cells and macros on the pin's net
-inside the level, the gate area of the inputs and the diffusion area of the outputs and antenna diodes, from their
-LEFs, and writes them into the pin as ANTENNAGATEAREA and ANTENNADIFFAREA on Metal1.
-
-Usage: lef_antenna.py ABSTRACT_LEF PIN_LOADS OUT_LEF CELL_LEF...
-PIN_LOADS has one line per pin and connection: "<pin> <master> <master pin>", or "<pin> none none" for a pin whose
-net reaches no cell. Any line it cannot read, or a master or pin missing from the cell LEFs, fails the run.
-"""
 import re
 import sys
 from collections import defaultdict
@@ -39,9 +28,11 @@ def read_cell_areas(paths):
     return areas
 
 
+# The abstract of a routed level carries no antenna values. Each pin gets the gate area of the inputs and the
+# diffusion area of the outputs and diodes on its net inside the level, summed from their LEFs, on Metal1.
 def main():
     if len(sys.argv) < 5:
-        sys.exit(__doc__)
+        sys.exit("usage: lef_antenna.py ABSTRACT_LEF PIN_LOADS OUT_LEF CELL_LEF...")
     abstract, loads_path, out, cell_lefs = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
     areas = read_cell_areas(cell_lefs)
     totals = defaultdict(lambda: {"gate": 0.0, "diff": 0.0})

@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Flow timing against sign-off timing, per clock, in the functional mode.
-
-The flow's last stage (flow/lib/finish.tcl, report_stage) times the routed level with the sign-off extraction and
-writes each path group's worst setup slack at slow and worst hold slack at fast into final.metrics. Sign-off
-writes the worst paths of each group into timing/func/CORNER/setup.rpt and hold.rpt. This script puts the two
-side by side, and passes a clock whose flow and sign-off slacks lie within 2% of its period of each other.
-
-Usage: correlation.py --metrics FINAL_METRICS --signoff SIGNOFF_TIMING_FUNC_DIR --run NAME --out RST
-A missing file, a clock missing from either side or a line it cannot read fails the run.
-"""
 import argparse
 import os
 import re
