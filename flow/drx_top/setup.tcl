@@ -47,3 +47,9 @@ foreach index {0 1 2 3 4 5 6 7} {
   lappend scan_chains [list u_rx[expr {$index / 2}]/scan_out\[[expr {$index % 2}]\] scan_out\[$index\]]
 }
 set scan_enable scan_en
+# Sources of the crossings that sign-off's crossing check follows: none ends a scan chain, since it would then
+# drive a scan output port (top_route_7 ended chains 1 and 4 on bus_wdata and read_gray).
+set scan_end_barred {u_ahb_slave/bus_request* u_ahb_slave/bus_offset* u_ahb_slave/bus_wdata* u_ahb_slave/bus_write*
+  u_link_queue/flush_ack* u_link_queue/flush_request* u_link_queue/link_flag* u_link_queue/publish_gray*
+  u_link_queue/publish_pointer* u_link_queue/read_gray* u_link_queue/read_pointer* u_regs/bus_ack* u_regs/bus_rdata*
+  u_regs/bus_error* u_reset_ctrl/core_reset_n*}

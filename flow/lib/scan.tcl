@@ -46,7 +46,8 @@ proc drive_port {port net} {
 
 # Stitches the placed scan flops into one chain for each {source sink} pair: the source is the port or pin that
 # feeds the chain and the sink the output port that it ends on. No chain ends on a synchronizer's first stage, which would
-# let a shift reach the crossing's unsynchronized side.
+# let a shift reach the crossing's unsynchronized side, nor on a register that a level names in scan_end_barred: the
+# crossing check reads a crossing's source that drives a scan output port as a crossing into a port.
 proc source_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -54,6 +55,14 @@ proc source_net {name} {
   set split [string last / $name]
   set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
   return [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+}
+
+proc chain_end_barred {name} {
+  if {[string match */stage1* $name]} { return 1 }
+  foreach pattern [expr {[info exists ::scan_end_barred] ? $::scan_end_barred : {}}] {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
 }
 
 proc stitch_chains {chains enable} {
@@ -68,9 +77,10 @@ proc stitch_chains {chains enable} {
     lassign $chain source sink
     set members [lrange $flops [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
     if {$index % 2} { set members [lreverse $members] }
-    while {[string match */stage1* [[lindex $members end] getName]]} {
-      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
-    }
+    set last [expr {[llength $members] - 1}]
+    while {$last >= 0 && [chain_end_barred [[lindex $members $last] getName]]} { incr last -1 }
+    if {$last < 0} { error "no flop of the chain to $sink may end it" }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
     set previous [source_net $source]
     foreach inst $members {
