@@ -83,3 +83,100 @@ Runs
    * - top_cts_21
      - partition pins driven by their feed's last buffer
      - clk_h -0.672 ns, clk_q -1.628 ns at the estimate
+   * - top_grt_18
+     - repair on the scaled estimate, global route again after it
+     - no overflow, 4.86 m of wire
+   * - top_route_7
+     - routed, then the repair one corner a session, each routed again
+     - 0 router markers and no antenna violation after each of the three repairs
+
+top_route_7 is built by ``make top-final`` at commit f3f3029 (the tree stage top_cts_21, global route
+top_grt_18). Its routed repair changed 10 cells at slow (the setup misses left are the dividers', which sizing
+cannot reach), 85 at fast for hold, and in the shift session added 8 delay cells at the clk_h, clk_link and
+clk_ahb test taps and 51 hold buffers. The shift session read a mean arrival of 4.85 ns over the top's
+registers, against 5.76 ns on top_route_6.
+
+Sign-off and own scripts
+------------------------
+
+Sign-off ran every check but the decks on top_route_7. A second run of the slack, crossing, clock, electrical
+and record checks with the pending list below found nothing outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_route_6
+     - top_route_7
+   * - setup, functional, slow
+     - -1.413 ns, 15 endpoints
+     - -0.769 ns, 4 endpoints (paths into the dividers, C4)
+   * - hold, functional, slow
+     - -0.062 ns, 1 endpoint
+     - -0.756 ns, 62 endpoints (scan steps from the link queue into the tracker)
+   * - hold and output hold, shift
+     - -1.774 ns and -1.185 ns
+     - pass
+   * - port skew, shift, clk_core
+     - 1.786 ns
+     - 0.855 ns (limit 1.2)
+   * - clock slew, typ
+     - 1,979 ps on 120 pins
+     - 383 ps on 25 pins
+   * - slew and capacitance misses, slow
+     - 84 and 33
+     - 27 and 0
+   * - crossings
+     - pass
+     - two chain ends on crossing sources
+   * - insertion clk_core, clk_h, clk_q (own script)
+     - 5.231, 5.828, 6.718 ns
+     - 5.364, 5.171, 5.585 ns
+   * - skew clk_h, clk_q (own script)
+     - 0.670, 1.454 ns
+     - 0.760, 1.249 ns
+   * - hold buffers
+     - 6.86%
+     - 5.22%
+   * - flat setup at slow, clk_core and clk_q
+     - -1.081, -0.363 ns
+     - -0.781, -0.730 ns
+   * - flat hold at slow, clk_core and clk_q
+     - -0.203, -1.369 ns
+     - -0.776, -0.773 ns
+   * - flat recovery at slow
+     - -0.678 ns
+     - +0.063 ns
+   * - flat shift hold, slow and fast
+     - -1.680, -0.999 ns
+     - -0.528, -0.319 ns
+   * - power
+     - 121.6 mW
+     - 121.3 mW
+
+Equivalence, the RTL match, the gate-level bench, LVS, routing, antennas, the grid, IR drop (static) and
+placement pass on top_route_7 as on top_route_6. ``make scan-sim`` passes (8 chains, 15,185 flops) and
+``make xcheck`` passes.
+
+The own script's crossing skew fell from 6.069 to 0.566 ns mostly because the new placement's chains no longer
+step from the covariance into ``divider_h``. The only clk_core to clk_q register paths left at the top start at
+``u_clock_gen/reset_delayed``.
+
+The deck run on top_route_6 ended after 3 h 10 min with 862 rules passed and 0 markers outside the partitions
+and SRAMs. The 762 well and Metal1 markers of top_route_3 are gone with the row halos. The deck run on
+top_route_7 started at the end of the run and had not ended when this was written.
+
+Open
+----
+
+- Hold at slow. The routed hold repair ran at fast alone and missed the slow corner's hold on 62 scan steps
+  from the link queue into the tracker. The slow session now repairs hold too, but no layout has been built with
+  it.
+- Crossings. Two chains end on crossing sources (``read_gray[1]`` and ``bus_wdata``), which then drive a scan
+  output port. The stitching now keeps such registers off the chain ends, also not yet in a built layout.
+- The dividers' setup (C4), and hold between the partition's clocks in flat timing (C1). The new feed ends took
+  the worst such path at slow from -1.369 ns (clk_core to clk_q) to -0.573 ns (clk_h to clk_q), and
+  clk_core to clk_q to -0.015 ns.
+- The flow's last report still loads both corners, so its clk_h and clk_q figures stay about 1 ns off
+  sign-off's (``runs/top_correlation.rst``); the tree and global route stages load both corners too.
+- Slew on the covariance's high-fanout nets and at the covariance SRAMs' B_MEN pins.
