@@ -12,23 +12,22 @@ and clk_ahb asynchronous), two modes (functional and scan shift), 13 SRAMs.
 ![Routed top level: partitions (light), SRAMs (grey), top units by colour, buffers and delay cells (dark)](runs/drx_top_final.png)
 
 The design is **not signed off**. The partition `drx_rx` is routed to GDS and its full `signoff run`
-passes (SIGNOFF PASS, both modes, three corners). Its figures are those of rx_route_7, built at the flow's
-pinned eight threads, and a rebuild from an empty build folder gave the same GDS and the same sign-off
-figures. The top `drx_top` is routed to GDS on its third floorplan and clock plan with no router marker
-(top_route_6, built at commit a5743e0). Its sign-off run without the deck checks fails on timing, clocks and
-electrical checks. A deck run on the layout before it (top_route_5), which has the same floorplan and rows,
-had not ended after 2 h 43 min at this commit, so the third floorplan has no DRC figure yet. The misses stand in
-`signoff/pending` with their figures, and "Open items" below gives their causes. The RTL is frozen at commit
-527feca, with one change since (a4a823e, the clock generator's restart), both recorded in
-`runs/rtl_freeze.rst`.
+passes (SIGNOFF PASS, both modes, three corners), with `--release` too. Its figures are those of rx_route_7,
+built at the flow's pinned eight threads, and a rebuild from an empty build folder gave the same GDS and the
+same sign-off figures. The top `drx_top` is routed to GDS on its third floorplan with no router marker
+(top_route_7, built by `make top-final` at commit f3f3029). Its sign-off run without the deck checks passes 25
+checks and leaves setup, hold, clock slew, electrical and crossing misses, which stand in `signoff/pending`
+with their figures; "Open items" below gives their causes. The deck checks pass on top_route_6, which has the
+same floorplan and rows, and had not ended on top_route_7 at this commit. The RTL is frozen at commit 527feca,
+with one change since (a4a823e, the clock generator's restart), both recorded in `runs/rtl_freeze.rst`.
 
 ## Targets and results
 
 Bench figures come from `signoff run signoff/drx_top.toml --only bench` on commit 7c3888e; partition layout
 figures from its recorded sign-off run on the layout of rx_route_6 (`runs/signoff.csv`), which rx_route_7
-repeats; top layout figures from the top's sign-off run on top_route_6 (built at commit a5743e0, every check but
-the decks) and from the own scripts (`make targets`) on the same layout. The deck figures come from
-top_route_5 or top_route_3 as named. All runs are listed in `runs/runs.csv`, with their records in `runs/`.
+repeats; top layout figures from the top's sign-off run on top_route_7 (built at commit f3f3029, every check but
+the decks) and from the own scripts (`make targets`, `make scan-sim`) on the same layout. The deck figure comes
+from top_route_6. All runs are listed in `runs/runs.csv`, with their records in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -50,22 +49,22 @@ top_route_5 or top_route_3 as named. All runs are listed in `runs/runs.csv`, wit
 | partition hold buffers | < 10% of cell area | 790 cells, 2.85% | rx_route_6, own script |
 | partition static IR drop | <= 1.5% | 0.05% | rx_route_6, sign-off |
 | partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_6, sign-off |
-| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_6 |
-| top setup, slow corner | >= 0 | -1.413 ns, 15 of 9,668 endpoints (dividers and covariance) | top_route_6, sign-off |
-| top hold | >= 0 | functional -0.062 ns at slow (one scan input); shift mode -1.774 ns at slow on 178 endpoints | top_route_6, sign-off |
-| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.23, 5.83, 6.72 ns | top_route_6, own clock script |
-| top skew within a domain | <= 0.8 ns | clk_h 0.67 ns, clk_q 1.45 ns, others under 0.07 ns | top_route_6, own clock script |
-| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 6.07 ns | top_route_6, own clock script |
-| top hold buffers | < 10% of cell area | 3,546 cells, 6.86% | top_route_6, own script |
-| top channels | <= 30 um | 20.64 um | top_route_6, own script |
-| top router markers and antennas | 0 | 0 and 0 | top_route_6, router and sign-off |
-| top equivalence and gate-level bench | pass | pass | top_route_6, sign-off |
-| scan shift through every chain | pass | 8 chains, 15,185 flops, zeros, ones and a random pattern | top_route_6 and rx_route_7, `make scan-sim` |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_7 |
+| top setup, slow corner | >= 0 | -0.769 ns, 4 of 9,683 endpoints (paths into the dividers) | top_route_7, sign-off |
+| top hold | >= 0 | functional -0.756 ns at slow on 62 scan steps (link queue into tracker); shift mode passes | top_route_7, sign-off |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.36, 5.17, 5.59 ns | top_route_7, own clock script |
+| top skew within a domain | <= 0.8 ns | clk_h 0.76 ns, clk_q 1.25 ns, others under 0.1 ns | top_route_7, own clock script |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.566 ns | top_route_7, own clock script |
+| top hold buffers | < 10% of cell area | 2,692 cells, 5.22% | top_route_7, own script |
+| top channels | <= 30 um | 20.64 um | top_route_7, own script |
+| top router markers and antennas | 0 | 0 and 0 | top_route_7, router and sign-off |
+| top equivalence and gate-level bench | pass | pass | top_route_7, sign-off |
+| scan shift through every chain | pass | 8 chains, 15,185 flops, zeros, ones and a random pattern | top_route_7 and rx_route_7, `make scan-sim` |
 | no unknown control output after reset, four-state | pass | pass | RTL, `make xcheck` |
-| top static IR drop | <= 1.5% | VDD 0.12%, VSS 0.12% | top_route_6, sign-off |
-| top LVS | clean | 13 of 13 | top_route_6, sign-off |
-| top DRC | clean | 762 markers on top_route_3 (well spacing at the pocket's edges, Metal1 spacing at one SRAM); the deck run on top_route_5 had not ended at this commit | top_route_3 and top_route_5, sign-off |
-| top power | | 121.6 mW | top_route_6, sign-off |
+| top static IR drop | <= 1.5% | VDD 0.11%, VSS 0.10% | top_route_7, sign-off |
+| top LVS | clean | 13 of 13 | top_route_7, sign-off |
+| top DRC | clean | 0 markers, 862 rules (density not checked) on top_route_6; not finished on top_route_7 | top_route_6, sign-off |
+| top power | | 121.3 mW | top_route_7, sign-off |
 
 ## Using it
 
@@ -110,45 +109,38 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 ## Open items
 
 Every miss of a check stands in `signoff/pending` with its figure. The figures there and in the table above
-come from the top's layout of record, top_route_6 (built at commit a5743e0, records in `runs/top_closure.rst`,
-earlier floorplans in `runs/top_clock_plan.rst` and `runs/top_route.rst`). `make top-final` builds it from the
-committed files, and `make signoff` runs through both levels.
+come from the top's layout of record, top_route_7 (built at commit f3f3029, record in
+`runs/top_closure_2.rst`, earlier layouts in `runs/top_closure.rst`, `runs/top_clock_plan.rst` and
+`runs/top_route.rst`). `make top-final` builds the top from the committed files. Two flow fixes landed after
+top_route_7 and are in no built layout yet: hold repair at the slow corner on the routed top, and scan chains
+that never end on a crossing's source.
 
-On top_route_6, by cause:
+On top_route_7, by cause:
 
-- Setup. 15 functional endpoints miss by up to 1.413 ns at slow: the dividers at the clock root take paths
-  from registers at the common latency (review case C4, whose fix is pre-decoded divider inputs), and the
-  covariance's longest paths. The stages before routing estimate the covariance's wires about 19% lighter
-  than the sign-off extraction does, and the repair on the routed database can only resize
-  (`runs/top_closure.rst`).
-- Shift mode. The repair on the routed database times the functional mode only, and the clk_h, clk_q and
-  clk_ahb test clock taps were sized on estimated wires. The bus registers take clk_core 1.79 ns ahead of the
-  mean, so shift hold misses by 1.774 ns at 178 endpoints and output hold by 1.185 ns at the bus read ports.
-- Clocks. The trees balance to 4.99 ns on estimated wires at the tree stage and reach 5.23, 5.83 and 6.72 ns
-  routed, where the test muxes drive 0.4 to 0.5 pF. clk_q spreads 1.45 ns, and the dividers at the root stand
-  6.07 ns ahead of the latest clk_q registers at their crossings. The clock balance brings clk_core to the
-  common latency with delay cells and the divided trees with buffers and wire, so the two drift apart by
-  about 0.6 ns at fast. Clock slew reads 1,979 ps at typ on 120 covariance pins, which the slow and fast
-  corners pass; it is not traced.
-- Electrical. The partitions' antenna diodes sit at the far ends of long nets into the partitions (84 pins
-  over the slew limit at slow), and the repair's wire buffers drive up to 619 fF.
-- DRC. A deck run on top_route_5, which has the same floorplan and rows, had not ended after 2 h 43 min, and
-  the decks have not run on top_route_6. The last DRC figure is top_route_3's 762 markers, whose row halos
-  the third floorplan changed.
-- Core reset. On a scratch layout of the same floorplan (top_route_4), hold repair put delay cells into the
-  core reset's buffer tree and recovery then missed by 0.664 ns. top_route_6 passes recovery and removal, but
-  the distribution is still an untimed buffer tree.
-- Review case C1: each partition's three clock pins have feeds of their own, balanced at the slow corner
-  only. Flat timing of top_route_6 reads hold inside partition 0 at -1.369 ns at slow and -0.585 ns at fast
-  on its internal crossings, where the partition's views read +0.012 and -0.010 ns, against the 0.24 ns that
-  the review worked out. It also reads the partitions' reset recovery at -0.678 ns at slow, where the views
-  read +0.097 ns (`runs/top_abstract_vs_flat.rst`). The partition's constraints need a margin between its
-  clocks and the top a shared feed, and the partition must then be hardened again.
+- Setup. 4 functional endpoints miss by up to 0.769 ns at slow, all into the dividers at the clock root from
+  registers at the common latency of 5.37 ns (review case C4). The fix is a lower common latency.
+- Functional hold at slow. 62 scan steps from the link queue into the tracker (clk_link to clk_q) miss by up to
+  0.756 ns at slow and 0.410 ns at fast, since the routed hold repair ran at the fast corner only. The shift
+  mode passes.
+- Crossings. Two chains end on crossing sources (`read_gray[1]`, `bus_wdata`), which then drive scan output
+  ports.
+- Clocks. Insertion is 5.36 ns for clk_core against 5.1, and clk_q spreads 1.25 ns. Clock slew reads 383 ps at
+  typ on 25 bank writer registers that hang on a clk_q trunk net.
+- Electrical. 27 pins over the slew limit at slow on the covariance's high-fanout nets and its SRAMs' B_MEN
+  pins. The repair on the routed database can only resize.
+- DRC. The decks had not ended on top_route_7. top_route_6, with the same floorplan and rows, passes.
+- Review case C1. Flat timing reads hold between the partitions' own clocks at -0.573 ns at slow and -0.342 ns
+  at fast (`runs/top_abstract_vs_flat.rst`), where the partition's views pass. The partition's constraints
+  need a margin between its clocks, or the top a shared feed, and the partition must then be hardened again.
+- Flow against sign-off. The routed repair runs one corner a session, but the flow's last report, the tree
+  stage and global route load both corners, and the timer then mixes them in the divided clocks' latency. The
+  last report reads clk_h and clk_q about 1 ns worse than sign-off (`runs/top_correlation.rst`).
 - Three top mutants survive, each with its reason: the link reset synchronizer's first stage (its only
   effect is a flush about 16 ns shorter, which no specified behaviour fixes), the tracker start held at 0 and
   the bank writer's swap pulse reset (both redundant with other logic, so no port can tell them apart).
 - Both levels are above their planned cell counts (23,958 against 18,000 and 39,081 against 14,500), inside
   the ceiling of 1.5 times the locked size.
-- Release 1.0 is not made. The hand-off documents (`doc/integration.rst`, `doc/known_risks.rst`,
-  `doc/clock_pairs.rst`, `runs/top_abstract_vs_flat.rst`) are generated from top_route_6, which is not signed
-  off, and the clock-pair table covers the functional mode only.
+- Release 1.0 is not made, since the top is not signed off and `make signoff` has not run end to end on a clean
+  checkout. The partition's release run passes (`runs/release.rst`). The hand-off views (`make handoff`) and
+  documents (`doc/integration.rst`, `doc/known_risks.rst`, `doc/clock_pairs.rst` with both modes,
+  `runs/top_abstract_vs_flat.rst`) come from top_route_7.
