@@ -113,7 +113,7 @@ and record checks with the pending list below found nothing outside it.
      - -0.769 ns, 4 endpoints (paths into the dividers, C4)
    * - hold, functional, slow
      - -0.062 ns, 1 endpoint
-     - -0.756 ns, 62 endpoints (scan steps from the link queue into the tracker)
+     - -0.756 ns, 62 endpoints (ADC inputs into the partitions, one scan step into the tracker)
    * - hold and output hold, shift
      - -1.774 ns and -1.185 ns
      - pass
@@ -169,8 +169,8 @@ top_route_7 started at the end of the run and had not ended when this was writte
 Open
 ----
 
-- Hold at slow. The routed hold repair ran at fast alone and missed the slow corner's hold on 62 scan steps
-  from the link queue into the tracker. The slow session now repairs hold too, but no layout has been built with
+- Hold at slow. The routed hold repair ran at fast alone and missed the slow corner's hold on 60 ADC inputs into
+  the partitions and a scan step from the link queue into the tracker. The slow session now repairs hold too, but no layout has been built with
   it.
 - Crossings. Two chains end on crossing sources (``read_gray[1]`` and ``bus_wdata``), which then drive a scan
   output port. The stitching now keeps such registers off the chain ends, also not yet in a built layout.

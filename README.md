@@ -51,7 +51,7 @@ from top_route_6. All runs are listed in `runs/runs.csv`, with their records in 
 | partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_6, sign-off |
 | top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_7 |
 | top setup, slow corner | >= 0 | -0.769 ns, 4 of 9,683 endpoints (paths into the dividers) | top_route_7, sign-off |
-| top hold | >= 0 | functional -0.756 ns at slow on 62 scan steps (link queue into tracker); shift mode passes | top_route_7, sign-off |
+| top hold | >= 0 | functional -0.756 ns at slow on 62 endpoints (ADC inputs into the partitions, one scan step into the tracker); shift mode passes | top_route_7, sign-off |
 | top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.36, 5.17, 5.59 ns | top_route_7, own clock script |
 | top skew within a domain | <= 0.8 ns | clk_h 0.76 ns, clk_q 1.25 ns, others under 0.1 ns | top_route_7, own clock script |
 | top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.566 ns | top_route_7, own clock script |
@@ -119,9 +119,9 @@ On top_route_7, by cause:
 
 - Setup. 4 functional endpoints miss by up to 0.769 ns at slow, all into the dividers at the clock root from
   registers at the common latency of 5.37 ns (review case C4). The fix is a lower common latency.
-- Functional hold at slow. 62 scan steps from the link queue into the tracker (clk_link to clk_q) miss by up to
-  0.756 ns at slow and 0.410 ns at fast, since the routed hold repair ran at the fast corner only. The shift
-  mode passes.
+- Functional hold at slow. 62 endpoints miss, the ADC data and frame inputs into the partitions by up to
+  0.539 ns and a scan step from the link queue into the tracker (clk_link to clk_q) by 0.756 ns, since the
+  routed hold repair ran at the fast corner only. The shift mode passes.
 - Crossings. Two chains end on crossing sources (`read_gray[1]`, `bus_wdata`), which then drive scan output
   ports.
 - Clocks. Insertion is 5.36 ns for clk_core against 5.1, and clk_q spreads 1.25 ns. Clock slew reads 383 ps at
