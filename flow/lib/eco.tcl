@@ -16,9 +16,9 @@ set block [ord::get_db_block]
 # EXTRACTION
 # CORNERS names the one corner of this session. With the slow and fast corners in one session the timer mixes them
 # in the divided clocks' latency: on top_route_6 the flow read clk_q setup at -2.080 ns and hold at -1.434 ns where
-# sign-off, one corner at a time, read -0.575 and +0.058 ns (runs/top_correlation.rst), and a session with the
-# slow corner alone read -0.90 ns. So the design and setup repair run here at slow, and hold at fast in a session
-# of its own (flow/lib/eco_hold.tcl).
+# sign-off, one corner at a time, read -0.575 and +0.058 ns, and a session with the slow corner alone read
+# -0.90 ns. So design, setup and hold are repaired here at slow, and hold again at fast in a session of its own
+# (flow/lib/eco_hold.tcl).
 extract_corners eco_before
 report_corner_stage eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -59,6 +59,9 @@ if {$design eq "drx_top"} {
 }
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.02
+# Hold at slow as well: on top_route_7, whose routed hold repair ran at fast alone, 62 scan steps from the link
+# queue into the tracker missed hold by up to 0.756 ns at slow and 0.410 ns at fast.
+repair_timing -hold -hold_margin 0.03
 
 eco_close eco $moved_clock
 write_db $out/eco.odb
