@@ -221,8 +221,8 @@ the requirements, the plan and the specification.
        inside partition 0 read -1.369 ns at slow and -0.585 ns at fast,
        partly because a delay cell drove the partition's internal clock
        wire, which its view leaves out. With each pin driven by its feed's
-       last buffer (top_route_7) the worst reads -0.573 ns at slow (clk_h
-       to clk_q) and -0.342 ns at fast, still more than worked out here.
+       last buffer (top_route_8) the worst reads -0.556 ns at slow (clk_h
+       to clk_q) and -0.327 ns at fast, still more than worked out here.
      - flat timing of the routed top (``make flat-timing``,
        ``runs/top_abstract_vs_flat.rst``)
    * - C2
@@ -250,9 +250,9 @@ the requirements, the plan and the specification.
        L = 4.7 ns.
      - moderate
      - Open at L = 4.7 ns: timing repair on these paths, and pre-decoded
-       divider inputs if it cannot close them. On top_route_7, at a common
+       divider inputs if it cannot close them. On top_route_8, at a common
        latency of 5.37 ns, the paths from restart_count into divider_h miss
-       by 0.769 ns at slow, and sizing on the routed top cannot reach them.
+       by 0.748 ns at slow, and sizing on the routed top cannot reach them.
        A pre-decoded input registered at the root still takes a path from
        L, so the fix is a lower common latency.
      - sign-off setup on the routed top

@@ -89,3 +89,5 @@ top_grt_18,drx_top,grt,f3f3029,55414,840154,,-1.791,-22.807,-1.813,0,not run,tre
 top_route_7,drx_top,route,f3f3029,55602,842725,,-0.769,,-0.756,0,0 router markers,layout of record: top_grt_18 routed to 0 markers; routed repair one corner a session (setup at slow: 10 cells; hold at fast: 85 cells; shift: 8 delay cells at the test taps and 51 hold buffers) each routed again to 0 markers with no antenna violation; WNS and hold from sign-off; 2692 hold buffers (5.22%)
 signoff_top_route_7,drx_top,signoff,f3f3029,,842725,,-0.769,,-0.756,,not run,every check but the decks: 25 pass; setup -0.769 ns at 4 endpoints (dividers C4); functional hold -0.756 ns at 62 endpoints (60 ADC inputs into the partitions up to -0.539 ns, one scan step into the tracker); shift hold and output hold pass; clock slew 383 ps at typ on 25 pins; 27 slew misses; crossings fail on two chain ends; 121.3 mW
 drc_top_route_6,drx_top,signoff,a5743e0,,,,,,,,0 markers,deck run of top_route_6 (--only drc): 862 rules pass in 3 h 10 min, outside the partitions and SRAMs, which are checked in their own runs; density not checked
+top_route_8,drx_top,route,015571a,55683,844061,,-0.748,,0.046,0,0 router markers,layout of record: top_route_7's routed database with hold repaired at slow in the slow session too (165 hold buffers) before the fast and shift sessions; each routed again to 0 markers with no antenna violation; WNS and hold from sign-off; 2775 hold buffers (5.37%)
+signoff_top_route_8,drx_top,signoff,015571a,,844061,,-0.748,,0.046,,not run,every check but the decks: 25 pass; hold passes in both modes at every corner; setup -0.748 ns at 4 endpoints (dividers C4); clock slew 397 ps at typ on 25 pins; 27 slew misses; crossings fail on two chain ends; 121.5 mW; FAIL only on the stale hold pending row, now removed

@@ -180,3 +180,15 @@ Open
 - The flow's last report still loads both corners, so its clk_h and clk_q figures stay about 1 ns off
   sign-off's (``runs/top_correlation.rst``); the tree and global route stages load both corners too.
 - Slew on the covariance's high-fanout nets and at the covariance SRAMs' B_MEN pins.
+
+top_route_8
+-----------
+
+top_route_8 takes top_route_7's routed database through the routed repair again with hold repaired at slow in
+the slow session too (commit 015571a, 76 endpoints, 165 hold buffers). Sign-off on it, every check but the
+decks, passes hold in both modes at every corner (+0.046 ns), and reads setup at -0.748 ns at the same 4 divider
+endpoints. The clock slew (397 ps at typ on 25 pins), slew (27 pins at slow) and crossing misses stay as on
+top_route_7. The own scripts read insertion 5.367, 5.173 and 5.607 ns (clk_q 7 ps over its limit, against
+5.585 ns on top_route_7), clk_q skew 1.275 ns, crossing skew 0.556 ns and 5.37% hold buffers. Flat timing reads
+hold between a partition's clocks at -0.556 ns at slow and -0.327 ns at fast. The decks have not run on it.
+top_route_8 is the layout of record.

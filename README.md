@@ -15,17 +15,17 @@ The design is **not signed off**. The partition `drx_rx` is routed to GDS and it
 passes (SIGNOFF PASS, both modes, three corners), with `--release` too. Its figures are those of rx_route_7,
 built at the flow's pinned eight threads, and a rebuild from an empty build folder gave the same GDS and the
 same sign-off figures. The top `drx_top` is routed to GDS on its third floorplan with no router marker
-(top_route_7, built by `make top-final` at commit f3f3029). Its sign-off run without the deck checks passes 25
-checks and leaves setup, hold, clock slew, electrical and crossing misses, which stand in `signoff/pending`
-with their figures; "Open items" below gives their causes. The deck checks pass on top_route_6, which has the
-same floorplan and rows, and had not ended on top_route_7 at this commit. The RTL is frozen at commit 527feca,
+(top_route_8, built by `make top-final` at commit 015571a). Its sign-off run without the deck checks passes 25
+checks, hold in both modes among them, and leaves setup, clock slew, electrical and crossing misses, which
+stand in `signoff/pending` with their figures; "Open items" below gives their causes. The deck checks pass on
+top_route_6, which has the same floorplan and rows, and have not run on top_route_8. The RTL is frozen at commit 527feca,
 with one change since (a4a823e, the clock generator's restart), both recorded in `runs/rtl_freeze.rst`.
 
 ## Targets and results
 
 Bench figures come from `signoff run signoff/drx_top.toml --only bench` on commit 7c3888e; partition layout
 figures from its recorded sign-off run on the layout of rx_route_6 (`runs/signoff.csv`), which rx_route_7
-repeats; top layout figures from the top's sign-off run on top_route_7 (built at commit f3f3029, every check but
+repeats; top layout figures from the top's sign-off run on top_route_8 (built at commit 015571a, every check but
 the decks) and from the own scripts (`make targets`, `make scan-sim`) on the same layout. The deck figure comes
 from top_route_6. All runs are listed in `runs/runs.csv`, with their records in `runs/`.
 
@@ -49,22 +49,22 @@ from top_route_6. All runs are listed in `runs/runs.csv`, with their records in 
 | partition hold buffers | < 10% of cell area | 790 cells, 2.85% | rx_route_6, own script |
 | partition static IR drop | <= 1.5% | 0.05% | rx_route_6, sign-off |
 | partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_6, sign-off |
-| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_7 |
-| top setup, slow corner | >= 0 | -0.769 ns, 4 of 9,683 endpoints (paths into the dividers) | top_route_7, sign-off |
-| top hold | >= 0 | functional -0.756 ns at slow on 62 endpoints (ADC inputs into the partitions, one scan step into the tracker); shift mode passes | top_route_7, sign-off |
-| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.36, 5.17, 5.59 ns | top_route_7, own clock script |
-| top skew within a domain | <= 0.8 ns | clk_h 0.76 ns, clk_q 1.25 ns, others under 0.1 ns | top_route_7, own clock script |
-| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.566 ns | top_route_7, own clock script |
-| top hold buffers | < 10% of cell area | 2,692 cells, 5.22% | top_route_7, own script |
-| top channels | <= 30 um | 20.64 um | top_route_7, own script |
-| top router markers and antennas | 0 | 0 and 0 | top_route_7, router and sign-off |
-| top equivalence and gate-level bench | pass | pass | top_route_7, sign-off |
-| scan shift through every chain | pass | 8 chains, 15,185 flops, zeros, ones and a random pattern | top_route_7 and rx_route_7, `make scan-sim` |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_8 |
+| top setup, slow corner | >= 0 | -0.748 ns, 4 of 9,683 endpoints (paths into the dividers) | top_route_8, sign-off |
+| top hold | >= 0 | +0.046 ns, both modes and three corners | top_route_8, sign-off |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.37, 5.17, 5.61 ns | top_route_8, own clock script |
+| top skew within a domain | <= 0.8 ns | clk_h 0.76 ns, clk_q 1.28 ns, others under 0.1 ns | top_route_8, own clock script |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.556 ns | top_route_8, own clock script |
+| top hold buffers | < 10% of cell area | 2,775 cells, 5.37% | top_route_8, own script |
+| top channels | <= 30 um | 20.64 um | top_route_8, own script |
+| top router markers and antennas | 0 | 0 and 0 | top_route_8, router and sign-off |
+| top equivalence and gate-level bench | pass | pass | top_route_8, sign-off |
+| scan shift through every chain | pass | 8 chains, 15,185 flops, zeros, ones and a random pattern | top_route_8 and rx_route_7, `make scan-sim` |
 | no unknown control output after reset, four-state | pass | pass | RTL, `make xcheck` |
-| top static IR drop | <= 1.5% | VDD 0.11%, VSS 0.10% | top_route_7, sign-off |
-| top LVS | clean | 13 of 13 | top_route_7, sign-off |
-| top DRC | clean | 0 markers, 862 rules (density not checked) on top_route_6; not finished on top_route_7 | top_route_6, sign-off |
-| top power | | 121.3 mW | top_route_7, sign-off |
+| top static IR drop | <= 1.5% | VDD 0.12%, VSS 0.10% | top_route_8, sign-off |
+| top LVS | clean | 13 of 13 | top_route_8, sign-off |
+| top DRC | clean | 0 markers, 862 rules (density not checked) on top_route_6; not run on top_route_8 | top_route_6, sign-off |
+| top power | | 121.5 mW | top_route_8, sign-off |
 
 ## Using it
 
@@ -109,27 +109,23 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 ## Open items
 
 Every miss of a check stands in `signoff/pending` with its figure. The figures there and in the table above
-come from the top's layout of record, top_route_7 (built at commit f3f3029, record in
+come from the top's layout of record, top_route_8 (built at commit 015571a, record in
 `runs/top_closure_2.rst`, earlier layouts in `runs/top_closure.rst`, `runs/top_clock_plan.rst` and
-`runs/top_route.rst`). `make top-final` builds the top from the committed files. Two flow fixes landed after
-top_route_7 and are in no built layout yet: hold repair at the slow corner on the routed top, and scan chains
-that never end on a crossing's source.
+`runs/top_route.rst`). One flow fix landed after top_route_8 and is in no built layout yet: scan chains that
+never end on a crossing's source, which changes placement.
 
-On top_route_7, by cause:
+On top_route_8, by cause:
 
-- Setup. 4 functional endpoints miss by up to 0.769 ns at slow, all into the dividers at the clock root from
+- Setup. 4 functional endpoints miss by up to 0.748 ns at slow, all into the dividers at the clock root from
   registers at the common latency of 5.37 ns (review case C4). The fix is a lower common latency.
-- Functional hold at slow. 62 endpoints miss, the ADC data and frame inputs into the partitions by up to
-  0.539 ns and a scan step from the link queue into the tracker (clk_link to clk_q) by 0.756 ns, since the
-  routed hold repair ran at the fast corner only. The shift mode passes.
 - Crossings. Two chains end on crossing sources (`read_gray[1]`, `bus_wdata`), which then drive scan output
   ports.
-- Clocks. Insertion is 5.36 ns for clk_core against 5.1, and clk_q spreads 1.25 ns. Clock slew reads 383 ps at
-  typ on 25 bank writer registers that hang on a clk_q trunk net.
+- Clocks. Insertion is 5.37 ns for clk_core against 5.1 and 5.61 ns for clk_q against 5.6, and clk_q spreads
+  1.28 ns. Clock slew reads 397 ps at typ on 25 bank writer registers that hang on a clk_q trunk net.
 - Electrical. 27 pins over the slew limit at slow on the covariance's high-fanout nets and its SRAMs' B_MEN
   pins. The repair on the routed database can only resize.
-- DRC. The decks had not ended on top_route_7. top_route_6, with the same floorplan and rows, passes.
-- Review case C1. Flat timing reads hold between the partitions' own clocks at -0.573 ns at slow and -0.342 ns
+- DRC. The decks have not run on top_route_8. top_route_6, with the same floorplan and rows, passes.
+- Review case C1. Flat timing reads hold between the partitions' own clocks at -0.556 ns at slow and -0.327 ns
   at fast (`runs/top_abstract_vs_flat.rst`), where the partition's views pass. The partition's constraints
   need a margin between its clocks, or the top a shared feed, and the partition must then be hardened again.
 - Flow against sign-off. The routed repair runs one corner a session, but the flow's last report, the tree
@@ -143,4 +139,4 @@ On top_route_7, by cause:
 - Release 1.0 is not made, since the top is not signed off and `make signoff` has not run end to end on a clean
   checkout. The partition's release run passes (`runs/release.rst`). The hand-off views (`make handoff`) and
   documents (`doc/integration.rst`, `doc/known_risks.rst`, `doc/clock_pairs.rst` with both modes,
-  `runs/top_abstract_vs_flat.rst`) come from top_route_7.
+  `runs/top_abstract_vs_flat.rst`) come from top_route_8.
