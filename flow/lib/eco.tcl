@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/clock_report.tcl
 source $::env(FLOW_DIR)/lib/extract.tcl
 source $::env(FLOW_DIR)/lib/eco_route.tcl
+source $::env(FLOW_DIR)/lib/eco_electrical.tcl
 
 read_db $out/route.odb
 set ::clock_tree_built 1
@@ -57,6 +58,13 @@ if {$design eq "drx_top"} {
     puts "SYNC capture: clock taken from [$upper getName], ahead of [[$driver getInst] getName]"
   }
 }
+
+# CLOCK LEAVES AND LONG WIRES
+# Read on the extracted slews, before the repairs change any net. The clock limit of 0.150 ns holds at typical, where
+# the covariance leaves of top_route_8 read 0.83 of their slew at slow; 0.17 ns at slow leaves a little margin.
+# The long wires are those of 150 um and more.
+set moved_clock [concat $moved_clock [eco_clock_leaves 0.17]]
+eco_long_wires 150
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.02
 # Hold at slow as well: on top_route_7, whose routed hold repair ran at fast alone, 62 scan steps from the link
