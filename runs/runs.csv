@@ -91,3 +91,10 @@ signoff_top_route_7,drx_top,signoff,f3f3029,,842725,,-0.769,,-0.756,,not run,eve
 drc_top_route_6,drx_top,signoff,a5743e0,,,,,,,,0 markers,deck run of top_route_6 (--only drc): 862 rules pass in 3 h 10 min, outside the partitions and SRAMs, which are checked in their own runs; density not checked
 top_route_8,drx_top,route,015571a,55683,844061,,-0.748,,0.046,0,0 router markers,layout of record: top_route_7's routed database with hold repaired at slow in the slow session too (165 hold buffers) before the fast and shift sessions; each routed again to 0 markers with no antenna violation; WNS and hold from sign-off; 2775 hold buffers (5.37%)
 signoff_top_route_8,drx_top,signoff,015571a,,844061,,-0.748,,0.046,,not run,every check but the decks: 25 pass; hold passes in both modes at every corner; setup -0.748 ns at 4 endpoints (dividers C4); clock slew 397 ps at typ on 25 pins; 27 slew misses; crossings fail on two chain ends; 121.5 mW; FAIL only on the stale hold pending row, now removed
+drc_top_route_7,drx_top,signoff,f3f3029,,,,,,,,0 markers,"deck run of top_route_7 (--only drc at four cores): 862 rules pass in 2 h 53 min outside the partitions and SRAMs; density not checked"
+drc_top_route_8,drx_top,signoff,015571a,,,,,,,,0 markers,"deck run of top_route_8 (--only drc at five cores): 862 rules pass in 3 h 01 min outside the partitions and SRAMs; density not checked"
+top_place_19,drx_top,place,97febb1,49050,712863,74,-0.260,-0.419,-0.305,,not run,"scan chains kept off the named crossing sources at their ends; placement figures as top_place_18"
+top_cts_22,drx_top,cts,97febb1,54472,832891,,-1.628,-6.640,-2.292,,not run,"tree stage on top_place_19: its 30 longest clock nets have the same drivers and bounding boxes as top_route_8's"
+top_grt_19,drx_top,grt,97febb1,55425,840243,,-1.861,-22.971,-1.743,0,not run,"no overflow and 4.87 m of wire after the repair and the second global route"
+top_route_9,drx_top,route,47db02e,55728,844583,75,-0.776,,0.042,0,0 router markers,"layout of record: top_grt_19 routed in 17 min to 0 markers; routed repair with clock leaves and long wires repaired from the extracted slews (1 register moved to a leaf, 3 covariance leaves split, 13 buffers and 10 upsized buffers on long nets), 177 hold buffers at slow, 6 cells at fast, 26 in the shift session"
+signoff_top_route_9,drx_top,signoff,47db02e,,844583,,-0.776,,0.042,,not run,"slack clocks electrical crossings record equiv placement antenna routing lvs levels only (lvs and levels pass once the partition's signed-off GDS was put back): clocks pass (clock slew 397 ps on top_route_8) and every slew miss is gone; setup -0.776 ns at the 4 divider endpoints (C4); one fanout miss (9 against 8) at the leaf that took the far register; chain 1 ends on u_ahb_slave/phase_offset[3] (clk_ahb) on scan_out[1]"

@@ -15,19 +15,22 @@ The design is **not signed off**. The partition `drx_rx` is routed to GDS and it
 passes (SIGNOFF PASS, both modes, three corners), with `--release` too. Its figures are those of rx_route_7,
 built at the flow's pinned eight threads, and a rebuild from an empty build folder gave the same GDS and the
 same sign-off figures. The top `drx_top` is routed to GDS on its third floorplan with no router marker
-(top_route_8, built by `make top-final` at commit 015571a). Its sign-off run without the deck checks passes 25
-checks, hold in both modes among them, and leaves setup, clock slew, electrical and crossing misses, which
-stand in `signoff/pending` with their figures; "Open items" below gives their causes. The deck checks pass on
-top_route_6, which has the same floorplan and rows, and have not run on top_route_8. The RTL is frozen at commit 527feca,
-with one change since (a4a823e, the clock generator's restart), both recorded in `runs/rtl_freeze.rst`.
+(top_route_9, built by `make top-final`: placement to global route at commit 97febb1, the routed repair at
+47db02e). Sign-off's slack, clock, electrical, crossing, record, equivalence, placement, antenna, routing and
+LVS checks ran on it: clocks, slew and hold now pass, and setup (the dividers), one fanout pin and one crossing
+stay, listed in `signoff/pending` with their figures; "Open items" below gives their causes. The other checks
+(the decks, power, IR drop, the benches) last ran on top_route_8, and the decks pass there (0 markers). The
+RTL is frozen at commit 527feca, with one change since (a4a823e, the clock generator's restart), both
+recorded in `runs/rtl_freeze.rst`.
 
 ## Targets and results
 
 Bench figures come from `signoff run signoff/drx_top.toml --only bench` on commit 7c3888e; partition layout
 figures from its recorded sign-off run on the layout of rx_route_6 (`runs/signoff.csv`), which rx_route_7
-repeats; top layout figures from the top's sign-off run on top_route_8 (built at commit 015571a, every check but
-the decks) and from the own scripts (`make targets`, `make scan-sim`) on the same layout. The deck figure comes
-from top_route_6. All runs are listed in `runs/runs.csv`, with their records in `runs/`.
+repeats; top layout figures from the top's sign-off checks on top_route_9 (built at commits 97febb1 and
+47db02e, record in `runs/top_closure_3.rst`) and from the own scripts (`make targets`, `make scan-sim`) on the
+same layout, and, where a row says so, from the sign-off run on top_route_8 (built at commit 015571a), whose
+deck run passes. All runs are listed in `runs/runs.csv`, with their records in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -49,21 +52,24 @@ from top_route_6. All runs are listed in `runs/runs.csv`, with their records in 
 | partition hold buffers | < 10% of cell area | 790 cells, 2.85% | rx_route_6, own script |
 | partition static IR drop | <= 1.5% | 0.05% | rx_route_6, sign-off |
 | partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_6, sign-off |
-| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_8 |
-| top setup, slow corner | >= 0 | -0.748 ns, 4 of 9,683 endpoints (paths into the dividers) | top_route_8, sign-off |
-| top hold | >= 0 | +0.046 ns, both modes and three corners | top_route_8, sign-off |
-| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.37, 5.17, 5.61 ns | top_route_8, own clock script |
-| top skew within a domain | <= 0.8 ns | clk_h 0.76 ns, clk_q 1.28 ns, others under 0.1 ns | top_route_8, own clock script |
-| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.556 ns | top_route_8, own clock script |
-| top hold buffers | < 10% of cell area | 2,775 cells, 5.37% | top_route_8, own script |
-| top channels | <= 30 um | 20.64 um | top_route_8, own script |
-| top router markers and antennas | 0 | 0 and 0 | top_route_8, router and sign-off |
-| top equivalence and gate-level bench | pass | pass | top_route_8, sign-off |
-| scan shift through every chain | pass | 8 chains, 15,185 flops, zeros, ones and a random pattern | top_route_8 and rx_route_7, `make scan-sim` |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_9 |
+| top setup, slow corner | >= 0 | -0.776 ns, 4 of 9,683 endpoints (paths into the dividers) | top_route_9, sign-off |
+| top hold | >= 0 | +0.042 ns, both modes and three corners | top_route_9, sign-off |
+| top clock slew, typ | <= 150 ps | pass | top_route_9, sign-off |
+| top slew, capacitance, fanout | within the Liberty limits | slew and capacitance pass; 1 pin at fanout 9 against 8 | top_route_9, sign-off |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.37, 4.96, 5.55 ns | top_route_9, own clock script |
+| top skew within a domain | <= 0.8 ns | clk_h 0.70 ns, clk_q 1.17 ns, others under 0.1 ns | top_route_9, own clock script |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.631 ns | top_route_9, own clock script |
+| top hold buffers | < 10% of cell area | 2,761 cells, 5.34% | top_route_9, own script |
+| top channels | <= 30 um | 20.64 um | top_route_9, own script |
+| top router markers and antennas | 0 | 0 and 0 | top_route_9, router and sign-off |
+| top equivalence | pass | pass | top_route_9, sign-off |
+| top gate-level bench | pass | pass | top_route_8, sign-off |
+| scan shift through every chain | pass | 8 chains, 15,185 flops, zeros, ones and a random pattern | top_route_9 and rx_route_7, `make scan-sim` |
 | no unknown control output after reset, four-state | pass | pass | RTL, `make xcheck` |
 | top static IR drop | <= 1.5% | VDD 0.12%, VSS 0.10% | top_route_8, sign-off |
-| top LVS | clean | 13 of 13 | top_route_8, sign-off |
-| top DRC | clean | 0 markers, 862 rules (density not checked) on top_route_6; not run on top_route_8 | top_route_6, sign-off |
+| top LVS and levels | clean | 13 of 13, the partition judged by its own run | top_route_9, sign-off |
+| top DRC | clean | 0 markers, 862 rules (density not checked) on top_route_8 and top_route_7; not run on top_route_9 | top_route_8, sign-off |
 | top power | | 121.5 mW | top_route_8, sign-off |
 
 ## Using it
@@ -109,24 +115,27 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 ## Open items
 
 Every miss of a check stands in `signoff/pending` with its figure. The figures there and in the table above
-come from the top's layout of record, top_route_8 (built at commit 015571a, record in
-`runs/top_closure_2.rst`, earlier layouts in `runs/top_closure.rst`, `runs/top_clock_plan.rst` and
-`runs/top_route.rst`). One flow fix landed after top_route_8 and is in no built layout yet: scan chains that
-never end on a crossing's source, which changes placement.
+come from the top's layout of record, top_route_9 (record in `runs/top_closure_3.rst`, earlier layouts in
+`runs/top_closure_2.rst`, `runs/top_closure.rst`, `runs/top_clock_plan.rst` and `runs/top_route.rst`).
 
-On top_route_8, by cause:
+On top_route_9, by cause:
 
-- Setup. 4 functional endpoints miss by up to 0.748 ns at slow, all into the dividers at the clock root from
-  registers at the common latency of 5.37 ns (review case C4). The fix is a lower common latency.
-- Crossings. Two chains end on crossing sources (`read_gray[1]`, `bus_wdata`), which then drive scan output
-  ports.
-- Clocks. Insertion is 5.37 ns for clk_core against 5.1 and 5.61 ns for clk_q against 5.6, and clk_q spreads
-  1.28 ns. Clock slew reads 397 ps at typ on 25 bank writer registers that hang on a clk_q trunk net.
-- Electrical. 27 pins over the slew limit at slow on the covariance's high-fanout nets and its SRAMs' B_MEN
-  pins. The repair on the routed database can only resize.
-- DRC. The decks have not run on top_route_8. top_route_6, with the same floorplan and rows, passes.
-- Review case C1. Flat timing reads hold between the partitions' own clocks at -0.556 ns at slow and -0.327 ns
-  at fast (`runs/top_abstract_vs_flat.rst`), where the partition's views pass. The partition's constraints
+- Setup. 4 functional endpoints miss by up to 0.776 ns at slow, all into the dividers at the clock root from
+  registers at the common latency of 5.37 ns (review case C4). Every top clk_core register but the dividers
+  misses into them, the core reset register among them, so moving them earlier costs the reset's removal and
+  the crossing skew as much. The fix is a lower common latency.
+- Crossings. Chain 1 ends on `u_ahb_slave/phase_offset[3]`, a clk_ahb register, which then drives
+  `scan_out[1]`. The stitching keeps the named crossing sources off the chain ends, but not every clk_ahb and
+  clk_link register.
+- Clocks. Insertion is 5.37 ns for clk_core against 5.1, clk_q spreads 1.17 ns, and the crossing skew is
+  0.631 ns against 0.5, all set by the common latency.
+- Electrical. One clock leaf buffer drives 9 loads against 8: the routed repair moved a far register onto it
+  without looking at its load count.
+- The decks, power, IR drop and the gate-level bench have not run on top_route_9; on top_route_8 the decks, IR
+  drop and the gate-level bench pass.
+- Review case C1. Flat timing of top_route_9 (`make flat-timing`) reads hold at -0.599 ns at slow and
+  -0.333 ns at fast, between the partitions' own clocks and on the ADC inputs, where the partition's views pass
+  (paths named for top_route_8 in `runs/top_abstract_vs_flat.rst`). The partition's constraints
   need a margin between its clocks, or the top a shared feed, and the partition must then be hardened again.
 - Flow against sign-off. The routed repair runs one corner a session, but the flow's last report, the tree
   stage and global route load both corners, and the timer then mixes them in the divided clocks' latency. The
@@ -137,6 +146,7 @@ On top_route_8, by cause:
 - Both levels are above their planned cell counts (23,958 against 18,000 and 39,081 against 14,500), inside
   the ceiling of 1.5 times the locked size.
 - Release 1.0 is not made, since the top is not signed off and `make signoff` has not run end to end on a clean
-  checkout. The partition's release run passes (`runs/release.rst`). The hand-off views (`make handoff`) and
-  documents (`doc/integration.rst`, `doc/known_risks.rst`, `doc/clock_pairs.rst` with both modes,
-  `runs/top_abstract_vs_flat.rst`) come from top_route_8.
+  checkout. The partition's release run passes (`runs/release.rst`). The hand-off documents
+  (`doc/integration.rst`, `doc/known_risks.rst`, `doc/clock_pairs.rst` with both modes,
+  `runs/top_abstract_vs_flat.rst`) still come from top_route_8; they have not been regenerated from
+  top_route_9.
