@@ -84,7 +84,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make rx-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make rx-final`, `make top-final` | a level through clock trees, routing, fill and GDS (the top reads the routed partition's views) |
-| `make top-eco` | the top's repair on its routed database, timed with the sign-off extraction one corner a session: slew, capacitance and setup at slow, hold at fast, then the shift mode's test clock taps and hold; each routed again |
+| `make top-eco` | the top's repair on its routed database, timed with the sign-off extraction one corner a session: clock leaves and long wires from the extracted slews, then slew, capacitance, setup and hold at slow, hold at fast, then the shift mode's test clock taps and hold; each routed again |
 | `make clock-plan` | the clock plan's arrival table (`doc/clock_plan_table.rst`) from the routed top at both corners |
 | `make known-risks`, `make integration-tables`, `make abstract-vs-flat` | the known risks' paths (`doc/known_risks.rst`), the generated tables of `doc/integration.rst`, and the partition views against flat timing |
 | `make handoff` | the hand-off views of both levels under `build/<level>/handoff`: GDS, LEF with each pin's antenna areas, Liberty per corner, netlist, SPEF as extracted and scaled to the slow and fast corners, and the SDC of both modes |
