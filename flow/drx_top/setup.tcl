@@ -53,3 +53,6 @@ set scan_end_barred {u_ahb_slave/bus_request* u_ahb_slave/bus_offset* u_ahb_slav
   u_link_queue/flush_ack* u_link_queue/flush_request* u_link_queue/link_flag* u_link_queue/publish_gray*
   u_link_queue/publish_pointer* u_link_queue/read_gray* u_link_queue/read_pointer* u_regs/bus_ack* u_regs/bus_rdata*
   u_regs/bus_error* u_reset_ctrl/core_reset_n*}
+# The scan output ports are timed on clk_core, so no chain ends on a register of the bus or link clock either
+# (top_route_9 ended chain 1 on u_ahb_slave/phase_offset[3], a clk_ahb register that no crossing names).
+set scan_end_barred_clocks {clk_ahb clk_link}

@@ -58,8 +58,17 @@ proc eco_long_wires {min_length} {
   return [llength $fixes]
 }
 
+# Input pins and ports that a net drives.
+proc eco_net_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr count }
+  }
+  return $count
+}
+
 # Clock pins over limit (ns at the session's corner). A register that hangs on a net which also drives clock
-# buffers, more than 300 um from its driver, moves to the output of the nearest of those buffers. A leaf net with pins over
+# buffers, more than 300 um from its driver, moves to the output of the nearest of those buffers that drives fewer than 8 pins. A leaf net with pins over
 # the limit is split: the sinks beyond the median distance from its buffer take a copy of that buffer, driven
 # from the same input net and placed at their centroid, so that both halves keep the leaf's depth in the tree.
 # Returns the nets whose pins changed, for eco_close.
@@ -106,9 +115,15 @@ proc eco_clock_leaves {limit} {
         if {abs($sx - $dx) + abs($sy - $dy) <= 300 * $dbu} continue
         set best ""
         foreach buffer $buffers {
+          # The kit's fanout limit of 8 binds clock nets too: a leaf that already drives 8 pins takes no more.
+          if {[eco_net_loads [[$buffer findITerm X] getNet]] >= 8} continue
           lassign [$buffer getLocation] bx by
           set distance [expr {abs($bx - $sx) + abs($by - $sy)}]
           if {$best eq "" || $distance < $best_distance} { set best $buffer; set best_distance $distance }
+        }
+        if {$best eq ""} {
+          puts "clock leaf $name: [[$sink getInst] getName] left as it is, every buffer on the net drives 8 pins"
+          continue
         }
         set target [[$best findITerm X] getNet]
         $sink disconnect

@@ -46,8 +46,9 @@ proc drive_port {port net} {
 
 # Stitches the placed scan flops into one chain for each {source sink} pair: the source is the port or pin that
 # feeds the chain and the sink the output port that it ends on. No chain ends on a synchronizer's first stage, which would
-# let a shift reach the crossing's unsynchronized side, nor on a register that a level names in scan_end_barred: the
-# crossing check reads a crossing's source that drives a scan output port as a crossing into a port.
+# let a shift reach the crossing's unsynchronized side, nor on a register that a level names in scan_end_barred or
+# of a clock in scan_end_barred_clocks: the crossing check reads a register that drives a scan output port as a
+# crossing into that port.
 proc source_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -57,8 +58,22 @@ proc source_net {name} {
   return [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
 }
 
+# Registers of the clocks that a level names in scan_end_barred_clocks (odb names), from the SDC's clocks: a chain
+# that ended on one would drive its scan output port, timed on another clock, straight from that clock's domain.
+proc barred_domain_registers {} {
+  set names [dict create]
+  if {![info exists ::scan_end_barred_clocks]} { return $names }
+  foreach clock $::scan_end_barred_clocks {
+    set cells [all_registers -cells -clock [get_clocks $clock]]
+    if {![llength $cells]} { error "scan_end_barred_clocks: no register of $clock" }
+    foreach cell $cells { dict set names [[sta::sta_to_db_inst $cell] getName] $clock }
+  }
+  return $names
+}
+
 proc chain_end_barred {name} {
   if {[string match */stage1* $name]} { return 1 }
+  if {[dict exists $::scan_barred_registers $name]} { return 1 }
   foreach pattern [expr {[info exists ::scan_end_barred] ? $::scan_end_barred : {}}] {
     if {[string match $pattern $name]} { return 1 }
   }
@@ -68,6 +83,7 @@ proc chain_end_barred {name} {
 proc stitch_chains {chains enable} {
   set block [ord::get_db_block]
   set enable_net [[$block findBTerm $enable] getNet]
+  set ::scan_barred_registers [barred_domain_registers]
   set flops [serpentine [scan_flops] 40]
   set count [llength $chains]
   set size [expr {([llength $flops] + $count - 1) / $count}]
