@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it and reported only faults that they could show. A second
-reading of the plan and the requirements gave six more cases (R1 to R6),
-found by reasoning alone, with nothing run. Each fault below is fixed in the
-specification, and each has the bench run, assertion or flow run that
-covers it. Bench runs are named by their ``+test`` argument.
+The design plan was reviewed before any design work by reviewers who had
+no part in it and were given only the requirements and the plan. They
+worked concrete cases through it and reported only faults that they could
+show. A second reading of the plan and the requirements gave six more cases
+(R1 to R6), found by reasoning alone, with nothing run. Each fault below is
+fixed in the specification unless its row says it is open, and is covered by
+a testbench run, an assertion or a flow run. Testbench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -27,16 +27,16 @@ First review
        and every snapshot can be stale. A one-cycle clk_core pulse of
        ``phase_clear`` is seen by clk_q in one phase of four.
      - serious
-     - Snapshot buffer on clk_h in the pocket, handed to clk_q by a toggle
-       held for 1,024 clk_q cycles. Rules for every fast-to-slow and
-       slow-to-fast transfer. ``phase_clear`` launched from a balanced clk_q
-       register.
+     - A snapshot buffer on clk_h in the pocket is handed to clk_q by a
+       toggle held for 1,024 clk_q cycles. Rules are given for every
+       fast-to-slow and slow-to-fast transfer. ``phase_clear`` is launched
+       from a balanced clk_q register.
      - ``workload`` (R against the model over every snapshot), ``sync`` (SYNC
        at each divider phase), RTL assertion that fast-to-slow strobes hold
        a whole slow period
    * - DR2
      - After reset R is zero, W = RV = 0 and a zero matrix is swapped in for
-       good; with one snapshot R has rank 1 and most columns collapse.
+       good. With one snapshot, R has rank 1 and most columns collapse.
      - serious
      - V starts as the default matrix, the first step waits for at least 16
        folded snapshots, and a column under the norm floor restarts from a
@@ -46,44 +46,46 @@ First review
      - The FIR delay line is an SRAM that reset cannot clear, so sample 0
        reads unwritten words and an unknown value reaches R for good.
      - serious
-     - Write sweep of the delay line after reset, settling until the filters
-       hold only new data, no valid sample or snapshot while settling, and a
-       sweep that clears R.
+     - A write sweep clears the delay line after reset, and settling lasts
+       until the filters hold only new data. No sample is valid and no
+       snapshot is taken while settling, and a sweep also clears R.
      - gate simulation from random memory contents and all ones, the
        four-state simulation, ``rst_core`` (first vector after reset against
        the model)
    * - DR4
-     - ``rst_core_n`` did not reach clk_link or clk_ahb: a cleared write
+     - ``rst_core_n`` did not reach clk_link or clk_ahb. A cleared write
        pointer made the link side send 1,015 stale words, and an AHB access
        in flight got OKAY after reset.
      - serious
-     - ``rst_core_n`` synchronized into clk_link and clk_ahb; flush
-       handshake on a vector boundary (see R5); ERROR while the core is in
-       reset.
+     - ``rst_core_n`` is synchronized into clk_link and clk_ahb, the queue
+       is flushed by a handshake on a vector boundary (see R5), and accesses
+       are answered ERROR while the core is in reset.
      - ``rst_core`` (mid-traffic, minimum length, link word outstanding,
        AHB access in flight, access in the first cycle after)
    * - DR5
      - ``rst_ahb_n`` cleared the address and data of a write already handed
        to clk_q, so the register took 0 or a mix of bits.
      - serious
-     - Four-phase handshake; address, write-data and read-data registers
-       without reset that change only while no request is outstanding.
+     - Four-phase handshake. The address, write-data and read-data
+       registers have no reset and change only while no request is
+       outstanding.
      - ``rst_ahb`` (reset in each cycle of a write and a read handshake)
    * - DR6
      - With the SYNC flop and dividers at the clk_core root, no placement of
-       ``phase_clear`` and the reset release met 0.8 ns within a domain and
-       0.5 ns at crossings.
+       ``phase_clear`` and the reset release met the skew limits of 0.8 ns
+       within a domain and 0.5 ns at crossings.
      - serious
      - The clock generator is the root-clocked part and sends a single
-       clear into a balanced clk_q register; reset registers are balanced;
-       skew is reported per domain with the generator apart and per clock
+       clear into a balanced clk_q register. Reset registers are balanced.
+       Skew is reported per domain, with the generator apart, and per clock
        pair.
      - skew script on the routed top, flat timing, ``sync``
    * - DR7
-     - The tracker count ignored single-port write-backs and operand reads;
-       in port cycles it was 2,900 to 3,900 of 4,096.
+     - The tracker cycle count ignored single-port write-backs and operand
+       reads. Counted in port cycles, it was 2,900 to 3,900 of 4,096.
      - minor
-     - Column being reduced held in a register file; budget restated.
+     - The column being reduced is held in a register file, and the budget
+       is restated.
      - ``bench_max_tracker_step_cycles`` at most 4,096 (``workload``)
    * - DR8
      - A step read R across a covariance update, so W mixed two estimates at
@@ -96,33 +98,34 @@ First review
      - A 32-bit R with the product's LSB rounds small steps to zero and
        saturates early.
      - minor
-     - Register-set product shift s and weight exponent k, saturation, and
-       the usable range in the specification.
-     - ``workload`` and ``deadcoil`` at their levels; covariance unit test
-       over several s and k
+     - Product shift s and weight exponent k are set by register. The
+       saturation and the usable range are given in the specification.
+     - ``workload`` and ``deadcoil`` at their levels, and a covariance unit
+       test over several s and k
    * - DR10
      - A write pointer published once per vector changes three Gray bits at
        once.
      - minor
-     - Pointer published one word per clk_h cycle after the vector is
-       written.
+     - The pointer is published one word per clk_h cycle after the vector
+       is written.
      - ``overflow`` with random link stall
    * - DR11
      - The default matrix could not be in both banks before the first
        vector.
      - minor
-     - No vector queued until both banks of every partition hold it.
+     - No vector is queued until both banks of every partition hold it.
      - ``rst_core``, ``workload`` (first vector)
    * - DR12
-     - SRAM address hold is 1.0 ns only at 0.2 ns clock slew; the kit's fast
-       SRAM views are at -55 C.
+     - SRAM address hold is 1.0 ns only at 0.2 ns clock slew. The PDK's
+       fast SRAM views are at -55 C.
      - minor
-     - Macro clock pins held to 0.2 ns in the SDC; the temperature stated.
+     - Clock slew at the macro clock pins is held to 0.2 ns in the SDC, and
+       the temperature is stated.
      - sign-off timing at both corners
    * - DR13
-     - "SRAMs keep R0 or MX" contradicts the mirrored partitions.
+     - The rule "SRAMs keep R0 or MX" contradicts the mirrored partitions.
      - minor
-     - Rule stated in each level's own coordinates.
+     - The rule is stated in each level's own coordinates.
      - CI floorplan check on both levels
 
 Second reading
@@ -138,7 +141,7 @@ Second reading
      - fix
      - covered by
    * - R1
-     - A dead coil among coils 0 to 7 gives a zero column of W for good: the
+     - A dead coil among coils 0 to 7 gives a zero column of W for good. The
        column kept e5, every swap was suppressed and coils 8 to 15 never
        reached the link.
      - serious
@@ -157,20 +160,20 @@ Second reading
        NCO phases in samples sent as valid and folded into R.
      - serious
      - Settling restarts at ``phase_clear``, and CIC state is cleared with
-       it; a vector cut short is dropped.
+       it. A vector cut short is dropped.
      - ``sync``
    * - R4
      - An AHB address phase in the cycles after ``rst_ahb_n`` is released
        could be lost and answered OKAY.
      - serious
      - The address phase is recorded in a register that this reset does not
-       clear, the slave waits until release and answers ERROR.
+       clear, and the slave waits until the release and then answers ERROR.
      - ``early``
    * - R5
      - Queue pointers cleared asynchronously reach the other side through
        separate synchronizers, so the link side can start a stale vector.
      - serious
-     - The pointers are never cleared asynchronously; a flush handshake
+     - The pointers are not cleared asynchronously. A flush handshake
        stops both sides and clears them together.
      - ``rst_core``, ``rst_link``
    * - R6
@@ -185,17 +188,17 @@ Second reading
 Changes after the review
 ------------------------
 
-Two changes to the plan were made after the review, to fix DR8 without a
-schedule-dependent model: the covariance update that falls due while the
+Two changes to the plan were made after the review to fix DR8 without a
+schedule-dependent model. The covariance update that falls due while the
 tracker reads R waits, and a step runs after every fourth snapshot, so that
-steps come exactly 4,096 clk_q cycles apart. They have not been reviewed
-independently yet.
+steps come exactly 4,096 clk_q cycles apart. Neither change has been
+reviewed independently yet.
 
 Clock plan and third floorplan
 ------------------------------
 
 The clock plan and the floorplan with the tracker's SRAMs under the pocket
-were reviewed as the specification gives them, by a reviewer who read only
+were reviewed as given in the specification, by a reviewer who read only
 the requirements, the plan and the specification.
 
 .. list-table::
@@ -217,27 +220,29 @@ the requirements, the plan and the specification.
      - serious
      - Open. The partition's constraints need a hold margin between its
        three clocks, or a latency window per pin that the top meets, and
-       the partition must then be hardened again. On top_route_6 flat hold
+       the partition must then be hardened again. On top_route_6, flat hold
        inside partition 0 read -1.369 ns at slow and -0.585 ns at fast,
        partly because a delay cell drove the partition's internal clock
-       wire, which its view leaves out. With each pin driven by its feed's
-       last buffer (top_route_8) the worst reads -0.556 ns at slow (clk_h
-       to clk_q) and -0.327 ns at fast, still more than worked out here.
+       wire, which its view leaves out. With each pin driven by the last
+       buffer of its feed (top_route_8), the worst hold reads -0.556 ns at
+       slow (clk_h to clk_q) and -0.327 ns at fast, still more than the
+       estimate above.
      - flat timing of the routed top (``make flat-timing``,
        ``runs/top_abstract_vs_flat.rst``)
    * - C2
      - The ADC and SYNC hold delay sized as L less the minimum input delay
-       misses hold by about 0.45 ns once OCV counts on a 4 ns clock and a
-       4 ns delay chain.
+       misses hold by about 0.45 ns once OCV is applied to a 4 ns clock
+       path and a 4 ns delay chain.
      - moderate
      - The delay is left to hold repair, which counts OCV, and the
        specification sizes it at about (1.05 L - 0.5) / 0.95.
      - sign-off hold on the routed top
    * - C3
      - The two dividers are clk_core sinks about L ahead of the other
-       fourteen top registers, so skew within clk_core is about L, and the
-       SYNC register at L lies about L/8 from the mean of the top's clk_core
-       registers, over the 0.5 ns port skew limit above L = 4.2 ns.
+       fourteen top registers, so skew within clk_core is about L. The
+       SYNC register at L then lies about L/8 from the mean of the top's
+       clk_core registers, which exceeds the 0.5 ns port skew limit above
+       L = 4.2 ns.
      - moderate
      - The skew within clk_core leaves out the clock generator's dividers,
        whose outputs are the divided clocks' sources. The SYNC capture

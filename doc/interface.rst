@@ -1,9 +1,9 @@
 DRX interface
 =============
 
-This note gives what is seen at the ports and registers of the DRX block,
-the receive partition ``drx_rx`` and the top ``drx_top``, in enough detail
-to verify from. The arithmetic behind the data words is in the
+The ports and registers of the DRX block, the receive partition
+``drx_rx`` and the top ``drx_top``, are described here in enough detail for
+verification. The arithmetic behind the data words is in the
 specification (:doc:`specification`), section "Datapath arithmetic".
 
 Top ports
@@ -55,14 +55,14 @@ and outputs drive 20 fF.
      - in
      - clk_core
      - north, above partition k
-     - ADC samples of coils 4k to 4k+3, two's complement, interleaved;
+     - ADC samples of coils 4k to 4k+3, two's complement, interleaved.
        ``adc{k}_frame`` is 1 with the sample of coil 4k. Input delay
        2.4 ns max, 0.6 ns min
    * - ``sync_in``
      - in
      - clk_core
      - notch
-     - SYNC, rising edge significant. Input delay 3.0 ns max, 0.5 ns min
+     - SYNC, active on the rising edge. Input delay 3.0 ns max, 0.5 ns min
    * - ``link_data[31:0]``, ``link_valid``
      - out
      - clk_link
@@ -89,7 +89,7 @@ and outputs drive 20 fF.
      - in
      - static
      - south
-     - 1 and 1 in scan shift, 0 in functional mode
+     - both 1 in scan shift, 0 in functional mode
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - clk_core in shift
@@ -98,9 +98,9 @@ and outputs drive 20 fF.
 
 ``ahb_hburst`` and ``ahb_hprot`` are accepted and ignored, so a burst is
 served as a sequence of single transfers. The register map spans 4 KB, so
-only ``ahb_haddr[11:0]`` is decoded here and the bus decoder selects the
-block by ``ahb_hsel``. ``ahb_htrans[0]`` is not read, since sequential and
-non-sequential transfers are served alike.
+only ``ahb_haddr[11:0]`` is decoded in the block, and the bus decoder
+selects the block by ``ahb_hsel``. ``ahb_htrans[0]`` is not read, since
+sequential and non-sequential transfers are served alike.
 
 Partition ports
 ---------------
@@ -163,7 +163,7 @@ a register, apart from the clocks, ``rst_n``, ``test_mode`` and ``scan_en``.
      - in
      - clk_h
      - south
-     - one clk_h cycle high: change bank at the next output sample
+     - one clk_h cycle high to change bank at the next output sample
    * - ``mtx_bank``
      - out
      - clk_h
@@ -178,8 +178,9 @@ a register, apart from the clocks, ``rst_n``, ``test_mode`` and ``scan_en``.
 Per output sample a partition sends four coil words (``coil_index`` 0 to 3)
 in clk_h cycles 4 to 7 of the sample, and then eight partial sums
 (``psum_index`` 0 to 7) in cycles 14 + 8v, one clk_h cycle each. The data
-ports hold their values between valid cycles. All four partitions send them in the same clk_h
-cycles, because their phase registers are cleared together. The coil words
+ports hold their values between valid cycles. All four partitions send in
+the same clk_h cycles, because their phase registers are cleared
+together. The coil words
 of a sample reach the top before its first partial sum, and the last partial
 sum of a sample comes at least 32 clk_h cycles before the first coil word of
 the next one. Neither is sent while the partition is settling.
@@ -220,11 +221,12 @@ Each output sample leaves as a vector of nine words, the header first.
      - 0
    * - 0
      - [2]
-     - drop: one or more vectors were lost since the previous queued one
+     - drop flag, set when one or more vectors were lost since the
+       previous queued one
    * - 0
      - [1]
-     - settling: no matrix computed by the tracker has been swapped in since
-       ``rst_core_n``
+     - settling flag, set while no matrix computed by the tracker has been
+       swapped in since ``rst_core_n``
    * - 0
      - [0]
      - matrix bank used for this sample
@@ -238,10 +240,15 @@ are dropped. The link side starts a vector only when all nine of its words
 are in the queue, so every vector leaves whole.
 
 The queue holds 512 words. A vector is dropped, and counted in
-``DROPPED_VECTORS``, when fewer than nine words are free as its first data
-word is due, when the four partitions report different banks (also counted in
-``BANK_ERRORS``), while the queue is being flushed, and when SYNC cuts it
-short. No vector is queued after ``rst_core_n`` until both banks of every
+``DROPPED_VECTORS``, in these cases:
+
+- fewer than nine words are free when its first data word is due
+- the four partitions report different banks (also counted in
+  ``BANK_ERRORS``)
+- the queue is being flushed
+- SYNC cuts it short
+
+No vector is queued after ``rst_core_n`` until both banks of every
 partition hold the default matrix. Vectors already in the queue when
 ``rst_link_n`` flushes it are discarded without being counted, and the first
 vector queued after that flush carries the drop flag. The link side runs
@@ -253,9 +260,9 @@ Registers
 
 The registers sit in the clk_q domain behind a four-phase handshake from the
 bus. Only word transfers (``ahb_hsize`` = 2) at word-aligned addresses are
-served. Address bits [31:12] are ignored; ``ahb_hsel`` decodes the block.
-All registers reset with ``rst_core_n`` and keep their values through
-``rst_ahb_n``.
+served. Address bits [31:12] are ignored, and ``ahb_hsel`` decodes the
+block. All registers are reset by ``rst_core_n`` and keep their values
+through ``rst_ahb_n``.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +302,7 @@ All registers reset with ``rst_core_n`` and keep their values through
      - ``TRACK_CONFIG``
      - RW
      - 0x10
-     - [7:0] snapshots folded before the first step; values below 16 act
+     - [7:0] snapshots folded before the first step. Values below 16 act
        as 16
    * - 0x018
      - ``NORM_FLOOR``
@@ -370,9 +377,9 @@ counted. The covariance enable, s and k are taken when an update would
 start, so a snapshot held back behind a tracker step is dropped if the
 enable is cleared meanwhile. A step that falls due while the bank writer is
 still busy is skipped. ``WEAK_COLUMNS`` counts each weak column as it is
-found. A write to ``CONTROL``, ``COV_CONFIG``,
-``TRACK_CONFIG`` or ``NORM_FLOOR`` takes effect at the start of the next
-covariance update or tracker step. A write to ``NCO_STEP`` takes effect at
+found. A write to ``CONTROL``, ``COV_CONFIG``, ``TRACK_CONFIG`` or
+``NORM_FLOOR`` takes effect at the start of the next covariance update or
+tracker step. A write to ``NCO_STEP`` takes effect at
 the next frame.
 
 Bus responses
@@ -405,9 +412,10 @@ An ERROR takes the two cycles that AHB-Lite prescribes. A lone read takes
 six wait states, and back-to-back accesses about ten, because the handshake
 returns to idle between them. A write cut by ``rst_ahb_n`` still completes in
 the registers and is answered ERROR after the release. A read of ``V`` while
-the bank writer reads V waits until it ends. Because each access
-is handed to clk_q whole and the bus waits for it, two accesses never meet
-on one register: the order on the bus is the order of effect. The
+the bank writer reads V waits until the bank writer is done. Because each
+access is handed to clk_q whole and the bus waits for it, two accesses
+never meet on one register, and the order on the bus is the order of
+effect. The
 covariance and the tracker own their memories while they run, so a bus read
 never waits on them and never disturbs them.
 
@@ -430,7 +438,7 @@ pipeline and handshake that the reset must clear is cleared.
        run on until clk_h and clk_q are both low and stop there, and only
        then are the datapaths, covariance, tracker and registers cleared.
        The link side finishes the vector it has started and then shows an
-       empty queue. A bus access answers ERROR. On release the divided
+       empty queue. A bus access is answered with ERROR. On release the divided
        clocks restart as after SYNC, the FIR delay lines and R are cleared
        by write sweeps, and the default matrix is loaded into both banks.
    * - ``rst_link_n``
@@ -459,6 +467,6 @@ clk_core edges after the edge that first captures the release.
 
 The ADC sample captured at clk_core edge S + 16 + 4f + c is coil c of frame
 f, and ``adc{k}_frame`` is 1 with c = 0. Frame 0 is the first frame mixed
-with NCO phase 0. Every partition and the top restart settling at
-``phase_clear``: the sample count restarts at 0, and no coil word, partial
-sum or vector is sent until the filters hold only frames from frame 0 on.
+with NCO phase 0. At ``phase_clear`` every partition and the top restart
+settling. The sample count restarts at 0, and no coil word, partial sum or
+vector is sent until the filters hold only frames from frame 0 on.

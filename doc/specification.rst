@@ -77,10 +77,10 @@ Clocks and modes
 The slow clocks are divided, not enabled, to hold the coil housing's heat
 budget. The dividers are two registers clocked by clk_core at the root. A
 rising edge of clk_q is always also a rising edge of clk_h and of clk_core.
-clk_h and clk_q are generated clocks on the outputs of the test muxes at
-the notch, with clk_core as master. Paths among clk_core, clk_h and clk_q
-are timed at their default edges, with no multicycle or false path, so a
-clk_core to clk_q path gets one clk_core period.
+clk_h and clk_q are defined as generated clocks on the outputs of the test
+muxes at the notch, with clk_core as master. Paths among clk_core, clk_h
+and clk_q are timed at their default edges, with no multicycle or false
+path, so a clk_core to clk_q path gets one clk_core period.
 
 Between related clocks:
 
@@ -91,8 +91,9 @@ Between related clocks:
   simulation a divided clock rises after the clk_core registers have
   changed, so a change at a common edge would be taken one cycle early.
   clk_h and clk_q come from one divider and rise together in simulation as
-  in silicon, so a clk_h to clk_q transfer may change at a common edge: the
-  clk_q register takes the old value, and static timing checks its hold.
+  in silicon, so a clk_h to clk_q transfer may change at a common edge. The
+  clk_q register then takes the old value, and static timing checks its
+  hold.
 - A transfer from a slower clock to a faster one is taken once, in the
   faster clock's first cycle after the slower edge. A phase register in each
   fast domain, cleared by ``phase_clear``, marks those cycles.
@@ -100,21 +101,22 @@ Between related clocks:
 The modes are ``func`` (``test_mode`` = 0) and ``shift`` (``test_mode`` = 1,
 ``scan_en`` = 1). In ``shift`` the dividers are bypassed and a test mux at
 each clock root (clk_h, clk_q, clk_link, clk_ahb) selects clk_core, so every
-chain shifts at 25 MHz on clk_core. While ``test_mode`` is 1 the three
+chain shifts at 25 MHz on clk_core. While ``test_mode`` is 1, the three
 internal resets follow ``rst_core_n``, ``rst_link_n`` and ``rst_ahb_n``
-directly instead of their synchronizers, whose registers are on the chains,
-so the tester holds every reset from its port and shifting never clears a
-flop.
+directly and bypass their synchronizers, whose registers are on the chains.
+The tester thus holds every reset from its port, and shifting never clears
+a flop.
 
-Clock gates (``drx_clock_gate``, the kit's ``sg13g2_slgcp_1`` with its test
-enable on ``scan_en``) stop the covariance, tracker, snapshot, frame hand-off
-and CIC comb registers while they are idle. Every clock mux, clock gate, synchronizer
-and SRAM is instantiated through a wrapper.
+Clock gates stop the covariance, tracker, snapshot, frame hand-off and CIC
+comb registers while they are idle. Each is a ``drx_clock_gate``, which
+contains the PDK cell ``sg13g2_slgcp_1`` with its test enable on
+``scan_en``. Every clock mux, clock gate, synchronizer and SRAM is
+instantiated through a wrapper.
 
 Datapath arithmetic
 -------------------
 
-This section is exact: the Python model follows it bit for bit. ``>>>`` is
+The Python model follows this section bit for bit. ``>>>`` is
 an arithmetic shift right (rounding towards minus infinity), ``sat_n``
 clamps to the n-bit two's complement range, and ``wrap_n`` keeps the low n
 bits as a two's complement number.
@@ -134,7 +136,7 @@ Start with ``x = 19898``, ``y = 0``, ``z = r`` and for i = 0 to 15:
 
 with the angle table T = 32768, 19344, 10221, 5188, 2604, 1303, 652, 326,
 163, 81, 41, 20, 10, 5, 3, 1 (``round(atan(2^-i) * 2^18 / (2 pi))``). Then
-``C = sat(x)`` and ``S = sat(y)`` clamped to -32767 to 32767, and the
+``C = sat(x)`` and ``S = sat(y)``, each clamped to -32767 to 32767, and the
 quadrant gives (cos, sin) = (C, S), (-S, C), (-C, -S) or (S, -C) for q = 0,
 1, 2, 3.
 
@@ -147,12 +149,12 @@ For the 14-bit sample x of each coil, ``I = (x * cos) >>> 13`` and
 CIC
 ~~~
 
-The partition's CIC order N is the parameter ``CIC_ORDER`` (2 to 4), set to
-2: the first synthesis gave the partition 34,098, 37,198 and 41,012 cells at
-orders 2, 3 and 4, and order 2 comes nearest the planned 18,000.
-``CIC_ORDER`` = N integrators per channel (eight channels: four coils, I and
-Q) run at the frame rate, and N combs with a delay of one decimated sample
-run at 1/32 of it. The registers are ``16 + 5N`` bits wide and wrap. All
+The partition's CIC order N is the parameter ``CIC_ORDER`` (2 to 4) and is
+set to 2. The first synthesis gave the partition 34,098, 37,198 and 41,012
+cells at orders 2, 3 and 4, and order 2 comes nearest the cell budget of
+18,000. Each of the eight channels (four coils, I and Q) has N integrators
+at the frame rate and N combs, with a delay of one decimated sample, at 1/32
+of that rate. The registers are ``16 + 5N`` bits wide and wrap. All
 integrator and comb registers are cleared at ``phase_clear`` and at reset,
 so that CIC output m is the filter's response to frames 0 to ``32m + 31``
 with zero before frame 0. The output word is ``c[m] = out >>> 5N``, which
@@ -259,10 +261,10 @@ s and k are taken from ``COV_CONFIG`` at the start of the update.
 
 R(i, j) saturates when the mean of ``|x_i| |x_j|`` exceeds ``2^(31 + s - k)``.
 With the reset values (s = 8, k = 6) that is a coil level of 2^16.5, above
-full scale, so nothing saturates; a coil at 10 LSB still moves R by
-``100 / 2^8`` per snapshot, which rounds to zero, so s = 0 is the setting for
-weak signals (usable down to about 1 LSB), at the cost of saturation for
-coil levels above 2^12.5 LSB.
+full scale, so nothing saturates. A coil at 10 LSB, however, moves R by
+``100 / 2^8`` per snapshot, which rounds to zero. For weak signals s = 0 is
+the setting to use. It is usable down to about 1 LSB, at the cost of
+saturation for coil levels above 2^12.5 LSB.
 
 Tracker
 ~~~~~~~
@@ -287,16 +289,16 @@ R:
    a. For each u < v: ``c = sat32((sum over j of conj(q_u[j]) w[j]) >>> 15)``
       per part, then ``w[j] = sat32(w[j] - ((c q_u[j]) >>> 15))`` per part.
    b. ``e = sum over j of (w_re[j]^2 + w_im[j]^2)`` exactly.
-   c. If ``e = 0`` or ``e >> 32 < NORM_FLOOR`` the column is weak: q_v is
-      the unit vector ``32767 * e_r`` with r from a restart counter that
-      starts at 8 after reset and steps by one modulo 16 for each weak
-      column, the column written to the partitions is zero, and
+   c. If ``e = 0`` or ``e >> 32 < NORM_FLOOR``, the column is weak. Then q_v
+      is the unit vector ``32767 * e_r``, where r comes from a restart
+      counter that starts at 8 after reset and steps by one modulo 16 for
+      each weak column. The column written to the partitions is zero, and
       ``WEAK_COLUMNS`` counts it.
    d. Otherwise ``s = isqrt(e)`` (rounded down), ``b = bitlen(s)``,
       ``g = floor(2^(b + 14) / s)``, and
       ``q_v[j] = sat16((w[j] * g) >>> (b - 1))`` per part.
 
-4. V becomes q, the bank writer loads it (weak columns as zero) into the
+4. V becomes q. The bank writer loads it (weak columns as zero) into the
    idle banks, and the swap follows. ``SWAP_COUNT`` and ``STEP_COUNT``
    count it.
 
@@ -304,11 +306,11 @@ R:
 complex products in 2 and 3a are ``(ar br - ai bi, ar bi + ai br)``, kept
 exact before the shift.
 
-After reset V holds the default matrix (element v of vector v is 32767),
-and a weak column no longer stops the loop: it starts again from another
-unit vector and the other columns go on converging. The restart vector stays
+After reset V holds the default matrix (element v of vector v is 32767).
+A weak column does not stop the loop. It starts again from another unit
+vector while the other columns go on converging. The restart vector stays
 in V, so it takes part in the later projections of the same step and in the
-next W = RV; only the column written to the partitions is zero. While the
+next W = RV. Only the column written to the partitions is zero. While the
 covariance is disabled no snapshot is folded or counted, so no step falls
 due.
 
@@ -349,8 +351,8 @@ Receive partition
   in a circular region of 64 words. Per output sample it needs 96 reads and
   8 writes in 128 clk_h cycles. Two MAC lanes (I and Q) share each read.
 - After ``rst_n`` the FIR clears its delay line with a write sweep before it
-  takes the first CIC output. SYNC clears no SRAM: settling alone keeps
-  older words out of valid samples.
+  takes the first CIC output. SYNC clears no SRAM, because settling alone
+  keeps older words out of valid samples.
 - The compression takes 64 of the 128 clk_h cycles of a sample. Port A of
   the matrix SRAM (clk_h) reads the bank in use and port B (clk_q) takes the
   top's writes into the other bank, so the two ports never meet on one
@@ -359,10 +361,10 @@ Receive partition
 - The coil position within a frame follows ``adc_frame``. One clk_core cycle
   after each clk_q edge the newest whole frame is loaded into a hand-off
   register, which clk_q takes at its next edge. With the strobe at
-  S + 16 + 4f, frame f reaches clk_q at edge S + 24 + 4f. The ADC stream,
-  samples and strobe together, may arrive up to two clk_core cycles early or
-  one late and gives the same frames. Samples that arrive between S + 8 and
-  frame 0 affect no output.
+  S + 16 + 4f, frame f reaches clk_q at edge S + 24 + 4f. The ADC stream
+  (samples and strobe together) may arrive up to two clk_core cycles early
+  or one cycle late and still gives the same frames. Samples that arrive
+  between S + 8 and frame 0 affect no output.
 
 Top
 ---
@@ -402,15 +404,15 @@ Top
 
 - The partial-sum add and the bank swap each get exactly one clk_h cycle
   from register to register around the notch. The adder's input registers
-  sit in the pocket under the notch, and the swap register drives all four
-  partitions from there.
+  are placed in the pocket under the notch, and the swap register drives
+  all four partitions from there.
 - The queue writer writes the eight data words of a vector and then its
-  header, and only then publishes the write pointer, one word per clk_h
-  cycle, so the Gray code changes one bit at a time and the link side never
-  sees part of a vector.
+  header, and only then publishes the write pointer. The pointer is
+  published one word per clk_h cycle, so the Gray code changes one bit at a
+  time, and the link side never sees part of a vector.
 - The covariance reads entry e on port A and writes it on port B of the two
-  2P SRAMs (real and imaginary), one entry per clk_q cycle; 136 entries and
-  the pipeline finish within 160 clk_q cycles. After reset a write sweep
+  2P SRAMs (real and imaginary), one entry per clk_q cycle. The 136 entries
+  and the pipeline finish within 160 clk_q cycles. After reset a write sweep
   clears R. No snapshot is taken while samples are settling.
 - The tracker keeps vectors 0 to 3 in one 1P SRAM and 4 to 7 in the other,
   so two complex MAC lanes each read one word per cycle in W = RV. Each
@@ -418,7 +420,7 @@ Top
   column being reduced is held in a 16-word register file that rotates by
   one word per access. A step takes about 1,290 clk_q cycles for W = RV,
   950 for the projections and about 1,000 for norms, square roots,
-  scaling and write-back, 3,240 at most in all, against 4,096.
+  scaling and write-back. That is 3,240 at most in all, against 4,096.
 - The bank writer loads the new 8x4 slice (32 words) into each partition's
   idle bank, four partitions in parallel, then raises ``mtx_swap`` for one
   clk_h cycle. It starts the next rewrite only once all four report the new
@@ -429,11 +431,11 @@ Floorplan
 ---------
 
 The die is a rectangle with a notch at the middle of the north edge for the
-ADC reference and the clock receiver, 20% of the width and 35% of the height.
-Along the north edge from west to east stand ``u_rx0``, ``u_rx1``, the
-notch, ``u_rx2`` and ``u_rx3``. The east pair is mirrored (MY), so that every
-partition has its clock pins and outputs at its inner end, next to the
-notch.
+ADC reference and the clock receiver. The notch takes 20% of the width and
+35% of the height. From west to east along the north edge are placed
+``u_rx0``, ``u_rx1``, the notch, ``u_rx2`` and ``u_rx3``. The east pair is
+mirrored (MY), so that every partition has its clock pins and outputs at
+its inner end, next to the notch.
 
 .. list-table::
    :header-rows: 1
@@ -466,10 +468,10 @@ notch.
        their pins
    * - row halo at a macro
      - 4.8 um at its sides, one row (3.78 um) above and below
-     - the kit's NBL.c (3.2 um) and NW.b1 (1.8 um) between the top's wells and
-       a partition's own, which start 0.96 um inside its edge, and the
-       partitions' Metal1 obstruction and the SRAMs' edge pins, which the
-       rows' supply rails must not touch
+     - the PDK rules NBL.c (3.2 um) and NW.b1 (1.8 um) between the top's
+       wells and a partition's own, which start 0.96 um inside its edge,
+       and the partitions' Metal1 obstruction and the SRAMs' edge pins,
+       which the rows' supply rails must not touch
 
 Inside a partition the matrix 2P SRAM sits at the south edge and the FIR 1P
 SRAM at mid height, both flush with the outer (west) side, with their
@@ -480,19 +482,20 @@ inner end. In each level's own coordinates SRAMs are placed R0 or MX, so
 they appear as MY and R180 in the mirrored partitions of the top's flat
 view.
 
-The partitions route on Metal1 to Metal5, with the grid on Metal5 and
-TopMetal1 and supply pins on TopMetal1; Metal5 stripes cross the SRAMs'
-Metal4 supply pins. The top routes signals up to TopMetal1 and carries power
-on TopMetal2, joined to the partitions' TopMetal1 pins. Static IR drop is
+The partitions route on Metal1 to Metal5. Their power grid is on Metal5
+and TopMetal1, with the supply pins on TopMetal1, and the Metal5 stripes
+cross the SRAMs' Metal4 supply pins. The top routes signals up to
+TopMetal1 and carries power on TopMetal2, joined to the partitions'
+TopMetal1 pins. Static IR drop is
 limited to 1.5% in each level, 3% in total.
 
 Clock plan
 ----------
 
-Every clock of the core starts at the clk_core pin on the notch floor. The
-plan balances all sinks of clk_core, clk_h and clk_q, inside the partitions
-too, at one common latency L, and keeps only the two divider registers
-ahead of the trees.
+Every clock of the core starts at the clk_core pin on the notch floor. All
+sinks of clk_core, clk_h and clk_q, including those inside the partitions,
+are balanced at one common latency L. Only the two divider registers are
+kept ahead of the trees.
 
 - One buffer under the pin clocks the dividers and feeds the test muxes'
   clock inputs. The divided trees start at the test muxes' outputs, a
@@ -511,8 +514,8 @@ ahead of the trees.
   registers count at its pin's arrival plus the insertion in its timing
   view (1.26 to 1.37 ns at the slow corner).
 - The core reset sequence and the clock generator's registers other than
-  the dividers are ordinary clk_core sinks at L, the SYNC capture register
-  one tree level earlier (see below). The release of the core reset is then
+  the dividers are ordinary clk_core sinks at L. The SYNC capture register
+  is one tree level earlier (see below). The release of the core reset is then
   timed against balanced clocks everywhere, and the one-bit clear towards
   ``phase_clear`` crosses between balanced registers.
 - In ``shift`` the test muxes put the root on every tree. Their clock inputs
@@ -532,7 +535,8 @@ registers at L into the dividers get one clk_core period less L for
 clock-to-output, logic and OCV, which keeps L well under the insertion
 limit. The ADC and SYNC inputs are timed at the pin, so with 5% OCV each
 needs about (1.05 L - 0.5) / 0.95 of hold delay on its way in. Hold repair
-places it, for the ADC inputs in the eight rows above the partitions.
+places this delay, for the ADC inputs in the eight rows above the
+partitions.
 
 The table gives the arrivals from the clk_core pin at each group of sinks
 on the routed top.
@@ -542,11 +546,11 @@ on the routed top.
 Timing budgets
 --------------
 
-Setup uncertainty is 3% of the capture clock's period and hold uncertainty
-50 ps; OCV derates are 5% early and late on cells and nets. Port budgets of
-the top are the interface note's, counted from the clock at the block port.
-The partition's own budgets count from the mean clock arrival at its
-registers:
+Setup uncertainty is 3% of the capture clock's period, and hold
+uncertainty is 50 ps. OCV derates are 5% early and late on cells and nets.
+The top's port budgets are those of the interface note, counted from the
+clock at the block port. The partition's budgets are counted from the mean
+clock arrival at its registers:
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +564,7 @@ registers:
      - 2.7 / 0.6
      - the top's 2.4 / 0.6 plus up to 0.3 ns of wire from the top's pins,
        which lie straight above the partition's
-   * - ``mtx_swap`` in; ``coil_*``, ``psum_*``, ``mtx_bank`` out
+   * - ``mtx_swap`` (in), ``coil_*``, ``psum_*``, ``mtx_bank`` (out)
      - clk_h
      - 6.0 / 0.0
      - half of the one clk_h cycle between the partition's register and the
@@ -579,17 +583,18 @@ the SRAM reads on clk_h (5.3 ns access in a 12 ns period), the two
 one-cycle clk_h hops around the notch, the core reset into the far
 partitions and SYNC into the dividers. Hold is expected at the SRAM inputs,
 on the clear out of the clock generator, on the fast-to-slow crossings where
-the divided clock arrives late, and on the ADC and SYNC inputs. The kit's
-fast SRAM views are characterized at -55 C, against -40 C for the cells.
+the divided clock arrives late, and on the ADC and SYNC inputs. Note that
+the PDK's fast SRAM views are characterized at -55 C, and the cell views at
+-40 C.
 
 Verification
 ------------
 
 The reference model (``model/``) follows the arithmetic above and writes the
-stimulus and expected results into ``tests/cases/``. The top-level bench
-(``tb/``) is self-checking and tests the partitions where they stand. Its
+stimulus and expected results into ``tests/cases/``. The top-level
+testbench (``tb/``) is self-checking and tests the partitions in place. Its
 ``+test=workload`` run is a sustained 16-coil workload with the tracker
-running and a random link stall, and prints the figures that the limits
+running and a random link stall. It prints the figures that the limits
 name: ``FIGURE cov_update_cycles``, ``FIGURE tracker_step_cycles`` (read from
 ``MAX_UPDATE_CYCLES`` and ``MAX_STEP_CYCLES``), ``FIGURE output_ksps``
 (vectors delivered per millisecond between the first and the last vector)
