@@ -107,7 +107,12 @@ $(RX)/klayout.lyt: $(IHP)/sg13g2.lyt
 	sed -i 's|<read-lef-with-def>true|<read-lef-with-def>false|' $@
 
 # The SRAM LEFs name bit-cell frames that their GDS leaves empty.
-$(RX)/final.gds: $(RX)/final.odb $(RX)/klayout.lyt
+# A stream carries its date, so the GDS is written again only when the routed database's content changes. A
+# partition rebuilt to the same database keeps the GDS that its sign-off run read.
+$(RX)/final_gds.sum: $(RX)/final.odb $(RX)/klayout.lyt FORCE
+	$(call digest)
+
+$(RX)/final.gds: $(RX)/final_gds.sum
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  klayout -zz -rd design_name=drx_rx -rd in_def=$(RX)/final.def -rd out_file=$@ -rd seal_file="" \
 	  -rd in_files="$(IHP)/gds/sg13g2_stdcell.gds $(foreach m,$(RX_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)" \
