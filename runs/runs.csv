@@ -98,3 +98,12 @@ top_cts_22,drx_top,cts,97febb1,54472,832891,,-1.628,-6.640,-2.292,,not run,"tree
 top_grt_19,drx_top,grt,97febb1,55425,840243,,-1.861,-22.971,-1.743,0,not run,"no overflow and 4.87 m of wire after the repair and the second global route"
 top_route_9,drx_top,route,47db02e,55728,844583,75,-0.776,,0.042,0,0 router markers,"layout of record: top_grt_19 routed in 17 min to 0 markers; routed repair with clock leaves and long wires repaired from the extracted slews (1 register moved to a leaf, 3 covariance leaves split, 13 buffers and 10 upsized buffers on long nets), 177 hold buffers at slow, 6 cells at fast, 26 in the shift session"
 signoff_top_route_9,drx_top,signoff,47db02e,,844583,,-0.776,,0.042,,not run,"slack clocks electrical crossings record equiv placement antenna routing lvs levels only (lvs and levels pass once the partition's signed-off GDS was put back): clocks pass (clock slew 397 ps on top_route_8) and every slew miss is gone; setup -0.776 ns at the 4 divider endpoints (C4); one fanout miss (9 against 8) at the leaf that took the far register; chain 1 ends on u_ahb_slave/phase_offset[3] (clk_ahb) on scan_out[1]"
+top_place_20,drx_top,place,2f06d2f,49050,712863,74,-0.260,-0.419,-0.305,,not run,"scan chain ends kept off every clk_ahb and clk_link register (97 and 196 of them); placement figures as top_place_19"
+top_cts_23,drx_top,cts,2f06d2f,54472,832891,,-1.628,-6.640,-2.292,,not run,"tree stage on top_place_20: common latency 5.356 ns before the balance, set by the top's clk_q registers"
+top_cts_24,drx_top,cts,2f06d2f (macro clusters 4 / 300 um; not committed),,,,,,,,not run,"stopped after the balance: common latency 5.322 ns before it, against 5.356 (no gain)"
+top_cts_25,drx_top,cts,2f06d2f (-delay_buffer_derate 0; not committed),,,,,,,,not run,"stopped after the balance: 5.356 ns and 77 delay buffers as before; gate clock pins at 3.52 to 5.37 ns on placement estimates"
+top_grt_20,drx_top,grt,2f06d2f,55427,840232,,-1.731,-22.752,-2.015,0,not run,"tree stage of top_cts_23 repaired and routed globally again: 4.86 m of wire"
+top_route_10,drx_top,route,2f06d2f,,844540,75,-0.805,,-0.002,0,0 router markers,"layout of record: routed repair with the leaf's load count; the far bank writer register went to a leaf 991 um away; 2758 hold buffers (5.33%); figures are sign-off's"
+top_route_11,drx_top,route,5763bc3 (branch run11; not merged),,844852,75,-0.828,,-0.014,0,0 router markers,"top_route_10's routed database repaired again: a copy of the full leaf beside the far register (clk_q insertion 5.595 ns) and hold margin 0.05 ns (2773 hold buffers); hold and setup at sign-off worse, not kept"
+signoff_top_route_10,drx_top,signoff,2f06d2f,,844540,,-0.805,,-0.002,,see drc_top_route_10,"every check at nine jobs: slack fails (C4 setup and one scan hop's hold at fast); crossings and electrical now pass and their pending rows went stale; clocks, equivalence, LVS 13 of 13, gate-level bench, power, IR drop (VDD 0.11%, VSS 0.10%) pass"
+signoff_top_route_11,drx_top,signoff,5763bc3,,844852,,-0.828,,-0.014,,not run,"every check but the decks, bench, coverage and mutants: 23 pass, slack fails, record open"

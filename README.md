@@ -15,22 +15,20 @@ The design is **not signed off**. The partition `drx_rx` is routed to GDS and it
 passes (SIGNOFF PASS, both modes, three corners), with `--release` too. Its figures are those of rx_route_7,
 built at the flow's pinned eight threads, and a rebuild from an empty build folder gave the same GDS and the
 same sign-off figures. The top `drx_top` is routed to GDS on its third floorplan with no router marker
-(top_route_9, built by `make top-final`: placement to global route at commit 97febb1, the routed repair at
-47db02e). Sign-off's slack, clock, electrical, crossing, record, equivalence, placement, antenna, routing and
-LVS checks ran on it: clocks, slew and hold now pass, and setup (the dividers), one fanout pin and one crossing
-stay, listed in `signoff/pending` with their figures; "Open items" below gives their causes. The other checks
-(the decks, power, IR drop, the benches) last ran on top_route_8, and the decks pass there (0 markers). The
-RTL is frozen at commit 527feca, with one change since (a4a823e, the clock generator's restart), both
+(top_route_10, built by `make top-final` at commit 2f06d2f, the partition rebuilt to the same database). Its
+full `signoff run` fails on slack only: setup into the dividers (-0.805 ns) and one scan hop's hold at fast
+(-0.002 ns), both listed in `signoff/pending` with their figures; "Open items" below gives their causes.
+Crossings, clocks, slew, capacitance, fanout, equivalence, LVS, the gate-level bench, power and IR drop pass.
+The RTL is frozen at commit 527feca, with one change since (a4a823e, the clock generator's restart), both
 recorded in `runs/rtl_freeze.rst`.
 
 ## Targets and results
 
 Bench figures come from `signoff run signoff/drx_top.toml --only bench` on commit 7c3888e; partition layout
 figures from its recorded sign-off run on the layout of rx_route_6 (`runs/signoff.csv`), which rx_route_7
-repeats; top layout figures from the top's sign-off checks on top_route_9 (built at commits 97febb1 and
-47db02e, record in `runs/top_closure_3.rst`) and from the own scripts (`make targets`, `make scan-sim`) on the
-same layout, and, where a row says so, from the sign-off run on top_route_8 (built at commit 015571a), whose
-deck run passes. All runs are listed in `runs/runs.csv`, with their records in `runs/`.
+repeats; top layout figures from the top's full sign-off run on top_route_10 (built at commit 2f06d2f, record
+in `runs/top_closure_4.rst`) and from the own scripts (`make targets`, `make scan-sim`, `make xcheck`) on the
+same layout, and, where a row says so, from the sign-off run on top_route_8 (built at commit 015571a). All runs are listed in `runs/runs.csv`, with their records in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -52,24 +50,24 @@ deck run passes. All runs are listed in `runs/runs.csv`, with their records in `
 | partition hold buffers | < 10% of cell area | 790 cells, 2.85% | rx_route_6, own script |
 | partition static IR drop | <= 1.5% | 0.05% | rx_route_6, sign-off |
 | partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_6, sign-off |
-| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_9 |
-| top setup, slow corner | >= 0 | -0.776 ns, 4 of 9,683 endpoints (paths into the dividers) | top_route_9, sign-off |
-| top hold | >= 0 | +0.042 ns, both modes and three corners | top_route_9, sign-off |
-| top clock slew, typ | <= 150 ps | pass | top_route_9, sign-off |
-| top slew, capacitance, fanout | within the Liberty limits | slew and capacitance pass; 1 pin at fanout 9 against 8 | top_route_9, sign-off |
-| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.37, 4.96, 5.55 ns | top_route_9, own clock script |
-| top skew within a domain | <= 0.8 ns | clk_h 0.70 ns, clk_q 1.17 ns, others under 0.1 ns | top_route_9, own clock script |
-| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.631 ns | top_route_9, own clock script |
-| top hold buffers | < 10% of cell area | 2,761 cells, 5.34% | top_route_9, own script |
-| top channels | <= 30 um | 20.64 um | top_route_9, own script |
-| top router markers and antennas | 0 | 0 and 0 | top_route_9, router and sign-off |
-| top equivalence | pass | pass | top_route_9, sign-off |
-| top gate-level bench | pass | pass | top_route_8, sign-off |
-| scan shift through every chain | pass | 8 chains, 15,185 flops, zeros, ones and a random pattern | top_route_9 and rx_route_7, `make scan-sim` |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_10 |
+| top setup, slow corner | >= 0 | -0.805 ns, 4 of 9,683 endpoints (paths into the dividers) | top_route_10, sign-off |
+| top hold | >= 0 | -0.002 ns at 1 of 9,589 endpoints (fast, functional, a clk_link to clk_q scan hop); the shift mode and the other corners pass | top_route_10, sign-off |
+| top clock slew, typ | <= 150 ps | pass | top_route_10, sign-off |
+| top slew, capacitance, fanout | within the Liberty limits | pass | top_route_10, sign-off |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.371, 5.119, 5.616 ns | top_route_10, own clock script |
+| top skew within a domain | <= 0.8 ns | clk_h 0.771 ns, clk_q 1.197 ns, others under 0.1 ns | top_route_10, own clock script |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.537 ns | top_route_10, own clock script |
+| top hold buffers | < 10% of cell area | 2,758 cells, 5.33% | top_route_10, own script |
+| top channels | <= 30 um | 20.64 um | top_route_10, own script |
+| top router markers and antennas | 0 | 0 and 0 | top_route_10, router and sign-off |
+| top equivalence | pass | pass | top_route_10, sign-off |
+| top gate-level bench | pass | pass | top_route_10, sign-off |
+| scan shift through every chain | pass | 8 chains, 15,185 flops, zeros, ones and a random pattern | top_route_10 and rx_route_7, `make scan-sim` |
 | no unknown control output after reset, four-state | pass | pass | RTL, `make xcheck` |
-| top static IR drop | <= 1.5% | VDD 0.12%, VSS 0.10% | top_route_8, sign-off |
-| top LVS and levels | clean | 13 of 13, the partition judged by its own run | top_route_9, sign-off |
-| top DRC | clean | 0 markers, 862 rules (density not checked) on top_route_8 and top_route_7; not run on top_route_9 | top_route_8, sign-off |
+| top static IR drop | <= 1.5% | VDD 0.11%, VSS 0.10% | top_route_10, sign-off |
+| top LVS and levels | clean | 13 of 13, the partition judged by its own run | top_route_10, sign-off |
+| top DRC | clean | 0 markers, 862 rules (density not checked) on top_route_8 and top_route_7; the run on top_route_10 had not ended when this table was written | top_route_8, sign-off |
 | top power | | 121.5 mW | top_route_8, sign-off |
 
 ## Using it
@@ -115,28 +113,28 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 ## Open items
 
 Every miss of a check stands in `signoff/pending` with its figure. The figures there and in the table above
-come from the top's layout of record, top_route_9 (record in `runs/top_closure_3.rst`, earlier layouts in
-`runs/top_closure_2.rst`, `runs/top_closure.rst`, `runs/top_clock_plan.rst` and `runs/top_route.rst`).
+come from the top's layout of record, top_route_10 (record in `runs/top_closure_4.rst`, earlier layouts in
+`runs/top_closure_3.rst`, `runs/top_closure_2.rst`, `runs/top_closure.rst`, `runs/top_clock_plan.rst` and
+`runs/top_route.rst`).
 
-On top_route_9, by cause:
+On top_route_10, by cause:
 
-- Setup. 4 functional endpoints miss by up to 0.776 ns at slow, all into the dividers at the clock root from
-  registers at the common latency of 5.37 ns (review case C4). Every top clk_core register but the dividers
-  misses into them, the core reset register among them, so moving them earlier costs the reset's removal and
-  the crossing skew as much. The fix is a lower common latency.
-- Crossings. Chain 1 ends on `u_ahb_slave/phase_offset[3]`, a clk_ahb register, which then drives
-  `scan_out[1]`. The stitching keeps the named crossing sources off the chain ends, but not every clk_ahb and
-  clk_link register.
-- Clocks. Insertion is 5.37 ns for clk_core against 5.1, clk_q spreads 1.17 ns, and the crossing skew is
-  0.631 ns against 0.5, all set by the common latency.
-- Electrical. One clock leaf buffer drives 9 loads against 8: the routed repair moved a far register onto it
-  without looking at its load count.
-- The decks, power, IR drop and the gate-level bench have not run on top_route_9; on top_route_8 the decks, IR
-  drop and the gate-level bench pass.
-- Review case C1. Flat timing of top_route_9 (`make flat-timing`) reads hold at -0.599 ns at slow and
-  -0.333 ns at fast, between the partitions' own clocks and on the ADC inputs, where the partition's views pass
-  (paths named for top_route_8 in `runs/top_abstract_vs_flat.rst`). The partition's constraints
-  need a margin between its clocks, or the top a shared feed, and the partition must then be hardened again.
+- Setup. 4 functional endpoints miss by up to 0.805 ns at slow, all into the dividers at the clock root from
+  registers at the common latency of 5.37 ns (review case C4). The top's clk_q registers set that latency: the
+  tree builder delays them by about 1.4 ns to meet the gated branches of the tracker and the covariance, whose
+  gate clones are spread over the band. Two tree-stage attempts (bounded macro clusters, no delay buffers) did
+  not lower it. A designed trunk to the gate clones is the next step.
+- Hold. One scan hop at fast, from a clk_link register of the link queue into a tracker register's scan input,
+  misses by 0.002 ns. The flow reads it at +0.034 ns, and a larger repair margin did not close the gap. Chain
+  segments kept inside one clock group would remove such hops.
+- Clocks. Insertion is 5.371 ns for clk_core against 5.1 and 5.616 ns for clk_q against 5.6, clk_q spreads
+  1.197 ns, and the crossing skew is 0.537 ns against 0.5. The clk_q insertion comes from a far register moved
+  to a leaf 991 um away; a copy of the nearest leaf (top_route_11) gave 5.595 ns. The rest follows the common
+  latency.
+- Review case C1. Flat timing of top_route_10 (`make flat-timing`) reads hold at -0.588 ns at slow and
+  -0.343 ns at fast, between the partitions' own clocks and on the ADC inputs, where the partition's views pass
+  (`runs/top_abstract_vs_flat.rst`). The partition's constraints need a margin between its clocks, or the top a
+  shared feed, and the partition must then be hardened again.
 - Flow against sign-off. The routed repair runs one corner a session, but the flow's last report, the tree
   stage and global route load both corners, and the timer then mixes them in the divided clocks' latency. The
   last report reads clk_h and clk_q about 1 ns worse than sign-off (`runs/top_correlation.rst`).
@@ -147,6 +145,7 @@ On top_route_9, by cause:
   the ceiling of 1.5 times the locked size.
 - Release 1.0 is not made, since the top is not signed off and `make signoff` has not run end to end on a clean
   checkout. The partition's release run passes (`runs/release.rst`). The hand-off documents
-  (`doc/integration.rst`, `doc/known_risks.rst`, `doc/clock_pairs.rst` with both modes,
-  `runs/top_abstract_vs_flat.rst`) still come from top_route_8; they have not been regenerated from
-  top_route_9.
+  (`doc/integration.rst`, `doc/known_risks.rst`, `doc/clock_pairs.rst`, `doc/clock_plan_table.rst`,
+  `runs/top_abstract_vs_flat.rst`) have their generated tables from top_route_10, while their written text
+  still gives top_route_8's figures. `make handoff` builds every view of both levels from top_route_10.
+  `runs/top_correlation.rst` still compares top_route_8.
