@@ -259,5 +259,8 @@ the requirements, the plan and the specification.
        latency of 5.37 ns, the paths from restart_count into divider_h miss
        by 0.748 ns at slow, and sizing on the routed top cannot reach them.
        A pre-decoded input registered at the root still takes a path from
-       L, so the fix is a lower common latency.
-     - sign-off setup on the routed top
+       L, so the fix is a lower common latency. On top_route_10 the top's
+       clk_q registers set L, delayed by the tree builder to meet the
+       gated branches, and two tree-stage attempts left L at 5.32 and
+       5.36 ns (run record of the fourth top closure round).
+     - sign-off setup on the routed top (top_route_10: -0.805 ns)
