@@ -105,5 +105,5 @@ top_cts_25,drx_top,cts,2f06d2f (-delay_buffer_derate 0; not committed),,,,,,,,no
 top_grt_20,drx_top,grt,2f06d2f,55427,840232,,-1.731,-22.752,-2.015,0,not run,"tree stage of top_cts_23 repaired and routed globally again: 4.86 m of wire"
 top_route_10,drx_top,route,2f06d2f,,844540,75,-0.805,,-0.002,0,0 router markers,"layout of record: routed repair with the leaf's load count; the far bank writer register went to a leaf 991 um away; 2758 hold buffers (5.33%); figures are sign-off's"
 top_route_11,drx_top,route,5763bc3 (branch run11; not merged),,844852,75,-0.828,,-0.014,0,0 router markers,"top_route_10's routed database repaired again: a copy of the full leaf beside the far register (clk_q insertion 5.595 ns) and hold margin 0.05 ns (2773 hold buffers); hold and setup at sign-off worse, not kept"
-signoff_top_route_10,drx_top,signoff,2f06d2f,,844540,,-0.805,,-0.002,,see drc_top_route_10,"every check at nine jobs: slack fails (C4 setup and one scan hop's hold at fast); crossings and electrical now pass and their pending rows went stale; clocks, equivalence, LVS 13 of 13, gate-level bench, power, IR drop (VDD 0.11%, VSS 0.10%) pass"
+signoff_top_route_10,drx_top,signoff,2f06d2f,,844540,,-0.805,,-0.002,,0 markers,"every check at nine jobs in 2 h 58 min (decks 0 markers, density not checked): slack fails (C4 setup and one scan hop's hold at fast); crossings, electrical and the decks now pass and their pending rows went stale; clocks, equivalence, LVS 13 of 13, gate-level bench, power, IR drop (VDD 0.11%, VSS 0.10%) pass"
 signoff_top_route_11,drx_top,signoff,5763bc3,,844852,,-0.828,,-0.014,,not run,"every check but the decks, bench, coverage and mutants: 23 pass, slack fails, record open"

@@ -101,8 +101,13 @@ Runs
 Sign-off and own scripts
 ------------------------
 
-The full sign-off run on top_route_10 fails on slack and on the pending rows that it made stale (crossings and
-electrical now pass). Its lines for the two slack misses::
+The full sign-off run on top_route_10 (2 h 58 min, most of it the decks) fails on slack and on the pending
+rows that it made stale, since crossings, electrical and the decks (0 markers) now pass::
+
+    SIGNOFF FAIL drx_top (not signed off): 26 passed; failed: crossings, drc, slack, electrical; open: record
+
+With those rows removed, ``--only slack,crossings,electrical,clocks`` gives 3 passed and slack open. Its lines
+for the two slack misses::
 
     fail hold/func/fast_1p32V_m40C: -0.002194 ns (at least 0), u_link_queue/entry_data[88]$_DFF_PN0_/Q
       to u_tracker/column_file[63]$_DFF_P_/SCD; 1 of 9589 endpoints miss
@@ -176,4 +181,3 @@ Open
 - The scan hop's hold at fast, -0.002 ns.
 - clk_q insertion 0.016 ns over its limit on top_route_10, which the copy of the leaf cures.
 - Flat timing (C1), unchanged in kind.
-- The decks' result on top_route_10 is given in ``runs/runs.csv`` once the run has ended.

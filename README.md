@@ -18,7 +18,9 @@ same sign-off figures. The top `drx_top` is routed to GDS on its third floorplan
 (top_route_10, built by `make top-final` at commit 2f06d2f, the partition rebuilt to the same database). Its
 full `signoff run` fails on slack only: setup into the dividers (-0.805 ns) and one scan hop's hold at fast
 (-0.002 ns), both listed in `signoff/pending` with their figures; "Open items" below gives their causes.
-Crossings, clocks, slew, capacitance, fanout, equivalence, LVS, the gate-level bench, power and IR drop pass.
+Crossings, clocks, slew, capacitance, fanout, equivalence, the decks (0 markers), LVS, the gate-level bench,
+power and IR drop pass. The run's verdict line also names the pending rows that it made stale (crossings,
+electrical, decks), which are now removed.
 The RTL is frozen at commit 527feca, with one change since (a4a823e, the clock generator's restart), both
 recorded in `runs/rtl_freeze.rst`.
 
@@ -67,8 +69,8 @@ same layout, and, where a row says so, from the sign-off run on top_route_8 (bui
 | no unknown control output after reset, four-state | pass | pass | RTL, `make xcheck` |
 | top static IR drop | <= 1.5% | VDD 0.11%, VSS 0.10% | top_route_10, sign-off |
 | top LVS and levels | clean | 13 of 13, the partition judged by its own run | top_route_10, sign-off |
-| top DRC | clean | 0 markers, 862 rules (density not checked) on top_route_8 and top_route_7; the run on top_route_10 had not ended when this table was written | top_route_8, sign-off |
-| top power | | 121.5 mW | top_route_8, sign-off |
+| top DRC | clean | 0 markers outside the partitions and SRAMs, in 2 h 58 min (density not checked) | top_route_10, sign-off |
+| top power | | 121.5 mW, each partition counted at its own run's 25.25 mW | top_route_10, sign-off |
 
 ## Using it
 
