@@ -67,6 +67,11 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # In the functional mode a scan output shows the functional state of its chain's last flop, which may be on any
 # clock and which nothing outside reads. The shift mode times these ports.
 set_false_path -to [get_ports {scan_out[*]}]
+# A scan input drives only the scan data pin of its chain's first flop, inside a partition. In the functional mode
+# scan_en is 0 by the case analysis above, so every scan flop takes its functional input and no scan input value is
+# ever stored; the partition's timing view cannot show that selection, so the path is cut here. The shift mode times
+# these ports.
+set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS
 # rst_core_n enters through a two-register synchronizer on clk_core, so only a bound of one period is needed.

@@ -244,9 +244,10 @@ the requirements, the plan and the specification.
        clk_core registers, which exceeds the 0.5 ns port skew limit above
        L = 4.2 ns.
      - moderate
-     - The skew within clk_core leaves out the clock generator's dividers,
-       whose outputs are the divided clocks' sources. The SYNC capture
-       register takes its clock one tree level up in the routed repair.
+     - The skew within clk_core leaves out the clock root's registers,
+       whose outputs are the divided clocks' sources and their sequencing.
+       Since the clock root of top_route_12 the SYNC capture register sits
+       at the root with the other fifteen, near the mean (case K3).
      - own clock script; sign-off port skew
    * - C4
      - The paths from registers at L into the dividers at the root get
@@ -254,13 +255,69 @@ the requirements, the plan and the specification.
        0.1 ns of logic at L = 5.1 ns and fails with 0.5 ns of logic above
        L = 4.7 ns.
      - moderate
-     - Open at L = 4.7 ns: timing repair on these paths, and pre-decoded
-       divider inputs if it cannot close them. On top_route_8, at a common
-       latency of 5.37 ns, the paths from restart_count into divider_h miss
-       by 0.748 ns at slow, and sizing on the routed top cannot reach them.
-       A pre-decoded input registered at the root still takes a path from
-       L, so the fix is a lower common latency. On top_route_10 the top's
-       clk_q registers set L, delayed by the tree builder to meet the
-       gated branches, and two tree-stage attempts left L at 5.32 and
-       5.36 ns (run record of the fourth top closure round).
-     - sign-off setup on the routed top (top_route_10: -0.805 ns)
+     - Fixed by the clock root (next section). Timing repair, pre-decoded
+       divider inputs and a lower L were tried first. On top_route_10, at
+       L = 5.37 ns, the paths from ``core_reset_n`` into ``divider_h``
+       missed by 0.805 ns at slow, and three attempts on the tree stage
+       left L at 5.32 to 5.36 ns (run record of the fourth top closure
+       round). The clock generator's registers and the core reset request
+       now run at the root, so no path into the dividers starts at L.
+     - sign-off setup on the routed top (top_route_12)
+
+Clock root
+----------
+
+The clock root of the fifth top closure round (the clock generator's
+registers and the core reset request at the root, plain flops off the scan
+chains, and the release copied into the clock generator) was reviewed as
+given in the specification, the RTL of the clock generator and reset
+controller and the functional SDC, by a reviewer who read only those and
+the requirements and the plan. It worked through the divider sequence
+after SYNC and after reset, the release against the previous RTL, both
+paths out of the root and the shift mode, and found no fault there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The two paths out of the root (``clear`` into ``phase_clear`` and
+       the release into ``core_reset_n``) have a skew of about L, against
+       0.5 ns at a crossing and 0.8 ns within clk_core.
+     - serious
+     - Open as a reading of the targets. The plan leaves the clock
+       generator's own registers out of the skew figures and lists them
+       apart, and has ``clear`` cross with a hold delay. The core reset
+       request joins them, since it sequences the divider stop. The clock
+       report lists both paths apart with their skew, and sign-off times
+       their setup and hold.
+     - own clock script; sign-off setup and hold on the routed top
+   * - K2
+     - At L = 5.4 to 5.7 ns the clk_core insertion misses 5.1 ns, and the
+       divided clocks' 5.6 ns has no margin.
+     - moderate
+     - Open, listed with its figures. L is set by the gated clk_q
+       branches (case C4's earlier text).
+     - own clock script
+   * - K3
+     - ``core_reset_n`` is a top clk_core register at L, so the mean over
+       the top's clk_core registers lies about L/17 after the root, and
+       the SYNC capture register about 0.3 ns before that mean, against
+       0.5 ns.
+     - minor
+     - The specification gives the mean as it is. The SYNC capture
+       register stays at the root.
+     - sign-off port skew
+   * - K4
+     - The specification still asked for a hold delay of about L on the
+       scan inputs in the functional mode, which the functional SDC no
+       longer times.
+     - minor
+     - The specification now times the scan inputs in ``shift`` only, and
+       gives the exception's reason there and in the SDC.
+     - sign-off constraint checks; shift-mode hold on the routed top

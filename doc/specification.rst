@@ -103,9 +103,10 @@ The modes are ``func`` (``test_mode`` = 0) and ``shift`` (``test_mode`` = 1,
 each clock root (clk_h, clk_q, clk_link, clk_ahb) selects clk_core, so every
 chain shifts at 25 MHz on clk_core. While ``test_mode`` is 1, the three
 internal resets follow ``rst_core_n``, ``rst_link_n`` and ``rst_ahb_n``
-directly and bypass their synchronizers, whose registers are on the chains.
-The tester thus holds every reset from its port, and shifting never clears
-a flop.
+directly and bypass their synchronizers. The link and bus synchronizers'
+registers are on the chains; the core reset request's are clock root
+registers, which stay off the chains (see the clock plan). The tester thus
+holds every reset from its port, and shifting never clears a flop.
 
 Clock gates stop the covariance, tracker, snapshot, frame hand-off and CIC
 comb registers while they are idle. Each is a ``drx_clock_gate``, which
@@ -494,12 +495,16 @@ Clock plan
 
 Every clock of the core starts at the clk_core pin on the notch floor. All
 sinks of clk_core, clk_h and clk_q, including those inside the partitions,
-are balanced at one common latency L. Only the two divider registers are
-kept ahead of the trees.
+are balanced at one common latency L. Only the clock root's sixteen
+registers are kept ahead of the trees: the two dividers, the clock
+generator's other registers (SYNC capture, the release copy ``release_n``,
+the restart count and ``clear``) and the core reset request (its
+synchronizer and stop age).
 
 - One buffer under the pin clocks the dividers and feeds the test muxes'
-  clock inputs. The divided trees start at the test muxes' outputs, a
-  divider's clock-to-output and a mux later than the clk_core tree.
+  clock inputs, and two buffers beside it clock the other fourteen root
+  registers, seven each. The divided trees start at the test muxes'
+  outputs, a divider's clock-to-output and a mux later than the root.
 - The tree builder makes one tree for each clock over the top's registers,
   SRAM clock pins and clock gates, and balances the gated branches against
   the free ones. A gate whose registers lie more than 200 um from their
@@ -513,11 +518,15 @@ kept ahead of the trees.
   group to the latest group's mean arrival, which sets L. A partition's
   registers count at its pin's arrival plus the insertion in its timing
   view (1.26 to 1.37 ns at the slow corner).
-- The core reset sequence and the clock generator's registers other than
-  the dividers are ordinary clk_core sinks at L. The SYNC capture register
-  is one tree level earlier (see below). The release of the core reset is then
-  timed against balanced clocks everywhere, and the one-bit clear towards
-  ``phase_clear`` crosses between balanced registers.
+- Every path into the dividers starts at a root register, so the divider
+  stop does not depend on L (review case C4). Two paths leave the root for
+  the balanced trees, each into one register: the release into
+  ``core_reset_n``, which clears the core from the balanced tree so that
+  its release is timed against balanced clocks everywhere, and the one-bit
+  clear into ``phase_clear``. Each takes a hold delay of about L on its way.
+- The root registers are plain flops, off the scan chains. A chain step
+  between the root and the trees would need a hold delay of about L in both
+  modes, and in ``shift`` the dividers are bypassed.
 - In ``shift`` the test muxes put the root on every tree. Their clock inputs
   take delay cells so that each tree's sinks arrive at L there as well, the
   divided trees' without the dividers and the link and bus trees' from the
@@ -525,18 +534,19 @@ kept ahead of the trees.
 
 The targets are 5.1 ns of insertion for clk_core and 5.6 ns for the divided
 clocks at the slow corner, 0.8 ns of skew within a domain, and 0.5 ns at
-each clk_core to divided-clock crossing. Skew within clk_core leaves out the
-two dividers, whose outputs are the divided clocks' sources. The port
-registers of clk_core must arrive within 0.5 ns of the mean over the top's
-clk_core registers. Since the two dividers sit about L ahead of the other
-fourteen, that mean lies about L/8 before L, so the SYNC capture register
-takes its clock one tree level up in the routed repair. The paths from
-registers at L into the dividers get one clk_core period less L for
-clock-to-output, logic and OCV, which keeps L well under the insertion
-limit. The ADC and SYNC inputs are timed at the pin, so with 5% OCV each
-needs about (1.05 L - 0.5) / 0.95 of hold delay on its way in. Hold repair
-places this delay, for the ADC inputs in the eight rows above the
-partitions.
+each clk_core to divided-clock crossing. Skew within clk_core, and at the
+crossings, leaves out the clock root's registers, which the clock report
+lists apart, with the figures of the two paths that leave the root. The
+port registers of clk_core must arrive within 0.5 ns of the mean over the
+top's clk_core registers. Those are the sixteen root registers and
+``core_reset_n`` at L, so the mean lies about L/17 after the root, and the
+SYNC capture register, the only one on a port, about 0.3 ns before it. The
+ADC inputs are timed at the pin and taken in the partitions at L, so with
+5% OCV each needs about (1.05 L - 0.5) / 0.95 of hold delay on its way in.
+Hold repair places this delay in the eight rows above the partitions. SYNC
+is taken at the root and needs none. The scan inputs are timed in
+``shift`` only, since in ``func`` they reach nothing but scan data pins
+that ``scan_en`` deselects.
 
 The table gives the arrivals from the clk_core pin at each group of sinks
 on the routed top.

@@ -7,7 +7,7 @@ module drx_clock_gen (
   input  logic sync_in,
   input  logic stop_request,
   input  logic stop_force,
-  input  logic core_rst_n,
+  input  logic release_next,  // the core reset release, taken one edge later as core_reset_n is
   output logic clk_h,
   output logic clk_q,
   output logic clk_link,
@@ -17,6 +17,7 @@ module drx_clock_gen (
 
   logic       sync_retimed;
   logic       sync_delayed;
+  logic       release_n;
   logic       reset_delayed;
   logic       restart;
   logic [3:0] restart_count;
@@ -25,13 +26,16 @@ module drx_clock_gen (
   logic       divider_q;
 
   // SYNC AND RESET RELEASE
+  // release_n copies the reset controller's core_reset_n at the clock root,
+  // so that the paths into the dividers start and end there.
   always_ff @(posedge clk_core) begin
     sync_retimed  <= sync_in;
     sync_delayed  <= sync_retimed;
-    reset_delayed <= core_rst_n;
+    release_n     <= release_next;
+    reset_delayed <= release_n;
   end
 
-  assign restart = (sync_retimed & ~sync_delayed) | (core_rst_n & ~reset_delayed);
+  assign restart = (sync_retimed & ~sync_delayed) | (release_n & ~reset_delayed);
 
   // RESTART COUNT
   // Loaded at S + 1 and counted down, so that the stop lifts for edge S + 8.
@@ -45,7 +49,7 @@ module drx_clock_gen (
     end
   end
 
-  assign stop = stop_request | restart | (restart_count >= 4'd5);
+  assign stop = stop_request | ~release_n | restart | (restart_count >= 4'd5);
 
   // DIVIDERS
   // The state runs 00, 11, 01, 10 as (h, q), so every rising edge of clk_q is

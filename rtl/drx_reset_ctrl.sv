@@ -10,7 +10,7 @@ module drx_reset_ctrl (
   output logic stop_request,   // dividers run on to both low and wait
   output logic stop_force,     // dividers are surely both low
   output logic core_rst_n,
-  output logic core_release_n,  // core reset before the test bypass, for the clock generator
+  output logic release_next,    // the core reset release one clk_core edge ahead, for the clock generator
   output logic link_rst_n,
   output logic ahb_rst_n,
   output logic core_ready_ahb
@@ -41,11 +41,16 @@ module drx_reset_ctrl (
   end
 
   // CORE RESET
+  // The clock generator takes release_next into a register of its own at
+  // the clock root, on the same edge as core_reset_n here, and holds the
+  // dividers stopped until that register has released.
+  assign release_next = request_n | ~stop_age[2];
+
   always_ff @(posedge clk_core) begin
-    core_reset_n <= request_n | ~stop_age[2];
+    core_reset_n <= release_next;
   end
 
-  assign stop_request = ~request_n | ~core_reset_n;
+  assign stop_request = ~request_n;
   assign stop_force   = stop_age[2];
 
   // LINK AND BUS RESETS
@@ -76,7 +81,6 @@ module drx_reset_ctrl (
   // clock generator keeps the sequenced reset: its dividers are deselected in
   // test mode, and the reset port would otherwise reach them ahead of the tree.
   assign core_rst_n = test_mode ? rst_core_n : core_reset_n;
-  assign core_release_n = core_reset_n;
   assign link_rst_n = test_mode ? rst_link_n : link_reset_n;
   assign ahb_rst_n  = test_mode ? rst_ahb_n : ahb_reset_n;
 

@@ -48,7 +48,7 @@ module drx_top (
   logic stop_request;
   logic stop_force;
   logic core_rst_n;
-  logic core_release_n;
+  logic release_next;
   logic link_rst_n;
   logic ahb_rst_n;
   logic core_ready_ahb;
@@ -66,7 +66,7 @@ module drx_top (
     .stop_request   (stop_request),
     .stop_force     (stop_force),
     .core_rst_n     (core_rst_n),
-    .core_release_n (core_release_n),
+    .release_next   (release_next),
     .link_rst_n     (link_rst_n),
     .ahb_rst_n      (ahb_rst_n),
     .core_ready_ahb (core_ready_ahb)
@@ -80,7 +80,7 @@ module drx_top (
     .sync_in      (sync_in),
     .stop_request (stop_request),
     .stop_force   (stop_force),
-    .core_rst_n   (core_release_n),
+    .release_next (release_next),
     .clk_h        (clk_h),
     .clk_q        (clk_q),
     .clk_link     (clk_link_root),

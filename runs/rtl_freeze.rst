@@ -45,3 +45,15 @@ Changes after the freeze
        plan keeps ahead of every tree; the dividers are deselected in test mode, so their state does not
        matter there. The functional mode is unchanged, since ``core_rst_n`` equals the sequenced reset while
        ``test_mode`` is 0.
+   * - the clock generator registers the core reset release itself (``release_n``, from the reset
+       controller's ``release_next``), on the same edge as the reset controller's ``core_reset_n``; the
+       divider stop takes that register, and ``stop_request`` keeps only the request
+     - the top's sign-off on top_route_10, slack check, item ``setup/func/slow_1p08V_125C``: -0.805 ns from
+       ``u_reset_ctrl/core_reset_n`` at the common latency (5.373 ns) to ``u_clock_gen/divider_h`` at the
+       clock root (0.331 ns), with ``restart_count[3]`` to ``divider_q`` at -0.040 ns (review case C4). The
+       clock generator's registers and the core reset request now run at the root with the dividers, while
+       ``core_reset_n``, which clears the core, stays on the balanced tree. A second register of the same
+       release in the reset controller would have been merged with ``core_reset_n`` by synthesis, so the
+       copy lives in the clock generator. The dividers see the same cycles as before: ``release_n`` equals
+       ``core_reset_n`` at every edge, and the stop is ``stop_request | ~release_n | restart | ...`` as it
+       was ``~request_n | ~core_reset_n | restart | ...``.

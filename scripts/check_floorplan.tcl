@@ -92,7 +92,9 @@ if {$design eq "drx_rx"} {
     set box [$part getBBox]
     set expected [expr {$k < 2 ? "R0" : "MY"}]
     if {[$part getOrient] ne $expected} { fail "u_rx$k is [$part getOrient], not $expected" }
-    if {abs([um [$box yMax]] - $height) > 5} { fail "u_rx$k does not reach the north edge" }
+    # Eight rows and the core's one-row margin (34.02 um) above each partition hold the ADC inputs' port buffers
+    # and hold delay.
+    if {abs([um [$box yMax]] - ($height - 9 * 3.78)) > 5} { fail "u_rx$k does not hang eight rows below the core's north edge" }
     lappend edges [um [$box xMin]] [um [$box xMax]]
     if {$k == 1} { lappend edges $notch_west $notch_east }
   }
@@ -118,12 +120,34 @@ if {$result} { fail "constraints: $error" }
 foreach line [split $messages \n] {
   if {[string match *WARNING* $line] || [string match *Error* $line]} { fail "constraint: $line" }
 }
-# An endpoint that only a set_max_delay bounds is listed too, so each one listed is looked up for a path.
+# An endpoint that only a set_max_delay bounds is listed too, so each one listed is looked up for a path. One fed
+# only from inputs that the level's functional SDC leaves untimed by exception (func_untimed_inputs, which the shift
+# mode times) is listed apart.
 sta::with_output_to_variable messages { check_setup -unconstrained_endpoints -verbose }
 foreach line [lrange [split [string trim $messages] \n] 1 end] {
   set endpoint [string trim $line]
-  if {![llength [find_timing_paths -to [get_pins -quiet $endpoint] -path_delay max]]
-      && ![llength [find_timing_paths -to [get_ports -quiet $endpoint] -path_delay max]]} {
+  set objects [concat [get_pins -quiet $endpoint] [get_ports -quiet $endpoint]]
+  if {![llength $objects]} {
+    fail "unconstrained endpoint $endpoint is neither a pin nor a port"
+    continue
+  }
+  if {[llength [find_timing_paths -to $objects -path_delay max]]} continue
+  # The port behind the endpoint's buffers, if a port drives it
+  set starts {}
+  foreach object $objects {
+    if {[get_property $object direction] ne "input"} continue
+    set net [[sta::sta_to_db_pin $object] getNet]
+    if {$net ne "NULL"} { foreach bterm [[behind_buffers $net] getBTerms] { lappend starts [$bterm getName] } }
+  }
+  set untimed 0
+  foreach start $starts {
+    foreach input [expr {[info exists func_untimed_inputs] ? $func_untimed_inputs : {}}] {
+      if {[string match $input $start]} { set untimed 1 }
+    }
+  }
+  if {$untimed} {
+    puts "endpoint $endpoint is untimed in the functional mode, fed only from [join $starts {, }]"
+  } else {
     fail "unconstrained endpoint $endpoint"
   }
 }
@@ -224,12 +248,32 @@ foreach bterm [$block getBTerms] {
 if {[$block getMaxRoutingLayer] > $top_signal_layer} { fail "routing reaches above $max_signal_layer" }
 
 # SCAN CHAINS
+# Where a level names scan segments, every step into or out of a segment clock's flops comes from or goes to its
+# partner clock (flow/lib/scan.tcl); the clocks come from the functional SDC read above.
+if {[info exists scan_segments]} { set partners [dict create {*}$scan_segments] }
+proc check_steps {sink members} {
+  if {![info exists ::partners]} return
+  set previous ""
+  foreach inst $members {
+    if {$previous ne ""} {
+      set from [flop_clock $previous]
+      set to [flop_clock $inst]
+      foreach {clock other} [list $from $to $to $from] {
+        if {$from ne $to && [dict exists $::partners $clock] && [dict get $::partners $clock] ne $other} {
+          fail "chain $sink steps from [$previous getName] ($from) to [$inst getName] ($to), off the $clock segment's partner"
+        }
+      }
+    }
+    set previous $inst
+  }
+}
 set in_chain {}
 set enable_net [[$block findBTerm $scan_enable] getNet]
 foreach chain $scan_chains {
   lassign $chain source sink
   set net [[$block findBTerm $sink] getNet]
   set length 0
+  set members {}
   set last 1
   set start [source_net $source]
   while {[set net [behind_buffers $net]] ne $start} {
@@ -245,17 +289,27 @@ foreach chain $scan_chains {
       break
     }
     dict set in_chain [$driver getName] $sink
+    lappend members $driver
     if {[behind_buffers [[$driver findITerm SCE] getNet]] ne $enable_net} { fail "flop [$driver getName] has no scan enable" }
     incr length
     set net [[$driver findITerm SCD] getNet]
   }
+  check_steps $sink [lreverse $members]
   puts "chain $source -> $sink: $length flops"
 }
+# A level's clock root registers (clock_root_register in its setup) stay plain flops, off the chains; every other
+# flop is a scan flop on a chain.
+set root_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  set root [expr {[info commands clock_root_register] ne "" && [clock_root_register [$inst getName]]}]
+  if {$root && [string match sg13g2_sdf* $master]} { fail "clock root register [$inst getName] is a scan flop" }
+  if {$root && [string match sg13g2_df* $master]} { incr root_flops; continue }
   if {[string match sg13g2_df* $master]} { fail "flop [$inst getName] was not replaced by a scan flop" }
   if {[string match sg13g2_sdf* $master] && ![dict exists $in_chain [$inst getName]]} { fail "scan flop [$inst getName] is in no chain" }
 }
+
+puts "clock root registers kept as plain flops: $root_flops"
 
 if {$failures} {
   puts "CHECK FAILED: $failures"

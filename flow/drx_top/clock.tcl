@@ -155,16 +155,22 @@ detailed_placement
 # The dividers, the test muxes' clock inputs and the partitions' clock pins leave the clock nets before the trees
 # are built. The tree builder then balances the top's registers, SRAMs and gated branches of each clock, and the
 # partitions get feeds of their own, since the tree builder's own allowance for their insertion put the top's
-# registers 2 ns after the partitions' (top_cts_5). The dividers and test muxes return at the root afterwards.
+# registers 2 ns after the partitions' (top_cts_5). The dividers and test muxes return at the root afterwards, and
+# the other clock root registers (the clock generator's and the core reset request's) with them.
 set port_net [[$block findBTerm clk_core] getNet]
 set root_pins {}
+set root_registers {}
 foreach iterm [$port_net getITerms] {
   set inst [[$iterm getInst] getName]
   if {[string match u_clock_gen/divider_* $inst] || [string match u_clock_gen/u_clk_*_mux/u_cell $inst]} {
     lappend root_pins $iterm
     $iterm disconnect
+  } elseif {[clock_root_register $inst]} {
+    lappend root_registers $iterm
+    $iterm disconnect
   }
 }
+if {[llength $root_registers] != 14} { error "clock root: [llength $root_registers] registers besides the dividers, not 14" }
 set feeds {}
 foreach k {0 1 2 3} {
   foreach clock {clk_core clk_h clk_q} {
@@ -173,7 +179,8 @@ foreach k {0 1 2 3} {
     $iterm disconnect
   }
 }
-puts "clock root: [llength $root_pins] divider and test mux pins and [llength $feeds] partition clock pins held back"
+puts "clock root: [llength $root_pins] divider and test mux pins, [llength $root_registers] root registers and\
+  [llength $feeds] partition clock pins held back"
 
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
@@ -322,7 +329,8 @@ foreach inst [$block getInsts] {
 puts "clock tree: $moved cells moved off blockages"
 
 # CLOCK ROOT
-# One buffer under the clk_core pin clocks the dividers and feeds the test muxes, ahead of the tree.
+# One buffer under the clk_core pin clocks the dividers and feeds the test muxes, ahead of the tree. Two buffers
+# beside it clock the other root registers, seven each by position, which keeps the root net at eight loads.
 set root_box [[$block findBTerm clk_core] getBBox]
 set root_x [ord::dbu_to_microns [$root_box xMin]]
 set root_y [expr {[ord::dbu_to_microns [$root_box yMin]] - 12}]
@@ -334,6 +342,28 @@ $root_net setSigType CLOCK
 foreach iterm $root_pins { $iterm connect $root_net }
 $root_buffer setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu $root_y]
 $root_buffer setPlacementStatus PLACED
+set root_registers [lsort -integer -index 0 [lmap iterm $root_registers {
+  list [lindex [[$iterm getInst] getLocation] 0] $iterm
+}]]
+foreach half {0 1} {
+  set group [lrange $root_registers [expr {7 * $half}] [expr {7 * $half + 6}]]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_core_root_leaf$half]
+  set leaf_net [odb::dbNet_create $block clk_core_root_leaf$half]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $root_net
+  [$leaf findITerm X] connect $leaf_net
+  set xs {}
+  set ys {}
+  foreach entry $group {
+    set iterm [lindex $entry 1]
+    $iterm connect $leaf_net
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $leaf setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $leaf setPlacementStatus PLACED
+}
 global_connect
 detailed_placement
 
@@ -417,10 +447,11 @@ proc register_latency {clock} {
   set values {}
   foreach pin [clock_sinks] {
     set name [get_full_name $pin]
-    if {[string match u_clock_gen/divider_* $name] || [string match u_rx* $name]} continue
+    if {[clock_root_register $name] || [string match u_rx* $name]} continue
     if {[lsearch -exact [lmap c [get_property $pin clocks] {get_full_name $c}] $clock] < 0} continue
     lappend values [get_property $pin arrival_max_rise]
   }
+  if {![llength $values]} { return "" }
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
@@ -455,16 +486,22 @@ proc add_delay {pins gap name} {
   estimate_parasitics -placement
 }
 
-set latency {}
-foreach clock {clk_core clk_h clk_q} {
-  dict set latency $clock [register_latency $clock]
-  foreach k {0 1 2 3} { dict set latency u_rx$k/$clock [partition_latency $k $clock] }
+# The top has no clk_core register on the tree: its clk_core registers are the clock root's.
+proc group_latencies {} {
+  set latency {}
+  foreach clock {clk_core clk_h clk_q} {
+    set top [register_latency $clock]
+    if {$top ne ""} { dict set latency $clock $top }
+    foreach k {0 1 2 3} { dict set latency u_rx$k/$clock [partition_latency $k $clock] }
+  }
+  return $latency
 }
+set latency [group_latencies]
 puts "latency before balance: $latency"
 set common [tcl::mathfunc::max {*}[dict values $latency]]
 foreach clock {clk_core clk_h clk_q} {
   set step 0
-  while {$common - [register_latency $clock] > 0.05 && $step < 16} {
+  while {[dict exists $latency $clock] && $common - [register_latency $clock] > 0.05 && $step < 16} {
     add_delay [list [tree_input $clock]] [expr {$common - [register_latency $clock]}] clock_balance
     incr step
   }
@@ -476,11 +513,7 @@ foreach clock {clk_core clk_h clk_q} {
     }
   }
 }
-set latency {}
-foreach clock {clk_core clk_h clk_q} {
-  dict set latency $clock [register_latency $clock]
-  foreach k {0 1 2 3} { dict set latency u_rx$k/$clock [partition_latency $k $clock] }
-}
+set latency [group_latencies]
 puts "latency after balance: $latency, $balance_cells delay cells, common [format %.3f $common] ns"
 
 # LEAF TRIM
@@ -493,7 +526,7 @@ proc leaf_drivers {} {
   set leaves {}
   foreach pin [clock_sinks] {
     set name [get_full_name $pin]
-    if {[string match u_clock_gen/divider_* $name] || [string match u_rx* $name]} continue
+    if {[clock_root_register $name] || [string match u_rx* $name]} continue
     set clock [get_full_name [lindex [get_property $pin clocks] 0]]
     if {$clock ni {clk_core clk_h clk_q}} continue
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
@@ -621,7 +654,8 @@ foreach clock {clk_core clk_h clk_q} {
     if {[lindex $entry 0] ne $clock} continue
     lindex $entry 1
   }]]
-  set target [lindex $values [expr {[llength $values] / 2}]]
+  # With no top register of the clock on the tree, the partition pins stay at the common latency.
+  set target [expr {[llength $values] ? [lindex $values [expr {[llength $values] / 2}]] : $common}]
   foreach k {0 1 2 3} {
     set step 0
     while {$target - [partition_latency $k $clock] > 0.05 && $step < 8} {

@@ -7,6 +7,19 @@ source $::env(FLOW_DIR)/lib/extract.tcl
 source $::env(FLOW_DIR)/lib/eco_route.tcl
 
 read_db $out/eco_hold.odb
+
+# NET NAMES
+# A net that shares its name with an instance reads back from SPEF as that instance's pins, so it would go
+# unannotated (the clock root's leaf nets of top_route_12). Such a net takes a suffix.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] eq "NULL"} continue
+  if {![$net rename ${name}_net]} { error "net $name cannot be renamed" }
+  incr renamed
+}
+puts "nets renamed apart from instances: $renamed"
+
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/drx_top_shift.sdc
 set_propagated_clock [all_clocks]

@@ -130,6 +130,37 @@ spread_pins $test Metal4 [expr {$middle - 900}] [expr {$middle - 460}] 0
 # Flops become scan flops before the grid is built, since scan_replace fails on this kit once it is.
 scan_replace
 
+# The clock root's registers go back to the plain flops that synthesis mapped, with their names and connections.
+set root_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[clock_root_register [$inst getName]]} { lappend root_flops $inst }
+}
+set plain 0
+foreach inst $root_flops {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_sdf(.*)$} $master -> kind]} { error "clock root: $name is a $master, not a scan flop" }
+  set nets {}
+  foreach pin {D Q CLK RESET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set nets $pin [$iterm getNet] }
+  }
+  set scan_nets {}
+  foreach pin {SCD SCE} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend scan_nets [$iterm getNet] }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_df$kind] $name]
+  dict for {pin net} $nets { [$inst findITerm $pin] connect $net }
+  foreach net $scan_nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+  }
+  incr plain
+}
+if {$plain != 16} { error "clock root: $plain plain flops, where the clock generator and reset sequence have 16" }
+puts "clock root: $plain registers kept as plain flops"
+
 # CLOCK GENERATOR
 # The SYNC flops, the dividers, the clk_h and clk_q muxes and the core reset sequence are packed under the clk_core
 # pin and held there, so that the divided trees start at the clock root and the divider stop is a short path. The

@@ -56,3 +56,24 @@ set scan_end_barred {u_ahb_slave/bus_request* u_ahb_slave/bus_offset* u_ahb_slav
 # The scan output ports are timed on clk_core, so no chain ends on a register of the bus or link clock either
 # (top_route_9 ended chain 1 on u_ahb_slave/phase_offset[3], a clk_ahb register that no crossing names).
 set scan_end_barred_clocks {clk_ahb clk_link}
+
+# CLOCK ROOT REGISTERS
+# The clock generator's registers and the core reset request's run on the clk_core root, beside the dividers and
+# ahead of the balanced trees, so that every path into the dividers starts and ends at the root (review case C4).
+# core_reset_n, which clears the core, stays on the balanced tree. They stay plain flops, off the scan chains: a
+# chain step between the root and the trees would need a hold delay of the whole insertion in both modes, and the
+# dividers are bypassed in shift anyway.
+set clock_root_patterns {u_clock_gen/*$_* u_reset_ctrl/u_core_request/*$_* u_reset_ctrl/stop_age*$_*}
+proc clock_root_register {name} {
+  foreach pattern $::clock_root_patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# Scan segments: the link clock's registers run as one segment between clk_h registers, and the bus clock's
+# between clk_q registers, the partners with which the SDC bounds each one's crossings (flow/lib/scan.tcl).
+set scan_segments {clk_link clk_h clk_ahb clk_q}
+
+# Inputs that the functional SDC leaves untimed by exception, and the shift mode times
+set func_untimed_inputs {scan_in*}

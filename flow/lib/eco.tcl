@@ -30,9 +30,9 @@ eco_open
 set block [ord::get_db_block]
 
 # SYNC CAPTURE
-# The port skew of clk_core counts the SYNC capture register against the mean over the top's clk_core registers,
-# of which the two dividers sit a whole tree ahead of the rest. The register takes its clock one tree level up
-# when it arrives more than 0.3 ns after that mean.
+# The port skew of clk_core counts the SYNC capture register against the mean over the top's clk_core registers.
+# The register takes its clock one tree level up when it arrives more than 0.3 ns after that mean, which it does
+# not when it runs at the clock root with the clock generator's other registers.
 set moved_clock {}
 set sync [$block findInst {u_clock_gen/sync_retimed$_DFF_P_}]
 if {$design eq "drx_top"} {

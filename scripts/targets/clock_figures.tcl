@@ -7,6 +7,14 @@ proc instance_of {pin_name} {
   return [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
 }
 
+# Whether a sink pin belongs to the clock root's own registers, given as a list of instance patterns
+proc source_sink {pin_name source_cells} {
+  foreach pattern $source_cells {
+    if {[string match $pattern [instance_of $pin_name]]} { return 1 }
+  }
+  return 0
+}
+
 # SINKS
 # Register clock pins and the SRAMs' clock pins, on the kit's cells only: clock gates are part of the tree, and a
 # hardened block's clock pins lead to a tree of its own.
@@ -128,8 +136,9 @@ proc path_skews {paths} {
 }
 
 # CLOCK TARGETS
-# Insertion and skew per domain, and skew at the clk_core crossings, judged and printed. The clock generator's
-# own registers (source_cells) are listed apart from their domain. Returns the number of misses.
+# Insertion and skew per domain, and skew at the clk_core crossings, judged and printed. The clock root's own
+# registers (source_cells: the clock generator's and the core reset request's) are listed apart from their domain,
+# and so are the crossings that they launch. Returns the number of misses.
 proc clock_targets {index clocks source_cells prefix} {
   set insertion_limits {clk_core 5.1 clk_h 5.6 clk_q 5.6}
   set skew_limit 0.8
@@ -146,7 +155,7 @@ proc clock_targets {index clocks source_cells prefix} {
     }
     set times {}
     dict for {pin time} [dict get $index arrival $clock] {
-      if {[string match $source_cells [instance_of $pin]]} {
+      if {[source_sink $pin $source_cells]} {
         puts [format "  apart  %-50s %7.3f" $pin $time]
       } else {
         lappend times $time
@@ -162,7 +171,14 @@ proc clock_targets {index clocks source_cells prefix} {
   set crossing {}
   foreach {launch capture} {clk_core clk_h clk_h clk_core clk_core clk_q clk_q clk_core} {
     if {$launch ni $clocks || $capture ni $clocks} continue
-    set rows [crossing_skews $index $launch $capture]
+    set rows {}
+    foreach row [crossing_skews $index $launch $capture] {
+      if {[source_sink [lindex $row 0] $source_cells]} {
+        puts [format "  apart  %-9s %-9s %s -> %s %7.3f" $launch $capture {*}$row]
+      } else {
+        lappend rows $row
+      }
+    }
     if {![llength $rows]} {
       puts [format "%-10s %-9s %6d" $launch $capture 0]
       continue

@@ -5,7 +5,7 @@ source [file dirname [info script]]/path_groups.tcl
 set clocks [setting CLOCKS]
 set pairs_out [setting PAIRS_OUT]
 set groups_out [setting GROUPS_OUT none]
-set source_cells [setting SOURCE_CELLS u_clock_gen/*]
+set source_cells [setting SOURCE_CELLS {u_clock_gen/* u_reset_ctrl/u_core_request/* u_reset_ctrl/stop_age*}]
 foreach problem $constraint_problems { fail "constraints: $problem" }
 
 # SLACK PER PATH GROUP

@@ -2,7 +2,7 @@ source [file dirname [info script]]/load_flat.tcl
 source [file dirname [info script]]/clock_figures.tcl
 
 set rows_out [setting ROWS_OUT]
-set source_cells [setting SOURCE_CELLS u_clock_gen/*]
+set source_cells [setting SOURCE_CELLS {u_clock_gen/* u_reset_ctrl/u_core_request/* u_reset_ctrl/stop_age*}]
 file delete $rows_out
 set rows {}
 
@@ -22,13 +22,13 @@ if {$failures} {
 
 # INSERTION
 # Late rising arrival at the register and SRAM clock pins, from the block's clock port. The clock generator's own
-# registers sit on the clk_core port's net and are listed apart.
+# registers and the core reset request's sit on the clock root and are listed apart.
 set index [index_sinks [clock_sinks]]
 set names [dict get $index names]
 foreach clock [lsort [dict keys [dict get $index arrival]]] {
   set groups {}
   dict for {pin time} [dict get $index arrival $clock] {
-    set group [expr {[string match $source_cells [instance_of $pin]] ? "$clock@source" : $clock}]
+    set group [expr {[source_sink $pin $source_cells] ? "$clock@source" : $clock}]
     dict lappend groups $group $time
   }
   dict for {group times} $groups {

@@ -18,7 +18,7 @@ module clock_tb;
   logic core_rst_n;
   logic link_rst_n;
   logic ahb_rst_n;
-  logic core_release_n;
+  logic release_next;
   logic core_ready_ahb;
   logic clear;
   logic phase_clear;
@@ -38,7 +38,7 @@ module clock_tb;
     .stop_request   (stop_request),
     .stop_force     (stop_force),
     .core_rst_n     (core_rst_n),
-    .core_release_n (core_release_n),
+    .release_next   (release_next),
     .link_rst_n     (link_rst_n),
     .ahb_rst_n      (ahb_rst_n),
     .core_ready_ahb (core_ready_ahb)
@@ -52,7 +52,7 @@ module clock_tb;
     .sync_in      (sync_in),
     .stop_request (stop_request),
     .stop_force   (stop_force),
-    .core_rst_n   (core_release_n),
+    .release_next (release_next),
     .clk_h        (clk_h),
     .clk_q        (clk_q),
     .clk_link     (clk_link),

@@ -76,13 +76,23 @@ module queue_tb;
   logic [3:0]  epoch = 4'd0;
   logic [11:0] sequence_number = 12'd0;
 
+  event        first_word;
+
   // A vector that a core reset cuts was never produced, as in the chip,
-  // where the adder is reset with the queue.
-  task automatic send_vector(input bit bank_error, input bit abort);
+  // where the adder is reset with the queue. The chip's adder sends the data
+  // words eight clk_h cycles apart and the header right after the last one.
+  task automatic send_vector(input bit bank_error, input bit abort, input int spacing = 1);
     logic [15:0] count;
     wait (rst_n);
     count = {epoch, sequence_number};
     for (int i = 0; i < 9; i++) begin
+      if (i > 0 && i < 8) begin
+        repeat (spacing - 1) begin
+          @(posedge clk_h);
+          #1;
+          word_valid = 1'b0;
+        end
+      end
       @(posedge clk_h);
       #1;
       if (!rst_n) begin
@@ -104,6 +114,7 @@ module queue_tb;
         word_valid = 1'b1;
         word_index = 3'(i);
         word_data  = data_word(count, i);
+        if (i == 0) -> first_word;
       end else begin
         word_valid        = 1'b0;
         header_valid      = 1'b1;
@@ -123,9 +134,9 @@ module queue_tb;
     end
   endtask
 
-  task automatic send_vectors(input int count, input int gap);
+  task automatic send_vectors(input int count, input int gap, input int spacing = 1);
     for (int v = 0; v < count; v++) begin
-      send_vector(1'b0, 1'b0);
+      send_vector(1'b0, 1'b0, spacing);
       repeat (gap) @(posedge clk_h);
     end
   endtask
@@ -236,9 +247,52 @@ module queue_tb;
     expect_gap = have_last;
   endtask
 
+  // LINK RESET INSIDE A VECTOR
+  // A vector that started before the pointers clear must not be queued (DRX
+  // interface, Resets), so each vector on the link after the reset is whole,
+  // or is dropped and counted. The reset starts a number of clk_h cycles after
+  // the second vector's first word, so the sweep runs over that vector's writes.
+  task automatic link_reset_in_vector();
+    int errors_before;
+    ready_percent = 100;
+    for (int offset = 0; offset <= 48; offset += 4) begin
+      drain();
+      produced  = 0;
+      delivered = 0;
+      drops     = 0;
+      errors_before = errors;
+      fork
+        send_vectors(5, 70, 8);
+        begin
+          repeat (2) @(first_word);
+          repeat (offset) @(posedge clk_h);
+          link_reset(16);
+        end
+      join
+      check_accounts($sformatf("link reset %0d cycles into a vector", offset));
+      if (last_count != {epoch, sequence_number - 12'd1}) begin
+        fail("queueing did not resume after the flush");
+      end
+      if (errors != errors_before) begin
+        $display("BENCH FAIL link reset %0d clk_h cycles after a vector's first word", offset);
+      end
+    end
+  endtask
+
+  task automatic report();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   initial begin
-    int seed;
+    int    seed;
+    string case_name;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("case=%s", case_name)) case_name = "all";
     void'($urandom(seed));
 
     repeat (10) @(posedge clk_q);
@@ -247,6 +301,11 @@ module queue_tb;
     link_rst_n = 1'b1;
     repeat (20) @(posedge clk_q);
     matrix_ready = 1'b1;
+
+    if (case_name == "link_reset_in_vector") begin
+      link_reset_in_vector();
+      report();
+    end
 
     // Steady traffic with a random stall.
     ready_percent = 60;
@@ -324,12 +383,7 @@ module queue_tb;
     send_vectors(20, 40);
     check_accounts("after both resets");
 
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %0d errors", errors);
-    end
-    $finish;
+    report();
   end
 
   initial begin
