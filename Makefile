@@ -211,7 +211,7 @@ $(TOP)/route.odb: $(TOP)/route.sum
 
 # The top's last slew, capacitance and timing misses are repaired on the routed database, timed with the
 # sign-off extraction, in both modes.
-top-eco: $(TOP)/eco_shift.odb
+top-eco: $(TOP)/eco_last.odb
 
 $(TOP)/eco.sum: $(TOP)/route.odb constraints/drx_top_func.sdc constraints/drx_top_shift.sdc flow/drx_top/setup.tcl \
   flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_electrical.tcl flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
@@ -237,12 +237,20 @@ $(TOP)/eco_shift.sum: $(TOP)/eco_hold.odb constraints/drx_top_shift.sdc flow/drx
 $(TOP)/eco_shift.odb: $(TOP)/eco_shift.sum
 	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_shift.log $(FLOW_DIR)/drx_top/eco_shift.tcl
 
-$(TOP)/final.sum: $(TOP)/eco_shift.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/finish.tcl \
+# The last electrical misses that the hold repairs leave, at slow, in a session of its own.
+$(TOP)/eco_last.sum: $(TOP)/eco_shift.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/drx_top/eco_last.tcl \
+  flow/lib/eco_electrical.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl $(PR_TCL) FORCE
+	$(call digest)
+
+$(TOP)/eco_last.odb: $(TOP)/eco_last.sum
+	cd $(TOP) && LEVEL=drx_top CORNERS=slow OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_last.log $(FLOW_DIR)/drx_top/eco_last.tcl
+
+$(TOP)/final.sum: $(TOP)/eco_last.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/finish.tcl \
   flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 $(TOP)/final.odb: $(TOP)/final.sum
-	cd $(TOP) && LEVEL=drx_top ROUTED=eco_shift OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log final.log $(FLOW_DIR)/lib/finish.tcl
+	cd $(TOP) && LEVEL=drx_top ROUTED=eco_last OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log final.log $(FLOW_DIR)/lib/finish.tcl
 
 TOP_SRAMS := $(RX_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist
 

@@ -89,6 +89,18 @@ modes = ["func"]
 from = ["u_reset_ctrl.core_reset_n"]
 reason = "core reset register: the core state that the bus reads passes a synchronizer on clk_ahb (core_ready_ahb), which the bus reset does not clear"
 
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_rx*.scan_in"]
+reason = "scan inputs: in the functional mode they reach only the scan data pins of the partitions' chains, which scan_en at 0 deselects, so the SDC cuts them there; the shift mode times them on clk_core"
+
+# CLOCK ROOT
+[[timing.offset]]
+name = ["u_clock_gen/sync_retimed*", "u_reset_ctrl/u_core_request/stage1*"]
+reason = "the SYNC capture and the core reset request's first stage are clock root registers, clocked at the clk_core root ahead of the balanced trees so that every path into the dividers starts there (specification, clock plan; review case C4); in shift, where every input counts from the mean arrival of all registers, they sit about the common latency before it"
+
 # MODES AND PORT BUDGETS
 [[mode]]
 name = "func"
