@@ -20,8 +20,9 @@ proc partition_insertion {clock} {
 
 proc group_of {name clocks} {
   if {[string match u_clock_gen/divider_* $name]} { return "dividers" }
-  if {[string match u_clock_gen/* $name]} { return "clock generator, SYNC capture" }
-  if {[string match u_reset_ctrl/* $name] && "clk_core" in $clocks} { return "core reset sequence" }
+  if {[string match u_clock_gen/* $name]} { return "clock generator, SYNC capture (root)" }
+  if {[string match u_reset_ctrl/core_reset_n* $name]} { return "core reset register" }
+  if {[string match u_reset_ctrl/* $name] && "clk_core" in $clocks} { return "core reset request (root)" }
   if {[string match *_CLK $name]} { return "[lindex $clocks 0] SRAM clock pins" }
   return "[lindex $clocks 0] registers"
 }
