@@ -107,3 +107,11 @@ top_route_10,drx_top,route,2f06d2f,,844540,75,-0.805,,-0.002,0,0 router markers,
 top_route_11,drx_top,route,5763bc3 (branch run11; not merged),,844852,75,-0.828,,-0.014,0,0 router markers,"top_route_10's routed database repaired again: a copy of the full leaf beside the far register (clk_q insertion 5.595 ns) and hold margin 0.05 ns (2773 hold buffers); hold and setup at sign-off worse, not kept"
 signoff_top_route_10,drx_top,signoff,2f06d2f,,844540,,-0.805,,-0.002,,0 markers,"every check at nine jobs in 2 h 58 min (decks 0 markers, density not checked): slack fails (C4 setup and one scan hop's hold at fast); crossings, electrical and the decks now pass and their pending rows went stale; clocks, equivalence, LVS 13 of 13, gate-level bench, power, IR drop (VDD 0.11%, VSS 0.10%) pass"
 signoff_top_route_11,drx_top,signoff,5763bc3,,844852,,-0.828,,-0.014,,not run,"every check but the decks, bench, coverage and mutants: 23 pass, slack fails, record open"
+top_cts_26,drx_top,cts,working tree (core_reset_n on the clock root; not committed),,,,,,,,not run,"stopped at the tree stage: a delay chain at the core reset net's root could not meet removal at fast (-3.47 ns with none, -2.15 ns with four cells) before recovery at slow fell to 0.78 ns"
+top_place_21,drx_top,place,f0e5dad,49139,713830,,0.362,0.000,-0.302,,not run,"clock root registers as plain flops; chain segments for clk_link (195 flops) and clk_ahb (97) between partner flops"
+top_cts_27,drx_top,cts,f0e5dad,54599,834869,,-0.709,-2.925,-1.709,,not run,"clock root on two leaf buffers; common latency 5.69 ns before the balance, set by the top's clk_q registers; clk_core setup +0.83 ns"
+top_grt_21,drx_top,grt,f0e5dad,55569,842622,,-2.315,-93.238,-0.889,0,not run,"4.91 m of wire, both corners in one session"
+top_route_12a,drx_top,route,f0e5dad,,849125,75,0.767,,0.046,0,0 router markers,"routed repair through the shift mode; sign-off --only: slack passes, 3 outputs over 300 fF, one clock pin at 181 ps at typ, two root registers off the shift mean, scan inputs unlisted as crossings"
+top_route_12,drx_top,route,5689961,,849181,75,0.738,,0.048,0,0 router markers,"layout of record: top_route_12a with the last electrical stage (3 drivers sized up, 1 clock pin buffered); figures are sign-off's"
+signoff_top_route_12a,drx_top,signoff,f0e5dad,,849125,,0.767,,0.046,,not run,"slack, clocks, electrical, crossings, constrained, exceptions, sdc: slack, constrained, exceptions and sdc pass"
+signoff_top_route_12,drx_top,signoff,5689961,,849181,,0.738,,0.048,,0 markers,"every check at ten jobs with --record in 3 h 19 min: 29 pass; levels fails on the partition's report, older than the top's RTL change; power 121.6 mW, IR drop VDD 0.09% and VSS 0.13%"

@@ -77,3 +77,65 @@ Runs
    * - top_route_12
      - top_route_12a with the last electrical stage, the offset and crossing entries
      - layout of record; sign-off below
+
+Sign-off and own scripts
+------------------------
+
+The full sign-off run on top_route_12 (``signoff run signoff/drx_top.toml -j 10 --record``, 3 h 19 min, most of
+it the decks) passes every check but levels::
+
+    SIGNOFF FAIL drx_top (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+    fail drx_rx: build/signoff/drx_rx/report.json says PASS, but changed since: rtl/drx_clock_gen.sv,
+      rtl/drx_reset_ctrl.sv, rtl/drx_top.sv
+
+The partition contains none of those files and rebuilt to the same database, but its report is older than them,
+so its full run must be repeated; that was not done in this round for time, and the item is listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_route_10
+     - top_route_12
+   * - setup, worst of both modes and corners
+     - -0.805 ns, 4 endpoints (C4)
+     - +0.738 ns
+   * - hold, worst of both modes and corners
+     - -0.002 ns, 1 endpoint (scan step)
+     - +0.048 ns (shift, fast)
+   * - crossings, clocks, electrical, decks, LVS, gate-level bench
+     - pass
+     - pass (decks 0 markers)
+   * - power, IR drop VDD / VSS
+     - 121.5 mW, 0.11% / 0.10%
+     - 121.6 mW, 0.09% / 0.13%
+   * - insertion clk_core, clk_h, clk_q (own script)
+     - 5.371, 5.119, 5.616 ns
+     - 5.688, 5.598, 5.831 ns
+   * - skew clk_h, clk_q (own script)
+     - 0.771, 1.197 ns
+     - 0.563, 1.348 ns
+   * - crossing skew clk_core to clk_q (own script)
+     - 0.537 ns
+     - 0.956 ns (a scan step from ``core_reset_n``)
+   * - hold buffers
+     - 5.33%
+     - 5.33%
+   * - flat timing
+     - setup -0.822 ns, hold -0.588 ns at slow
+     - setup passes, hold -0.745 ns at slow (C1)
+   * - scan shift, X check
+     - pass
+     - pass (15,170 flops on 8 chains)
+
+The common latency rose from 5.36 to 5.69 ns with this placement, so the own insertion and skew targets read
+worse; they no longer touch sign-off's slack.
+
+Open
+----
+
+- The partition's full sign-off run on the new RTL, for the levels check.
+- Insertion, clk_q skew and crossing skew (own targets), which follow the common latency.
+- Flat timing hold (C1).
+- A link reset of the minimum length inside a vector's writes can deliver that vector with stale words; the
+  link queue's unit bench holds the case as a known miss, and the RTL fix is not made.

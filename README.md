@@ -13,24 +13,26 @@ and clk_ahb asynchronous), two modes (functional and scan shift), 13 SRAMs.
 
 The design is **not signed off**. The partition `drx_rx` is routed to GDS and its full `signoff run`
 passes (SIGNOFF PASS, both modes, three corners), with `--release` too. Its figures are those of rx_route_7,
-built at the flow's pinned eight threads, and a rebuild from an empty build folder gave the same GDS and the
-same sign-off figures. The top `drx_top` is routed to GDS on its third floorplan with no router marker
-(top_route_10, built by `make top-final` at commit 2f06d2f, the partition rebuilt to the same database). Its
-full `signoff run` fails on slack only: setup into the dividers (-0.805 ns) and one scan hop's hold at fast
-(-0.002 ns), both listed in `signoff/pending` with their figures; "Open items" below gives their causes.
-Crossings, clocks, slew, capacitance, fanout, equivalence, the decks (0 markers), LVS, the gate-level bench,
-power and IR drop pass. The run's verdict line also names the pending rows that it made stale (crossings,
-electrical, decks), which are now removed.
-The RTL is frozen at commit 527feca, with one change since (a4a823e, the clock generator's restart), both
-recorded in `runs/rtl_freeze.rst`.
+built at the flow's pinned eight threads; this round rebuilt it to the same database and GDS. The top
+`drx_top` is routed to GDS with no router marker (top_route_12, built by `make top-final` at commit 5689961).
+Its full `signoff run` passes 29 checks, among them slack in both modes at all corners (setup +0.738 ns, hold
++0.048 ns), clocks, crossings, slew, capacitance and fanout, equivalence, the decks (0 markers, 3 h 14 min),
+LVS, the gate-level bench, power and IR drop. It fails one, levels: the partition's own sign-off report
+predates this round's RTL change in the top's clock generator and reset controller, which the partition does
+not contain, so its full run has to be repeated on the new RTL. That item stands in `signoff/pending`. The
+verdict line: `SIGNOFF FAIL drx_top (not signed off): 29 passed; failed: levels; not applicable: frozen,
+rebuilt, faults, record`. The run wrote its figures to `runs/signoff.csv` (`--record`).
+The RTL is frozen at commit 527feca, with two changes since (a4a823e, the clock generator's restart, and
+f0e5dad, the clock generator's own register of the core reset release), both recorded in `runs/rtl_freeze.rst`.
 
 ## Targets and results
 
-Bench figures come from `signoff run signoff/drx_top.toml --only bench` on commit 7c3888e; partition layout
-figures from its recorded sign-off run on the layout of rx_route_6 (`runs/signoff.csv`), which rx_route_7
-repeats; top layout figures from the top's full sign-off run on top_route_10 (built at commit 2f06d2f, record
-in `runs/top_closure_4.rst`) and from the own scripts (`make targets`, `make scan-sim`, `make xcheck`) on the
-same layout, and, where a row says so, from the sign-off run on top_route_8 (built at commit 015571a). All runs are listed in `runs/runs.csv`, with their records in `runs/`.
+Bench figures come from `signoff run signoff/drx_top.toml --only bench` on commit 7c3888e, which the top's
+full run on top_route_12 repeats; partition layout figures from its recorded sign-off run on the layout of
+rx_route_6 (`runs/signoff.csv`), which rx_route_7 repeats; top layout figures from the top's full sign-off run
+on top_route_12 (built at commit 5689961, record in `runs/top_closure_5.rst`) and from the own scripts
+(`make targets`, `make scan-sim`, `make xcheck`) on the same layout. All runs are listed in `runs/runs.csv`,
+with their records in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,9 +41,9 @@ same layout, and, where a row says so, from the sign-off run on top_route_8 (bui
 | output rate | >= 651.0 kS/s | 651.04 | bench `+test=workload` |
 | lost vectors in the workload | 0 | 0 | bench `+test=workload` |
 | coverage, lines and branches | >= 90% | top 98.9% and 98.5%, partition 100% and 100% | `signoff --only coverage` |
-| mutants caught, top / partition | 85% of 30, 70% of 20 control | 29 and 18 / 28 and 17 | `signoff --only mutants` (top at commit 8721e45) |
+| mutants caught, top / partition | 85% of 30, 70% of 20 control | 29 and 18 / 28 and 17 | `signoff --only mutants`, top in its full run on top_route_12 |
 | partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,958 | `make rx-synth` |
-| top cells, synthesis | about 14,500 (ceiling 43,500) | 39,081 | `make top-synth` |
+| top cells, synthesis | about 14,500 (ceiling 43,500) | 39,121 | `make top-synth` |
 | partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 452,243 um2, macros 145,755 um2 | rx_route_6 |
 | partition utilization | 52% | 51.6% | rx_route_6 |
 | partition setup, slow corner | >= 0 | +0.558 ns | rx_route_6, sign-off |
@@ -52,25 +54,25 @@ same layout, and, where a row says so, from the sign-off run on top_route_8 (bui
 | partition hold buffers | < 10% of cell area | 790 cells, 2.85% | rx_route_6, own script |
 | partition static IR drop | <= 1.5% | 0.05% | rx_route_6, sign-off |
 | partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_6, sign-off |
-| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_10 |
-| top setup, slow corner | >= 0 | -0.805 ns, 4 of 9,683 endpoints (paths into the dividers) | top_route_10, sign-off |
-| top hold | >= 0 | -0.002 ns at 1 of 9,589 endpoints (fast, functional, a clk_link to clk_q scan hop); the shift mode and the other corners pass | top_route_10, sign-off |
-| top clock slew, typ | <= 150 ps | pass | top_route_10, sign-off |
-| top slew, capacitance, fanout | within the Liberty limits | pass | top_route_10, sign-off |
-| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.371, 5.119, 5.616 ns | top_route_10, own clock script |
-| top skew within a domain | <= 0.8 ns | clk_h 0.771 ns, clk_q 1.197 ns, others under 0.1 ns | top_route_10, own clock script |
-| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.537 ns | top_route_10, own clock script |
-| top hold buffers | < 10% of cell area | 2,758 cells, 5.33% | top_route_10, own script |
-| top channels | <= 30 um | 20.64 um | top_route_10, own script |
-| top router markers and antennas | 0 | 0 and 0 | top_route_10, router and sign-off |
-| top equivalence | pass | pass | top_route_10, sign-off |
-| top gate-level bench | pass | pass | top_route_10, sign-off |
-| scan shift through every chain | pass | 8 chains, 15,185 flops, zeros, ones and a random pattern | top_route_10 and rx_route_7, `make scan-sim` |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_12 |
+| top setup, slow corner | >= 0 | +0.738 ns (both modes, all corners pass) | top_route_12, sign-off |
+| top hold | >= 0 | +0.048 ns (shift, fast); functional +0.052 ns at fast | top_route_12, sign-off |
+| top clock slew, typ | <= 150 ps | 133 ps | top_route_12, sign-off |
+| top slew, capacitance, fanout | within the Liberty limits | pass | top_route_12, sign-off |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.688, 5.598, 5.831 ns | top_route_12, own clock script |
+| top skew within a domain | <= 0.8 ns | clk_h 0.563 ns, clk_q 1.348 ns, others under 0.1 ns; the clock root's 16 registers listed apart | top_route_12, own clock script |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.956 ns (a scan step from `core_reset_n`); the root's `clear` listed apart | top_route_12, own clock script |
+| top hold buffers | < 10% of cell area | 2,772 cells, 5.33% | top_route_12, own script |
+| top channels | <= 30 um | 20.64 um | top_route_12, own script |
+| top router markers and antennas | 0 | 0 and 0 | top_route_12, router and sign-off |
+| top equivalence | pass | pass | top_route_12, sign-off |
+| top gate-level bench | pass | pass | top_route_12, sign-off |
+| scan shift through every chain | pass | 8 chains, 15,170 flops, zeros, ones and a random pattern | top_route_12 and rx_route_7, `make scan-sim` |
 | no unknown control output after reset, four-state | pass | pass | RTL, `make xcheck` |
-| top static IR drop | <= 1.5% | VDD 0.11%, VSS 0.10% | top_route_10, sign-off |
-| top LVS and levels | clean | 13 of 13, the partition judged by its own run | top_route_10, sign-off |
-| top DRC | clean | 0 markers outside the partitions and SRAMs, in 2 h 58 min (density not checked) | top_route_10, sign-off |
-| top power | | 121.5 mW, each partition counted at its own run's 25.25 mW | top_route_10, sign-off |
+| top static IR drop | <= 1.5% | VDD 0.09%, VSS 0.13% | top_route_12, sign-off |
+| top LVS and levels | clean | 13 of 13, the partition judged by its own run | top_route_12, sign-off |
+| top DRC | clean | 0 markers outside the partitions and SRAMs, in 3 h 14 min (density not checked) | top_route_12, sign-off |
+| top power | | 121.6 mW, each partition counted at its own run's 25.25 mW | top_route_12, sign-off |
 
 ## Using it
 
@@ -115,39 +117,37 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 ## Open items
 
 Every miss of a check stands in `signoff/pending` with its figure. The figures there and in the table above
-come from the top's layout of record, top_route_10 (record in `runs/top_closure_4.rst`, earlier layouts in
-`runs/top_closure_3.rst`, `runs/top_closure_2.rst`, `runs/top_closure.rst`, `runs/top_clock_plan.rst` and
-`runs/top_route.rst`).
+come from the top's layout of record, top_route_12 (record in `runs/top_closure_5.rst`, earlier layouts in
+`runs/top_closure_4.rst` and the records before it).
 
-On top_route_10, by cause:
+On top_route_12, by cause:
 
-- Setup. 4 functional endpoints miss by up to 0.805 ns at slow, all into the dividers at the clock root from
-  registers at the common latency of 5.37 ns (review case C4). The top's clk_q registers set that latency: the
-  tree builder delays them by about 1.4 ns to meet the gated branches of the tracker and the covariance, whose
-  gate clones are spread over the band. Two tree-stage attempts (bounded macro clusters, no delay buffers) did
-  not lower it. A designed trunk to the gate clones is the next step.
-- Hold. One scan hop at fast, from a clk_link register of the link queue into a tracker register's scan input,
-  misses by 0.002 ns. The flow reads it at +0.034 ns, and a larger repair margin did not close the gap. Chain
-  segments kept inside one clock group would remove such hops.
-- Clocks. Insertion is 5.371 ns for clk_core against 5.1 and 5.616 ns for clk_q against 5.6, clk_q spreads
-  1.197 ns, and the crossing skew is 0.537 ns against 0.5. The clk_q insertion comes from a far register moved
-  to a leaf 991 um away; a copy of the nearest leaf (top_route_11) gave 5.595 ns. The rest follows the common
-  latency.
-- Review case C1. Flat timing of top_route_10 (`make flat-timing`) reads hold at -0.588 ns at slow and
-  -0.343 ns at fast, between the partitions' own clocks and on the ADC inputs, where the partition's views pass
-  (`runs/top_abstract_vs_flat.rst`). The partition's constraints need a margin between its clocks, or the top a
-  shared feed, and the partition must then be hardened again.
-- Flow against sign-off. The routed repair runs one corner a session, but the flow's last report, the tree
-  stage and global route load both corners, and the timer then mixes them in the divided clocks' latency. The
-  last report reads clk_h and clk_q about 1 ns worse than sign-off (`runs/top_correlation.rst`).
+- Clocks. Insertion is 5.688 ns for clk_core against 5.1 and 5.831 ns for clk_q against 5.6, clk_q spreads
+  1.348 ns against 0.8, and the one clk_core to clk_q register pair left (a scan step from `core_reset_n`) has
+  0.956 ns of skew against 0.5. The trees balance at a common latency of 5.69 ns, which the top's clk_q
+  registers set: the tree builder delays them to meet the gated branches of the tracker and the covariance.
+  Three tree-stage attempts did not lower it (`runs/top_closure_4.rst`). The clock root no longer depends on it
+  (review case C4). These are the project's own targets; sign-off's setup, hold and clock checks pass.
+- The clock root's two paths into the balanced trees (`clear` into `phase_clear`, the release into
+  `core_reset_n`) carry a skew of about L by design. The own clock script lists them apart, as the plan does
+  for the clock generator's registers (review case K1, a reading of the targets that stays open).
+- Review case C1. Flat timing of top_route_12 (`make flat-timing`) reads hold at -0.745 ns at slow and
+  -0.375 ns at fast, between the partitions' own clocks and on the ADC inputs, where the partition's views pass
+  (`runs/top_abstract_vs_flat.rst`). Setup passes flat in both modes. The partition's constraints need a
+  margin between its clocks, or the top a shared feed, and the partition must then be hardened again.
+- Link reset inside a vector. A link reset of the minimum length that starts during a vector's writes can end
+  its flush before that vector's header, so the vector leaves with stale first words. The link queue's unit
+  bench (`tests/unit/top/run.sh`) has the case and reports it as a known miss; the top bench's link reset run
+  does not reach that window. The fix (drop a vector that is active when the pointers clear) changes the RTL
+  and is not made yet.
 - Three top mutants survive, each with its reason: the link reset synchronizer's first stage (its only
-  effect is a flush about 16 ns shorter, which no specified behaviour fixes), the tracker start held at 0 and
-  the bank writer's swap pulse reset (both redundant with other logic, so no port can tell them apart).
-- Both levels are above their planned cell counts (23,958 against 18,000 and 39,081 against 14,500), inside
+  effect is a release one clk_link edge earlier, which no specified behaviour fixes), the tracker start held at
+  0 and the bank writer's swap pulse reset (both redundant with other logic, so no port can tell them apart).
+- Both levels are above their planned cell counts (23,958 against 18,000 and 39,121 against 14,500), inside
   the ceiling of 1.5 times the locked size.
-- Release 1.0 is not made, since the top is not signed off and `make signoff` has not run end to end on a clean
-  checkout. The partition's release run passes (`runs/release.rst`). The hand-off documents
-  (`doc/integration.rst`, `doc/known_risks.rst`, `doc/clock_pairs.rst`, `doc/clock_plan_table.rst`,
-  `runs/top_abstract_vs_flat.rst`) have their generated tables from top_route_10, while their written text
-  still gives top_route_8's figures. `make handoff` builds every view of both levels from top_route_10.
-  `runs/top_correlation.rst` still compares top_route_8.
+- Flow against sign-off. The flow's last report loads both corners, and the timer then mixes them in the
+  divided clocks' latency, so it reads clk_h and clk_q worse than sign-off. `runs/top_correlation.rst` still
+  compares top_route_8.
+- Release 1.0 is not made: `make signoff` has not run end to end on a clean checkout, and the open items above
+  stand. The partition's release run passes (`runs/release.rst`). The hand-off documents' generated tables come from top_route_12, and `make
+  handoff` builds every view of both levels from it.
