@@ -17,7 +17,7 @@ TOP_RTL := $(filter-out $(RX_RTL),$(wildcard rtl/*.sv)) $(RX_RTL)
 SYNTH_TCL := flow/lib/synth.tcl flow/lib/abc_delay.script flow/lib/abc_area.script
 PR_TCL := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/report.tcl
 
-.PHONY: test handoff-check ci-floorplan-check pictures top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-check handoff handoff-drx_rx handoff-drx_top signoff rx-synth rx-floorplan rx-place rx-abstract rx-check rx-check-fault \
+.PHONY: test unit handoff-check ci-floorplan-check pictures top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-check handoff handoff-drx_rx handoff-drx_top signoff rx-synth rx-floorplan rx-place rx-abstract rx-check rx-check-fault \
   rx-cts rx-grt rx-route rx-final ci-place clean FORCE
 
 rx-synth: $(RX)/synth.v
@@ -144,6 +144,14 @@ ci-floorplan-check: rx-check rx-check-fault
 
 test:
 	scripts/ci_test.sh
+
+# The top's unit benches: each case prints one BENCH line, and all nine must pass.
+unit:
+	@mkdir -p build/top
+	sh tests/unit/top/run.sh > build/top/unit.log 2>&1 || { tail -n 20 build/top/unit.log; exit 1; }
+	@grep BENCH build/top/unit.log
+	@! grep -q "BENCH FAIL" build/top/unit.log
+	@test "$$(grep -c 'BENCH PASS' build/top/unit.log)" -eq 9 || { echo "FAIL: not every unit bench case passed"; exit 1; }
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb

@@ -210,6 +210,13 @@ module drx_link_queue (
         write_enable <= ~vector_drop;
       end
 
+      // A vector that started before the pointers clear is dropped and
+      // counted: its first words lie below the new base (DRX interface,
+      // Resets).
+      if (clear_pointers && vector_active) begin
+        vector_drop <= 1'b1;
+      end
+
       if (header_valid || vector_abort) begin
         vector_active <= 1'b0;
       end

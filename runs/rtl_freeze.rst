@@ -57,3 +57,11 @@ Changes after the freeze
        copy lives in the clock generator. The dividers see the same cycles as before: ``release_n`` equals
        ``core_reset_n`` at every edge, and the stop is ``stop_request | ~release_n | restart | ...`` as it
        was ``~request_n | ~core_reset_n | restart | ...``.
+   * - the link queue drops a vector that is being written when the pointers clear (``vector_drop`` is set
+       when ``clear_pointers`` meets ``vector_active``), so it is counted as dropped and never queued
+     - the link queue's unit bench, case ``link_reset_in_vector`` (``make unit``): a link reset of the minimum
+       length (16 clk_link cycles) started 0 to 48 clk_h cycles after a vector's first word let the flush end
+       before that vector's header, which then committed the vector over the cleared base with its first words
+       missing (``BENCH FAIL 26 errors`` on the RTL before the change). The DRX interface, Resets, asks that
+       vectors produced during the flush be dropped and counted, and that queueing resume with the next whole
+       vector; the bench now passes every offset.

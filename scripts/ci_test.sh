@@ -38,6 +38,7 @@ signoff_step() {
 step model python3 tests/test_model.py
 
 # FUNCTION
+step unit make unit
 signoff_step rx_function signoff/drx_rx.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_rx_function -j 8
 signoff_step top_function signoff/drx_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_function -j 8
 

@@ -23,14 +23,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIO
 ./obj_queue/Vqueue_tb +seed=2 | grep BENCH | tail -1
 
 # LINK RESET INSIDE A VECTOR
-# Listed miss: the bench line is shown, and a failure does not stop the run.
-result=$(./obj_queue/Vqueue_tb +seed=1 +case=link_reset_in_vector | grep BENCH | tail -1)
-echo "$result"
-case $result in
-  "BENCH PASS") echo "FIXED: link reset inside a vector" ;;
-  "BENCH FAIL"*) echo "KNOWN MISS: link reset inside a vector (rtl/drx_link_queue.sv flush ends before the vector's header)" ;;
-  *) echo "BENCH FAIL link reset inside a vector gave no result"; exit 1 ;;
-esac
+# A link reset of the minimum length swept over a vector's writes; the link queue before its fix failed it.
+./obj_queue/Vqueue_tb +seed=1 +case=link_reset_in_vector | grep BENCH | tail -1
 
 # BUS SLAVE AND REGISTERS
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module bus_tb -Mdir obj_bus \

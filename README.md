@@ -82,7 +82,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs (`scripts/ci_test.sh`): model self-test, `signoff run --only lock,design,bench,mutants,coverage` on both levels, the hand-off LEF writer and the timing comparison on their cases, synthesis, floorplan and placement of `drx_rx`, the floorplan and scan check, and `signoff run --early` on both levels |
+| `make test` | the test command that CI runs (`scripts/ci_test.sh`): model self-test, the top's unit benches (`make unit`), `signoff run --only lock,design,bench,mutants,coverage` on both levels, the hand-off LEF writer and the timing comparison on their cases, synthesis, floorplan and placement of `drx_rx`, the floorplan and scan check, and `signoff run --early` on both levels |
+| `make unit` | the top's unit benches (`tests/unit/top/run.sh`): clock generator and reset sequence, link queue with a link reset swept over a vector's writes, bus slave, partial-sum adder, bank writer and the four-state check; nine BENCH lines, all must pass |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make rx-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make rx-final`, `make top-final` | a level through clock trees, routing, fill and GDS (the top reads the routed partition's views) |
@@ -135,11 +136,6 @@ On top_route_12, by cause:
   -0.375 ns at fast, between the partitions' own clocks and on the ADC inputs, where the partition's views pass
   (`runs/top_abstract_vs_flat.rst`). Setup passes flat in both modes. The partition's constraints need a
   margin between its clocks, or the top a shared feed, and the partition must then be hardened again.
-- Link reset inside a vector. A link reset of the minimum length that starts during a vector's writes can end
-  its flush before that vector's header, so the vector leaves with stale first words. The link queue's unit
-  bench (`tests/unit/top/run.sh`) has the case and reports it as a known miss; the top bench's link reset run
-  does not reach that window. The fix (drop a vector that is active when the pointers clear) changes the RTL
-  and is not made yet.
 - Three top mutants survive, each with its reason: the link reset synchronizer's first stage (its only
   effect is a release one clk_link edge earlier, which no specified behaviour fixes), the tracker start held at
   0 and the bank writer's swap pulse reset (both redundant with other logic, so no port can tell them apart).
