@@ -11,7 +11,7 @@ TARGETS_STA := THREADS=$(TARGETS_THREADS) sta -no_init -exit
 RX_CLOCKS := clk_core clk_h clk_q
 TOP_CLOCKS := clk_core clk_h clk_q clk_link clk_ahb
 
-.PHONY: targets correlation correlation-faults flat-timing clock-pairs targets-faults known-risks known-risks-faults integration-tables abstract-vs-flat \
+.PHONY: targets correlation correlation-faults correlation-session-faults flat-timing clock-pairs targets-faults known-risks known-risks-faults integration-tables abstract-vs-flat \
   top-flat-groups
 
 # EXTRACTION
@@ -146,22 +146,57 @@ top-flat-groups:
 	@$(foreach run,func_slow func_fast,$(call flat_run,$(run),$(TOP_FUNC_SDC),pass);) true
 
 # FLOW AGAINST SIGN-OFF
-# The top's last flow stage against its last sign-off run, per clock, setup at slow and hold at fast. The table
-# is written even where a clock lies outside the bound, and the rule then fails.
+# The routed top timed as the flow times it, one corner a session with the flow's sign-off extraction, against the
+# last sign-off run's functional reports: setup and hold per clock at each corner. RUN names the layout in the
+# record. The table is written even where a row lies outside the bound, and the rule then fails.
 SIGNOFF_TOP_DIR ?= build/signoff/drx_top
+CORRELATION_DIR := build/correlation
+CORRELATION_CORNERS := slow typ fast
+
+# log, expected verdict, database, SDC, corner and slack file of one session, whose SPEF files go to a folder named
+# as the slack file
+flow_timing_run = $(TARGETS_RUN) $(1) $(2) env DATABASE=$(3) SDC=$(4) CORNERS="$(5)" CLOCKS="$(TOP_CLOCKS)" \
+  OUT_DIR=$(basename $(6)) SLACKS_OUT=$(6) $(TARGETS_OPENROAD) scripts/targets/flow_timing.tcl
 
 correlation:
-	python3 scripts/targets/correlation.py --metrics $(TOP)/final.metrics --signoff $(SIGNOFF_TOP_DIR)/timing/func \
-	  --run "$(RUN)" --out runs/top_correlation.rst
+	@rm -f $(CORRELATION_DIR)/failed $(CORRELATION_DIR)/flow_*.txt
+	@$(foreach corner,$(CORRELATION_CORNERS),$(call flow_timing_run,$(CORRELATION_DIR)/flow_$(corner).log,pass,$(strip \
+	  $(TARGETS_TOP_DB)),$(TOP_FUNC_SDC),$(corner),$(CORRELATION_DIR)/flow_$(corner).txt);) true
+	@if [ -s $(CORRELATION_DIR)/failed ]; then echo "FLOW TIMING FAILED:"; cat $(CORRELATION_DIR)/failed; false; fi
+	python3 scripts/targets/correlation.py $(foreach corner,$(CORRELATION_CORNERS),--flow \
+	  $(corner)=$(CORRELATION_DIR)/flow_$(corner).txt) --signoff $(SIGNOFF_TOP_DIR)/timing/func --run "$(RUN)" \
+	  --out runs/top_correlation.rst
 
-# The comparison must fail on a sign-off report that lacks a clock of the flow's.
+# The comparison must fail on a sign-off report that lacks a clock of the flow's and on a flow line it cannot read,
+# and the session on a missing database and on two corners. These need no layout, so CI runs them.
+CORRELATION_FAULTS := $(CORRELATION_DIR)/faults
+
 correlation-faults:
-	@mkdir -p $(FAULT_DIR)/correlation/slow_1p08V_125C $(FAULT_DIR)/correlation/fast_1p32V_m40C
-	cp tests/faults/correlation_setup.rpt $(FAULT_DIR)/correlation/slow_1p08V_125C/setup.rpt
-	cp tests/faults/correlation_hold.rpt $(FAULT_DIR)/correlation/fast_1p32V_m40C/hold.rpt
-	@$(TARGETS_RUN) $(FAULT_DIR)/correlation.log "clock clk_q has no setup path" python3 scripts/targets/correlation.py \
-	  --metrics tests/faults/correlation_final.metrics --signoff $(FAULT_DIR)/correlation --run fault \
-	  --out $(FAULT_DIR)/correlation.rst
+	@rm -rf $(CORRELATION_FAULTS)
+	@for view in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do mkdir -p $(CORRELATION_FAULTS)/signoff/$$view; \
+	  cp tests/faults/correlation_setup.rpt $(CORRELATION_FAULTS)/signoff/$$view/setup.rpt; \
+	  cp tests/faults/correlation_hold.rpt $(CORRELATION_FAULTS)/signoff/$$view/hold.rpt; done
+	@$(TARGETS_RUN) $(CORRELATION_FAULTS)/no_clk_q.log "clock clk_q has no setup path" python3 \
+	  scripts/targets/correlation.py --flow slow=tests/faults/correlation_flow_slow.txt \
+	  --flow typ=tests/faults/correlation_flow_typ.txt --flow fast=tests/faults/correlation_flow_fast.txt \
+	  --signoff $(CORRELATION_FAULTS)/signoff --run fault --out $(CORRELATION_FAULTS)/no_clk_q.rst
+	@$(TARGETS_RUN) $(CORRELATION_FAULTS)/flow_unparsed.log "tests/faults/correlation_flow_unparsed.txt:3" python3 \
+	  scripts/targets/correlation.py --flow slow=tests/faults/correlation_flow_unparsed.txt \
+	  --flow typ=tests/faults/correlation_flow_typ.txt --flow fast=tests/faults/correlation_flow_fast.txt \
+	  --signoff $(CORRELATION_FAULTS)/signoff --run fault --out $(CORRELATION_FAULTS)/flow_unparsed.rst
+	@$(call flow_timing_run,$(CORRELATION_FAULTS)/no_database.log,"cannot read",$(strip \
+	  $(CORRELATION_FAULTS)/none.odb),$(TOP_FUNC_SDC),slow,$(CORRELATION_FAULTS)/no_database.txt)
+	@$(call flow_timing_run,$(CORRELATION_FAULTS)/two_corners.log,"CORNERS must name one corner",$(strip \
+	  $(CORRELATION_FAULTS)/none.odb),$(TOP_FUNC_SDC),slow fast,$(CORRELATION_FAULTS)/two_corners.txt)
+	@echo "every fault seen"
+
+# The session must fail on the routed top with no clk_h path.
+correlation-session-faults:
+	@mkdir -p $(CORRELATION_FAULTS)
+	cat $(TOP_FUNC_SDC) tests/faults/known_risks_no_clk_h.sdc > $(CORRELATION_FAULTS)/no_clk_h.sdc
+	@$(call flow_timing_run,$(CORRELATION_FAULTS)/no_clk_h.log,"clock clk_h has no setup path",$(strip \
+	  $(TARGETS_TOP_DB)),$(CORRELATION_FAULTS)/no_clk_h.sdc,slow,$(CORRELATION_FAULTS)/no_clk_h.txt)
+	@echo "every fault seen"
 
 # FAULTS
 # Each script must fail on its bad input, made at run time from the partition and the placed top.

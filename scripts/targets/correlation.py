@@ -4,10 +4,9 @@ import os
 import re
 import sys
 
-METRIC = re.compile(r"^(\S+)\s+period\s+(\d+\.\d+)\s+setup WNS\s+(-?\d+\.\d+)\s+\(\s*-?\d+\.\d+%\)\s+TNS\s+(-?\d+\.\d+)"
-                    r"\s+hold WNS\s+(-?\d+\.\d+)$")
-STAGE = re.compile(r"^stage \S+ cells \d+ ")
-CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+HEADER = re.compile(r"^# corner (\S+) database (\S+) sdc (\S+) spef (\S+)$")
+CLOCK = re.compile(r"^(\S+) (\d+\.\d+) (-?\d+\.\d+) (-?\d+\.\d+)$")
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
 
 def fail(message):
@@ -15,23 +14,31 @@ def fail(message):
     sys.exit(1)
 
 
-def read_metrics(path):
+def read_flow(path, corner):
+    """Header and clock lines of one flow_timing.tcl session: clock, period, setup and hold slack."""
     if not os.path.exists(path):
         fail(f"cannot read {path}")
-    clocks = {}
+    header, clocks = None, {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
-            if not line or STAGE.match(line):
-                continue
-            match = METRIC.match(line)
+            match = HEADER.match(line) if number == 1 else CLOCK.match(line)
             if not match:
                 fail(f"{path}:{number}: line not understood: {line}")
-            name, period, setup, _, hold = match.groups()
+            if number == 1:
+                header = match.groups()
+                continue
+            name, period, setup, hold = match.groups()
+            if name in clocks:
+                fail(f"{path}:{number}: clock {name} given twice")
             clocks[name] = (float(period), float(setup), float(hold))
+    if header is None:
+        fail(f"{path}: empty")
+    if header[0] != corner:
+        fail(f"{path}: timed at corner {header[0]}, given as {corner}")
     if not clocks:
         fail(f"{path}: no clock lines")
-    return clocks
+    return header, clocks
 
 
 def read_report(path):
@@ -57,56 +64,85 @@ def read_report(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--metrics", required=True)
+    parser.add_argument("--flow", action="append", required=True, metavar="CORNER=FILE")
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if not args.run.strip():
+        fail("no run name given (RUN)")
 
-    flow = read_metrics(args.metrics)
-    setup = read_report(os.path.join(args.signoff, CORNERS["slow"], "setup.rpt"))
-    hold = read_report(os.path.join(args.signoff, CORNERS["fast"], "hold.rpt"))
+    sessions = {}
+    for item in args.flow:
+        corner, _, path = item.partition("=")
+        if corner not in CORNERS or not path:
+            fail(f"--flow {item}: expected one of {', '.join(CORNERS)}, then =FILE")
+        sessions[corner] = path
+    missing = [corner for corner in CORNERS if corner not in sessions]
+    if missing:
+        fail(f"no flow session for corner {', '.join(missing)}")
 
-    rows, failures = [], 0
-    for clock in sorted(flow):
-        period, flow_setup, flow_hold = flow[clock]
-        for check, flow_value, signoff in (("setup, slow", flow_setup, setup), ("hold, fast", flow_hold, hold)):
-            if clock not in signoff:
-                fail(f"clock {clock} has no {check.split(',')[0]} path in the sign-off report")
-            difference = flow_value - signoff[clock]
-            bound = 0.02 * period
-            verdict = "PASS" if abs(difference) <= bound else "FAIL"
-            failures += verdict == "FAIL"
-            print(f"{verdict} {clock} {check}: flow {flow_value:+.3f} ns, sign-off {signoff[clock]:+.3f} ns, "
-                  f"difference {difference:+.3f} ns against {bound:.3f}")
-            rows.append((clock, check, flow_value, signoff[clock], difference, bound, verdict))
+    # ROWS
+    rows, failures, databases, sdcs = [], 0, set(), set()
+    for corner, view in CORNERS.items():
+        header, flow = read_flow(sessions[corner], corner)
+        databases.add(header[1])
+        sdcs.add(header[2])
+        signoff = {}
+        for check in ("setup", "hold"):
+            signoff[check] = read_report(os.path.join(args.signoff, view, f"{check}.rpt"))
+        for clock in sorted(flow):
+            period, flow_setup, flow_hold = flow[clock]
+            for check, flow_value in (("setup", flow_setup), ("hold", flow_hold)):
+                if clock not in signoff[check]:
+                    fail(f"clock {clock} has no {check} path in sign-off's {view} report")
+                signoff_value = signoff[check][clock]
+                difference = flow_value - signoff_value
+                bound = 0.02 * period
+                verdict = "PASS" if abs(difference) <= bound else "FAIL"
+                failures += verdict == "FAIL"
+                print(f"{verdict} {clock} {check}, {corner}: flow {flow_value:+.3f} ns, "
+                      f"sign-off {signoff_value:+.3f} ns, difference {difference:+.3f} ns against {bound:.3f}")
+                rows.append((clock, check, corner, flow_value, signoff_value, difference, bound, verdict))
+    if len(databases) != 1:
+        fail(f"the sessions time different databases: {', '.join(sorted(databases))}")
+    if len(sdcs) != 1:
+        fail(f"the sessions read different constraints: {', '.join(sorted(sdcs))}")
+    rows.sort(key=lambda row: (row[0], row[1] == "hold", list(CORNERS).index(row[2])))
 
+    # RECORD
+    title = f"Flow against sign-off timing, {args.run}"
     lines = [
-        f"Flow against sign-off timing, {args.run}",
-        "=" * len(f"Flow against sign-off timing, {args.run}"),
+        title,
+        "=" * len(title),
         "",
         "This file is generated by ``scripts/targets/correlation.py`` (``make correlation``). Edits by hand are lost",
         "at the next run.",
         "",
-        f"The flow's figures are its last stage's report (``{args.metrics}``), which times the routed top with the",
-        "sign-off extraction and the functional constraints. Sign-off's are the worst path of each group in its",
-        f"functional timing reports (``{args.signoff}``). A clock passes when the two lie within 2% of its period.",
-        "Slacks are in ns.",
+        f"The flow's figures come from ``scripts/targets/flow_timing.tcl`` on ``{databases.pop()}``: one OpenROAD",
+        "session for each corner, as sign-off times them, with the flow's setup, the functional constraints",
+        f"(``{sdcs.pop()}``), propagated clocks and the flow's sign-off extraction (``flow/lib/extract.tcl``: the",
+        "kit's rules and via resistances, capacitance scaled to the corner). A session takes the worst setup and hold",
+        "slack of each clock's path group, as the flow's stage report does. Sign-off's are the worst path of each",
+        f"group in its functional timing reports (``{args.signoff}/<corner>``). A row passes when the two lie within",
+        "2% of the clock's period. Slacks are in ns.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
         "",
         "   * - clock",
         "     - check",
+        "     - corner",
         "     - flow",
         "     - sign-off",
         "     - difference",
         "     - bound",
         "     - verdict",
     ]
-    for clock, check, flow_value, signoff_value, difference, bound, verdict in rows:
-        lines += [f"   * - {clock}", f"     - {check}", f"     - {flow_value:+.3f}", f"     - {signoff_value:+.3f}",
-                  f"     - {difference:+.3f}", f"     - {bound:.3f}", f"     - {verdict.lower()}"]
+    for clock, check, corner, flow_value, signoff_value, difference, bound, verdict in rows:
+        lines += [f"   * - {clock}", f"     - {check}", f"     - {corner}", f"     - {flow_value:+.3f}",
+                  f"     - {signoff_value:+.3f}", f"     - {difference:+.3f}", f"     - {bound:.3f}",
+                  f"     - {verdict.lower()}"]
     lines.append("")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))

@@ -90,11 +90,11 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make clock-plan` | the clock plan's arrival table (`doc/clock_plan_table.rst`) from the routed top at both corners |
 | `make known-risks`, `make integration-tables`, `make abstract-vs-flat` | the known risks' paths (`doc/known_risks.rst`), the generated tables of `doc/integration.rst`, and the partition views against flat timing |
 | `make handoff` | the hand-off views of both levels under `build/<level>/handoff`: GDS, LEF with each pin's antenna areas, Liberty per corner, netlist, SPEF as extracted and scaled to the slow and fast corners, and the SDC of both modes |
-| `make correlation` | the flow's last timing report against the last sign-off run, per clock, setup at slow and hold at fast, in `runs/top_correlation.rst` |
+| `make correlation` | the routed top timed by the flow, one session a corner with the flow's sign-off extraction, against the last sign-off run: setup and hold per clock at slow, typ and fast, within 2% of the period, in `runs/top_correlation.rst` (RUN names the layout) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the own scripts (hours) |
 | `make targets`, `make flat-timing`, `make clock-pairs` | own scripts for insertion, skew, crossing skew, hold-buffer area, utilization, channels, flat timing across both levels, and the clock-pair table in `doc/clock_pairs.rst` |
 | `make scan-sim`, `make xcheck` | scan shift simulation through every chain of the final netlists, and the four-state Icarus run of the top |
-| `make targets-faults`, `make sim-faults`, `make rx-check-fault`, `make correlation-faults`, `make handoff-check` | each own check run on its bad input, where it must fail (the last two also run in CI) |
+| `make targets-faults`, `make sim-faults`, `make rx-check-fault`, `make correlation-session-faults`, `make correlation-faults`, `make handoff-check` | each own check run on its bad input, where it must fail (the last two also run in CI) |
 | `make rx-abstract` | the placed partition's views, for a top placement ahead of the partition's routing |
 | `make pictures` | the layout pictures in `runs/` |
 | `signoff run signoff/drx_top.toml --only design,bench` | the top-level bench on the RTL |
