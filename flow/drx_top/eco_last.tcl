@@ -24,25 +24,33 @@ eco_open
 
 # CAPACITANCE
 # A driver over its capacitance limit takes the next drive strength of its cell. The extraction scales capacitance
-# as sign-off does at slow.
-sta::with_output_to_variable report { report_check_types -max_capacitance -violators }
+# as sign-off does at slow. A stronger cell has a larger input, which can push its own driver over the limit
+# (top_route_13: sizing u_covariance/place15542 up left u_covariance/s1_entry[1] at 305 fF), so the check repeats
+# until nothing is over.
 set sized 0
-foreach line [split $report \n] {
-  if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
-  set inst [sta::sta_to_db_inst [get_cells $name]]
-  set master [[$inst getMaster] getName]
-  set stronger NULL
-  if {[regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base drive]} {
-    foreach bigger [list [expr {$drive * 2}] [expr {$drive * 4}]] {
-      set stronger [[ord::get_db] findMaster ${base}_$bigger]
-      if {$stronger ne "NULL"} break
+for {set round 1} {$round <= 4} {incr round} {
+  sta::with_output_to_variable report { report_check_types -max_capacitance -violators }
+  set violators 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+    incr violators
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master [[$inst getMaster] getName]
+    set stronger NULL
+    if {[regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base drive]} {
+      foreach bigger [list [expr {$drive * 2}] [expr {$drive * 4}]] {
+        set stronger [[ord::get_db] findMaster ${base}_$bigger]
+        if {$stronger ne "NULL"} break
+      }
     }
+    if {$stronger eq "NULL"} { puts "capacitance: $name ($master) has no stronger size"; continue }
+    $inst swapMaster $stronger
+    puts "capacitance, round $round: $name $master to [$stronger getName]"
+    incr sized
   }
-  if {$stronger eq "NULL"} { puts "capacitance: $name ($master) has no stronger size"; continue }
-  $inst swapMaster $stronger
-  puts "capacitance: $name $master to [$stronger getName]"
-  incr sized
+  if {!$violators} break
 }
+if {$violators} { puts "capacitance: $violators drivers still over after four rounds" }
 
 # CLOCK PINS
 # A register alone at the end of a long clock wire takes a buffer beside it, so that the wire ends at a buffer's
