@@ -23,34 +23,40 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 eco_open
 
 # CAPACITANCE
-# A driver over its capacitance limit takes the next drive strength of its cell. The extraction scales capacitance
-# as sign-off does at slow. A stronger cell has a larger input, which can push its own driver over the limit
-# (top_route_13: sizing u_covariance/place15542 up left u_covariance/s1_entry[1] at 305 fF), so the check repeats
-# until nothing is over.
-set sized 0
-for {set round 1} {$round <= 4} {incr round} {
-  sta::with_output_to_variable report { report_check_types -max_capacitance -violators }
-  set violators 0
-  foreach line [split $report \n] {
-    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
-    incr violators
-    set inst [sta::sta_to_db_inst [get_cells $name]]
-    set master [[$inst getMaster] getName]
-    set stronger NULL
-    if {[regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base drive]} {
-      foreach bigger [list [expr {$drive * 2}] [expr {$drive * 4}]] {
-        set stronger [[ord::get_db] findMaster ${base}_$bigger]
-        if {$stronger ne "NULL"} break
-      }
-    }
-    if {$stronger eq "NULL"} { puts "capacitance: $name ($master) has no stronger size"; continue }
-    $inst swapMaster $stronger
-    puts "capacitance, round $round: $name $master to [$stronger getName]"
-    incr sized
-  }
-  if {!$violators} break
+# A driver within 5% of its capacitance limit takes the next drive strength of its cell, since the incremental
+# route that closes this stage can lengthen a neighbour's wire: on top_route_13a it took a covariance register's
+# output from 293 to 305 fF against 300. The pass reads the slow extraction with that 5% added.
+set file [open $out/eco_last_before.spef]
+set text [read $file]
+close $file
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [expr {1.12 * 1.05}] PF" scaled]} {
+  error "no capacitance unit in eco_last_before.spef"
 }
-if {$violators} { puts "capacitance: $violators drivers still over after four rounds" }
+set file [open $out/eco_last_margin_slow.spef w]
+puts -nonewline $file $scaled
+close $file
+unset text scaled
+read_spef -corner slow $out/eco_last_margin_slow.spef
+
+sta::with_output_to_variable report { report_check_types -max_capacitance -violators }
+set sized 0
+foreach line [split $report \n] {
+  if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set master [[$inst getMaster] getName]
+  set stronger NULL
+  if {[regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base drive]} {
+    foreach bigger [list [expr {$drive * 2}] [expr {$drive * 4}]] {
+      set stronger [[ord::get_db] findMaster ${base}_$bigger]
+      if {$stronger ne "NULL"} break
+    }
+  }
+  if {$stronger eq "NULL"} { puts "capacitance: $name ($master) has no stronger size"; continue }
+  $inst swapMaster $stronger
+  puts "capacitance: $name $master to [$stronger getName]"
+  incr sized
+}
+read_spef -corner slow $out/eco_last_before_slow.spef
 
 # CLOCK PINS
 # A register alone at the end of a long clock wire takes a buffer beside it, so that the wire ends at a buffer's
