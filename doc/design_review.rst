@@ -226,7 +226,19 @@ the requirements, the plan and the specification.
        wire, which its view leaves out. With each pin driven by the last
        buffer of its feed (top_route_8), the worst hold reads -0.556 ns at
        slow (clk_h to clk_q) and -0.327 ns at fast, still more than the
-       estimate above.
+       estimate above. On top_route_13, 705 endpoints miss hold flat at
+       slow in the functional mode, all but three inside the partitions:
+       the scan inputs of steps between the partition's clocks (down to
+       -0.86 ns) and 206 functional inputs, most of them the FIR's memory
+       write data (down to -0.59 ns). The late arrivals at one
+       partition's three pins differ by up to 0.66 ns (u_rx2: clk_core
+       4.29, clk_h 4.65, clk_q 3.99 ns at slow), and the early arrival
+       at each pin lies 0.42 to 0.52 ns below the late one, so a step
+       from clk_q to clk_h inside u_rx2 sees 1.13 ns that the
+       partition's own run does not. Both parts need work: the top must
+       meet each partition's pins within a window, and the partition's
+       constraints must hold its crossings against that window plus the
+       early-late spread, with the partition hardened again.
      - flat timing of the routed top (``make flat-timing``,
        ``runs/top_abstract_vs_flat.rst``)
    * - C2

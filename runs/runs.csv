@@ -115,3 +115,10 @@ top_route_12a,drx_top,route,f0e5dad,,849125,75,0.767,,0.046,0,0 router markers,"
 top_route_12,drx_top,route,5689961,,849181,75,0.738,,0.048,0,0 router markers,"layout of record: top_route_12a with the last electrical stage (3 drivers sized up, 1 clock pin buffered); figures are sign-off's"
 signoff_top_route_12a,drx_top,signoff,f0e5dad,,849125,,0.767,,0.046,,not run,"slack, clocks, electrical, crossings, constrained, exceptions, sdc: slack, constrained, exceptions and sdc pass"
 signoff_top_route_12,drx_top,signoff,5689961,,849181,,0.738,,0.048,,0 markers,"every check at ten jobs with --record in 3 h 19 min: 29 pass; levels fails on the partition's report, older than the top's RTL change; power 121.6 mW, IR drop VDD 0.09% and VSS 0.13%"
+signoff_rx_route_7a,drx_rx,signoff,b4ec569,30623,452243,51.6,0.558,,0.066,,0 markers,"full run on the clock root's RTL, for the top's levels check: SIGNOFF PASS, 30 passed, figures as recorded"
+signoff_rx_route_7b,drx_rx,signoff,1e26203,30623,452243,51.6,0.558,,0.066,,0 markers,"full run on the link queue fix's RTL: SIGNOFF PASS, 30 passed, figures as recorded"
+top_place_22,drx_top,place,a921cfa,49966,721531,,0.105,0.000,-0.313,,not run,"the link queue fix, the rest as top_place_21"
+top_cts_28,drx_top,cts,a921cfa,55865,851062,,-0.044,-0.045,-2.108,,not run,"as top_cts_27; setup after the tree stage -0.044 ns against -0.709"
+top_grt_22,drx_top,grt,a921cfa,56826,858130,,-1.465,-61.854,-1.271,0,not run,"5.15 m of wire, both corners in one session"
+top_route_13a,drx_top,route,a921cfa,,,,0.839,,0.044,0,0 router markers,"sign-off --only: slack, clocks and crossings pass; one register output at 305.1 fF against 300 after the last stage's incremental route"
+top_route_13,drx_top,route,8c48d60,57315,865812,75.5,0.841,,0.044,0,0 router markers,"layout of record: top_route_13a's routed repair with a 5% capacitance margin in the last stage (3 cells sized up); figures are sign-off's"
