@@ -67,7 +67,10 @@ Runs
 Sign-off and own scripts
 ------------------------
 
-FULL_RUN_TEXT
+The full run on top_route_13 (``signoff run signoff/drx_top.toml -j 10 --record`` at commit 8c48d60) had not
+ended when this record was written; the quick checks above stand for it until then. The full run on top_route_12
+with the partition's new report (``-j 4 --record`` at commit b4ec569, the RTL before the link queue fix) is
+given below it.
 
 .. list-table::
    :header-rows: 1
