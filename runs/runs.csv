@@ -122,3 +122,6 @@ top_cts_28,drx_top,cts,a921cfa,55865,851062,,-0.044,-0.045,-2.108,,not run,"as t
 top_grt_22,drx_top,grt,a921cfa,56826,858130,,-1.465,-61.854,-1.271,0,not run,"5.15 m of wire, both corners in one session"
 top_route_13a,drx_top,route,a921cfa,,,,0.839,,0.044,0,0 router markers,"sign-off --only: slack, clocks and crossings pass; one register output at 305.1 fF against 300 after the last stage's incremental route"
 top_route_13,drx_top,route,8c48d60,57315,865812,75.5,0.841,,0.044,0,0 router markers,"layout of record: top_route_13a's routed repair with a 5% capacitance margin in the last stage (3 cells sized up); figures are sign-off's"
+signoff_top_route_12b,drx_top,signoff,b4ec569,,849181,,0.738,,0.048,,0 markers,"every check at four jobs with --record in 2 h 44 min, on the partition's new report: 29 pass; levels fails only on the stale pending row drx_top:levels:drx_rx, which the partition's pass made stale; figures as signoff_top_route_12"
+signoff_top_route_13a,drx_top,signoff,a921cfa,,,,0.839,,0.044,,not run,"slack, clocks, electrical, crossings: one register output at 305.1 fF against 300 at slow"
+signoff_top_route_13_quick,drx_top,signoff,8c48d60,57315,865812,75.5,0.841,,0.044,,not run,"placement, crossings, antenna, electrical, parasitics, slack, routing, clocks: all pass"

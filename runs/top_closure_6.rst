@@ -69,8 +69,16 @@ Sign-off and own scripts
 
 The full run on top_route_13 (``signoff run signoff/drx_top.toml -j 10 --record`` at commit 8c48d60) had not
 ended when this record was written; the quick checks above stand for it until then. The full run on top_route_12
-with the partition's new report (``-j 4 --record`` at commit b4ec569, the RTL before the link queue fix) is
-given below it.
+with the partition's new report (``-j 4 --record`` at commit b4ec569, the RTL before the link queue fix, 2 h 44
+min) passed every check but one::
+
+    SIGNOFF FAIL drx_top (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+    fail pending/drx_rx: nothing fails under the pending row drx_top:levels:drx_rx: remove the row
+
+The partition's new report passed the levels check itself, and sign-off fails a pending row that nothing fails
+under. The row was removed, but sign-off reads the pending list as a run starts, and the full run on top_route_13
+had started with it, so that run will fail levels the same way. A second full run on top_route_13 with the
+row removed was started at 08:34 in its own folder.
 
 .. list-table::
    :header-rows: 1

@@ -11,68 +11,66 @@ and clk_ahb asynchronous), two modes (functional and scan shift), 13 SRAMs.
 
 ![Routed top level: partitions (light), SRAMs (grey), top units by colour, buffers and delay cells (dark)](runs/drx_top_final.png)
 
-The design is **not signed off**. The partition `drx_rx` is routed to GDS and its full `signoff run`
-passes (SIGNOFF PASS, both modes, three corners), with `--release` too. Its figures are those of rx_route_7,
-built at the flow's pinned eight threads; this round rebuilt it to the same database and GDS. The top
-`drx_top` is routed to GDS with no router marker (top_route_12, built by `make top-final` at commit 5689961).
-Its full `signoff run` passes 29 checks, among them slack in both modes at all corners (setup +0.738 ns, hold
-+0.048 ns), clocks, crossings, slew, capacitance and fanout, equivalence, the decks (0 markers, 3 h 14 min),
-LVS, the gate-level bench, power and IR drop. It fails one, levels: the partition's own sign-off report
-predates this round's RTL change in the top's clock generator and reset controller, which the partition does
-not contain, so its full run has to be repeated on the new RTL. That item stands in `signoff/pending`. The
-verdict line: `SIGNOFF FAIL drx_top (not signed off): 29 passed; failed: levels; not applicable: frozen,
-rebuilt, faults, record`. The run wrote its figures to `runs/signoff.csv` (`--record`).
-The RTL is frozen at commit 527feca, with two changes since (a4a823e, the clock generator's restart, and
-f0e5dad, the clock generator's own register of the core reset release), both recorded in `runs/rtl_freeze.rst`.
+The design is **not signed off** yet. The partition `drx_rx` is routed to GDS (rx_route_7, built at the flow's
+pinned eight threads) and its full `signoff run` on the current RTL gives `SIGNOFF PASS drx_rx: 30 passed`
+(both modes, three corners); its `--release` run passed on an earlier commit with the same layout. The top
+`drx_top` is routed to GDS with no router marker (top_route_13, built by `make top-final` at commit 8c48d60, with
+the link queue fix). On top_route_13, sign-off's slack, clocks, electrical, crossings, routing, antenna,
+placement and parasitics checks pass (setup +0.841 ns, hold +0.044 ns). Its full run was not finished in this
+round. The full run on the previous layout, top_route_12 (commit b4ec569, before the link queue fix), passed
+29 checks, the decks, LVS, gate-level bench and mutants among them. It failed only levels, on a row of
+`signoff/pending` that the partition's new report had made stale (`runs/top_closure_6.rst`). That row is now
+gone. The RTL is frozen at commit 527feca, with three changes since, each recorded in `runs/rtl_freeze.rst`.
 
 ## Targets and results
 
-Bench figures come from `signoff run signoff/drx_top.toml --only bench` on commit 7c3888e, which the top's
-full run on top_route_12 repeats; partition layout figures from its recorded sign-off run on the layout of
-rx_route_6 (`runs/signoff.csv`), which rx_route_7 repeats; top layout figures from the top's full sign-off run
-on top_route_12 (built at commit 5689961, record in `runs/top_closure_5.rst`) and from the own scripts
-(`make targets`, `make scan-sim`, `make xcheck`) on the same layout. All runs are listed in `runs/runs.csv`,
-with their records in `runs/`.
+Each figure names its layout and the commit that built or ran it. Bench, coverage and mutant figures come from
+`signoff run --only lock,design,bench,mutants,coverage` on the RTL of commit a921cfa (the link queue fix), which
+CI repeats; the partition's layout figures from its recorded sign-off run on rx_route_6, which rx_route_7 repeats
+(`runs/signoff.csv`); the top's from sign-off on top_route_13 (commit 8c48d60) and the own scripts (`make
+targets`, `make scan-sim`, `make xcheck`) on it, and where top_route_13's full run has not given a figure yet,
+from the full run on top_route_12 (commit b4ec569). All runs are listed in `runs/runs.csv`, with their records in
+`runs/`.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| covariance update | <= 160 clk_q cycles | 139 | bench `+test=workload` |
-| tracker step | <= 4,096 clk_q cycles | 3,240 | bench `+test=workload` |
-| output rate | >= 651.0 kS/s | 651.04 | bench `+test=workload` |
-| lost vectors in the workload | 0 | 0 | bench `+test=workload` |
-| coverage, lines and branches | >= 90% | top 98.9% and 98.5%, partition 100% and 100% | `signoff --only coverage` |
-| mutants caught, top / partition | 85% of 30, 70% of 20 control | 29 and 18 / 28 and 17 | `signoff --only mutants`, top in its full run on top_route_12 |
+| covariance update | <= 160 clk_q cycles | 139 | bench `+test=workload`, a921cfa |
+| tracker step | <= 4,096 clk_q cycles | 3,240 | bench `+test=workload`, a921cfa |
+| output rate | >= 651.0 kS/s | 651.04 | bench `+test=workload`, a921cfa |
+| lost vectors in the workload | 0 | 0 | bench `+test=workload`, a921cfa |
+| coverage, lines and branches | >= 90% | top 98.8% and 98.3%, partition 100% and 100% | `signoff --only coverage`, a921cfa |
+| mutants caught, top / partition | 85% of 30, 70% of 20 control | 29 and 18 / 28 and 17 | `signoff --only mutants`, a921cfa |
 | partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,958 | `make rx-synth` |
-| top cells, synthesis | about 14,500 (ceiling 43,500) | 39,121 | `make top-synth` |
+| top cells, synthesis | about 14,500 (ceiling 43,500) | 39,142 | `make top-synth`, a921cfa |
 | partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 452,243 um2, macros 145,755 um2 | rx_route_6 |
 | partition utilization | 52% | 51.6% | rx_route_6 |
 | partition setup, slow corner | >= 0 | +0.558 ns | rx_route_6, sign-off |
 | partition hold, fast corner | >= 0 | +0.066 ns | rx_route_6, sign-off |
-| partition insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.60, 1.56, 1.64 ns | rx_route_6, own clock script |
-| partition skew within a domain | <= 0.8 ns | 0.16, 0.20, 0.27 ns | rx_route_6, own clock script |
-| partition skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.158 ns | rx_route_6, own clock script |
-| partition hold buffers | < 10% of cell area | 790 cells, 2.85% | rx_route_6, own script |
+| partition insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.60, 1.56, 1.64 ns | rx_route_7, own clock script |
+| partition skew within a domain | <= 0.8 ns | 0.16, 0.20, 0.27 ns | rx_route_7, own clock script |
+| partition skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.158 ns | rx_route_7, own clock script |
+| partition hold buffers | < 10% of cell area | 790 cells, 2.85% | rx_route_7, own script |
 | partition static IR drop | <= 1.5% | 0.05% | rx_route_6, sign-off |
 | partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_6, sign-off |
-| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_12 |
-| top setup, slow corner | >= 0 | +0.738 ns (both modes, all corners pass) | top_route_12, sign-off |
-| top hold | >= 0 | +0.048 ns (shift, fast); functional +0.052 ns at fast | top_route_12, sign-off |
-| top clock slew, typ | <= 150 ps | 133 ps | top_route_12, sign-off |
-| top slew, capacitance, fanout | within the Liberty limits | pass | top_route_12, sign-off |
-| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.688, 5.598, 5.831 ns | top_route_12, own clock script |
-| top skew within a domain | <= 0.8 ns | clk_h 0.563 ns, clk_q 1.348 ns, others under 0.1 ns; the clock root's 16 registers listed apart | top_route_12, own clock script |
-| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.956 ns (a scan step from `core_reset_n`); the root's `clear` listed apart | top_route_12, own clock script |
-| top hold buffers | < 10% of cell area | 2,772 cells, 5.33% | top_route_12, own script |
-| top channels | <= 30 um | 20.64 um | top_route_12, own script |
-| top router markers and antennas | 0 | 0 and 0 | top_route_12, router and sign-off |
-| top equivalence | pass | pass | top_route_12, sign-off |
-| top gate-level bench | pass | pass | top_route_12, sign-off |
-| scan shift through every chain | pass | 8 chains, 15,170 flops, zeros, ones and a random pattern | top_route_12 and rx_route_7, `make scan-sim` |
-| no unknown control output after reset, four-state | pass | pass | RTL, `make xcheck` |
-| top static IR drop | <= 1.5% | VDD 0.09%, VSS 0.13% | top_route_12, sign-off |
-| top LVS and levels | clean | 13 of 13, the partition judged by its own run | top_route_12, sign-off |
-| top DRC | clean | 0 markers outside the partitions and SRAMs, in 3 h 14 min (density not checked) | top_route_12, sign-off |
-| top power | | 121.6 mW, each partition counted at its own run's 25.25 mW | top_route_12, sign-off |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_13 |
+| top setup, slow corner | >= 0 | +0.841 ns (both modes, all corners pass) | top_route_13, 8c48d60, sign-off |
+| top hold | >= 0 | +0.044 ns (both modes, all corners pass) | top_route_13, 8c48d60, sign-off |
+| top slew, capacitance, fanout, clock slew | within the limits | pass | top_route_13, 8c48d60, sign-off |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.374, 5.498, 5.372 ns | top_route_13, 8c48d60, own clock script |
+| top skew within a domain | <= 0.8 ns | clk_h 0.772 ns, clk_q 1.058 ns, others under 0.1 ns; the clock root's 16 registers listed apart | top_route_13, own clock script |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.913 ns (a scan step from `core_reset_n`); the root's `clear` listed apart | top_route_13, own clock script |
+| top hold buffers | < 10% of cell area | 5.94% | top_route_13, own script |
+| top channels | <= 30 um | 20.64 um | top_route_13, own script |
+| top router markers and antennas | 0 | 0 and 0 | top_route_13, router and sign-off |
+| top crossings | every crossing listed and judged | pass | top_route_13, sign-off |
+| scan shift through every chain | pass | 8 chains, 15,170 flops, zeros, ones and a random pattern | top_route_13 and rx_route_7, `make scan-sim` |
+| no unknown control output after reset, four-state | pass | pass | a921cfa RTL, `make xcheck` |
+| flow against sign-off, per clock, check and corner | within 2% of the period | 30 of 30 | top_route_13, `make correlation` |
+| top equivalence, gate-level bench | pass | pass | top_route_12, b4ec569, sign-off |
+| top static IR drop | <= 1.5% | VDD 0.09%, VSS 0.13% | top_route_12, b4ec569, sign-off |
+| top LVS | clean | 13 of 13, the partition judged by its own run | top_route_12, b4ec569, sign-off |
+| top DRC | clean | 0 markers outside the partitions and SRAMs (density not checked) | top_route_12, b4ec569, sign-off |
+| top power | | 121.6 mW, each partition counted at its own run's 25.25 mW | top_route_12, b4ec569, sign-off |
 
 ## Using it
 
@@ -117,33 +115,37 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-Every miss of a check stands in `signoff/pending` with its figure. The figures there and in the table above
-come from the top's layout of record, top_route_12 (record in `runs/top_closure_5.rst`, earlier layouts in
-`runs/top_closure_4.rst` and the records before it).
+Every miss of a check stands in `signoff/pending` with its figure, from the top's layout of record, top_route_13
+(record in `runs/top_closure_6.rst`, earlier layouts in `runs/top_closure_5.rst` and the records before it).
 
-On top_route_12, by cause:
-
-- Clocks. Insertion is 5.688 ns for clk_core against 5.1 and 5.831 ns for clk_q against 5.6, clk_q spreads
-  1.348 ns against 0.8, and the one clk_core to clk_q register pair left (a scan step from `core_reset_n`) has
-  0.956 ns of skew against 0.5. The trees balance at a common latency of 5.69 ns, which the top's clk_q
-  registers set: the tree builder delays them to meet the gated branches of the tracker and the covariance.
-  Three tree-stage attempts did not lower it (`runs/top_closure_4.rst`). The clock root no longer depends on it
-  (review case C4). These are the project's own targets; sign-off's setup, hold and clock checks pass.
+- Top sign-off. The full run on top_route_13 has not finished in this round; its quick checks pass. The last
+  full run, on top_route_12, failed only on a stale pending row, which is now removed.
+- Clocks. clk_core insertion is 5.374 ns against 5.1 (its one top register, `core_reset_n`, sits at the common
+  latency), clk_q spreads 1.058 ns against 0.8, and the one clk_core to clk_q register pair left (a scan step
+  from `core_reset_n`) has 0.913 ns of skew against 0.5. The trees balance at a common latency of 5.37 ns, which
+  the top's clk_q registers set where the tree builder meets the gated branches of the tracker and the
+  covariance. Three tree-stage attempts did not lower it (`runs/top_closure_4.rst`). These are the project's own
+  targets; sign-off's setup, hold and clock checks pass.
 - The clock root's two paths into the balanced trees (`clear` into `phase_clear`, the release into
-  `core_reset_n`) carry a skew of about L by design. The own clock script lists them apart, as the plan does
-  for the clock generator's registers (review case K1, a reading of the targets that stays open).
-- Review case C1. Flat timing of top_route_12 (`make flat-timing`) reads hold at -0.745 ns at slow and
-  -0.375 ns at fast, between the partitions' own clocks and on the ADC inputs, where the partition's views pass
-  (`runs/top_abstract_vs_flat.rst`). Setup passes flat in both modes. The partition's constraints need a
-  margin between its clocks, or the top a shared feed, and the partition must then be hardened again.
+  `core_reset_n`) carry a skew of about the common latency by design. The own clock script lists them apart, as
+  the plan does for the clock generator's registers (review case K1, a reading of the targets that stays open).
+- Review case C1, the largest risk. Flat timing of top_route_13 (`make flat-timing`) misses hold at 705
+  endpoints at slow, all but three inside the partitions on steps between a partition's own clocks: scan inputs
+  down to -0.86 ns and 206 functional inputs (mostly the FIR's memory write data) down to -0.59 ns; -0.380 ns
+  at fast. Sign-off reads the partitions as their views and passes. The top's arrivals at one partition's three
+  pins differ by up to 0.66 ns, and the early-late spread of each pin's feed adds about 0.45 ns. The fix needs a
+  window for the pins at the top and a matching hold margin between the partition's clocks, with the partition
+  hardened again (`runs/top_closure_6.rst`). Setup passes flat in both modes.
 - Three top mutants survive, each with its reason: the link reset synchronizer's first stage (its only
   effect is a release one clk_link edge earlier, which no specified behaviour fixes), the tracker start held at
   0 and the bank writer's swap pulse reset (both redundant with other logic, so no port can tell them apart).
-- Both levels are above their planned cell counts (23,958 against 18,000 and 39,121 against 14,500), inside
+- Both levels are above their planned cell counts (23,958 against 18,000 and 39,142 against 14,500), inside
   the ceiling of 1.5 times the locked size.
-- Flow against sign-off. The flow's last report loads both corners, and the timer then mixes them in the
-  divided clocks' latency, so it reads clk_h and clk_q worse than sign-off. `runs/top_correlation.rst` still
-  compares top_route_8.
-- Release 1.0 is not made: `make signoff` has not run end to end on a clean checkout, and the open items above
-  stand. The partition's release run passes (`runs/release.rst`). The hand-off documents' generated tables come from top_route_12, and `make
-  handoff` builds every view of both levels from it.
+
+## Release 1.0
+
+Not made. A release needs `make signoff` to run once, end to end, on a clean clone at the release commit and to
+give SIGNOFF PASS at both levels, then `signoff run --release` on each level, with the verdict lines in
+`runs/release.rst`. Neither has run on the current commit: the rebuild and both full runs take about six hours
+on this machine, most of it the top's decks. The hand-off documents' generated tables come from top_route_13,
+and `make handoff` builds every view of both levels from it.
