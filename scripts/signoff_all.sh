@@ -5,18 +5,18 @@ cd "$(dirname "$0")/.."
 threads=8
 out=build/signoff_all
 mkdir -p $out
-failed=()
+rm -f $out/failed
 
 run() {
   local name=$1
   shift
   echo "== $name: $*"
   if "$@" > $out/$name.log 2>&1; then
-    echo "   passed"
+    echo "   $name passed"
   else
-    echo "   FAILED, last lines of $out/$name.log:"
+    echo "   $name FAILED, last lines of $out/$name.log:"
     tail -n 15 $out/$name.log | sed 's/^/   /'
-    failed+=("$name")
+    echo "$name" >> $out/failed
   fi
 }
 
@@ -25,12 +25,12 @@ verdict() {
   signoff run "$@" | tee /dev/stderr | grep -q '^SIGNOFF PASS'
 }
 
-# BUILD
+# BUILD AND SIGN-OFF
+# The partition's sign-off reads only the partition, so it runs beside the top's build, on four cores.
 run build_rx make handoff-drx_rx
+run signoff_rx verdict signoff/drx_rx.toml --out build/signoff/drx_rx -j 4 &
 run build_top make handoff-drx_top
-
-# SIGN-OFF
-run signoff_rx verdict signoff/drx_rx.toml --out build/signoff/drx_rx -j $threads
+wait
 run signoff_top verdict signoff/drx_top.toml --out build/signoff/drx_top -j $threads
 
 # OWN SCRIPTS
@@ -39,9 +39,9 @@ run scan_sim make scan-sim
 run xcheck make xcheck
 
 echo
-if [ ${#failed[@]} -eq 0 ]; then
+if [ ! -s $out/failed ]; then
   echo "every level signed off and every own script passed"
 else
-  echo "not signed off: ${failed[*]}"
+  echo "not signed off: $(tr '\n' ' ' < $out/failed)"
   exit 1
 fi
