@@ -238,7 +238,10 @@ the requirements, the plan and the specification.
        partition's own run does not. Both parts need work: the top must
        meet each partition's pins within a window, and the partition's
        constraints must hold its crossings against that window plus the
-       early-late spread, with the partition hardened again.
+       early-late spread, with the partition hardened again. A margin of
+       the whole slow-corner need in the partition's constraints cleared
+       flat hold but broke the partition's recovery and setup
+       (``runs/c1_partition_margin.rst``).
      - flat timing of the routed top (``make flat-timing``,
        ``runs/top_abstract_vs_flat.rst``)
    * - C2

@@ -135,7 +135,9 @@ Every miss of a check stands in `signoff/pending` with its figure, from the top'
   at fast. Sign-off reads the partitions as their views and passes. The top's arrivals at one partition's three
   pins differ by up to 0.66 ns, and the early-late spread of each pin's feed adds about 0.45 ns. The fix needs a
   window for the pins at the top and a matching hold margin between the partition's clocks, with the partition
-  hardened again (`runs/top_closure_6.rst`). Setup passes flat in both modes.
+  hardened again (`runs/top_closure_6.rst`). Setup passes flat in both modes. A first attempt that put the whole
+  slow-corner need into the partition's constraints cleared flat hold but broke setup and recovery
+  (`runs/c1_partition_margin.rst`).
 - Three top mutants survive, each with its reason: the link reset synchronizer's first stage (its only
   effect is a release one clk_link edge earlier, which no specified behaviour fixes), the tracker start held at
   0 and the bank writer's swap pulse reset (both redundant with other logic, so no port can tell them apart).
