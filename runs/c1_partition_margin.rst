@@ -1,5 +1,5 @@
-Review case C1, first attempt: a hold margin between the partition's clocks
-=============================================================================
+Review case C1: a hold margin between the partition's clocks, and the pins aligned
+===================================================================================
 
 Flat timing of top_route_13 misses hold inside the partitions between their three clocks (``runs/top_closure_6.rst``).
 This attempt puts the top's skew between the pins into the partition's constraints, hardens the partition again
@@ -92,14 +92,44 @@ Causes
 - The inter-clock value replaces the repair's own 0.25 ns on the SRAM clock pins, which takes margin away from
   the clk_h to clk_q paths into the SRAMs.
 
+Second reading: the pins aligned at the top
+-------------------------------------------
+
+A second reading, in the timer only, asks how much of the miss the top's mismatch between pins explains. In a
+flat session of top_route_13 with rx_route_7, the last top buffer ahead of each early pin was slowed by an
+instance derate until the pin's late arrival met the latest of its partition's three (up to +0.661 ns at slow,
+on u_rx2's clk_q). Each pin's early arrival then still lies 0.42 to 0.55 ns below its late one at slow, and 0.19
+to 0.24 ns at fast:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat hold, functional
+     - top_route_13
+     - pins aligned
+   * - slow: clk_core, clk_h, clk_q
+     - -0.647, -0.861, +0.211 ns (705 endpoints)
+     - -0.472, -0.281, -0.352 ns (541 endpoints, all inside the partitions)
+   * - fast: clk_core, clk_h, clk_q
+     - -0.358, -0.380, -0.012 ns
+     - -0.201, -0.184, -0.109 ns (778 endpoints)
+
+Aligning the pins takes off about a third of the worst miss at slow and half at fast, but leaves hundreds of
+endpoints, now including functional inputs of the mixer and the FIR. The early-late spread of each pin's own
+4 ns feed is the larger part. The clk_q misses that appear are top paths into the delayed pins, which a rebuilt
+top would repair.
+
 What follows from it
 --------------------
 
-The margin must shrink before the partition can carry it. Most of the slow-corner need is the top's mismatch
-between pins (up to 0.66 ns of the 1.13 ns between clk_q and clk_h), which the top can remove by meeting each
-partition's pins within a window. The rest, the early-late spread of each pin's own feed, is about 0.45 ns at
-slow and 0.2 ns at fast, and a margin of that size applies only between register clocks, not on ``rst_n`` or the
-scan ports. The shift mode needs a form that sign-off accepts, which was not found.
+The margin must shrink before the partition can carry it, and aligning the pins is not enough to shrink it:
+the early-late spread of each pin's own feed (about 0.45 ns at slow and 0.2 ns at fast) stays, and it grows with
+the length of the feed that the three pins do not share. The next attempt should shorten that unshared part, for
+example by dividing clk_h and clk_q for each partition next to it, from the partition's own clk_core feed with
+clock gates whose enables come from the central dividers, so that only the gate and the last buffers are
+unshared. That changes the clock plan and the clock generator's RTL. Any margin left in the partition's
+constraints must apply between its register clocks only, not on ``rst_n`` or the scan ports, and the shift mode
+needs a form that sign-off accepts, which was not found.
 
 What was not run
 ----------------
