@@ -1,5 +1,5 @@
-Top closure, sixth round: the link queue fix, both levels signed off again
-==========================================================================
+Top closure, sixth round: the link queue fix and the partition's new report
+===========================================================================
 
 This round changes the RTL once, in the link queue, and rebuilds the top from synthesis at eight threads. The
 partition contains none of the changed files, so its layout stands (rx_route_7), but its sign-off report names
@@ -32,7 +32,7 @@ The last electrical stage (``flow/drx_top/eco_last.tcl``) had sized up one buffe
 route then lengthened this register's output wire from 0.257 to 0.268 pF nominal (SPEF of the stage's input
 against the final one), which took it from 293 to 305 fF at slow. A first change that repeated the sizing pass
 until nothing was over did not catch it, since the sizing alone changes no wire; that run was stopped before
-routing. The stage now sizes up every driver within 5% of its limit, judged on the slow extraction with 5%
+its final stage. The stage now sizes up every driver within 5% of its limit, judged on the slow extraction with 5%
 added. On top_route_13 it sized three cells (two buffers and ``s1_entry[1]``), and sign-off's electrical
 check passes.
 
@@ -78,7 +78,8 @@ min) passed every check but one::
 The partition's new report passed the levels check itself, and sign-off fails a pending row that nothing fails
 under. The row was removed, but sign-off reads the pending list as a run starts, and the full run on top_route_13
 had started with it, so that run will fail levels the same way. A second full run on top_route_13 with the
-row removed was started at 08:34 in its own folder.
+row removed was started in its own folder and stopped after ten minutes, since its decks could not end within
+this round.
 
 .. list-table::
    :header-rows: 1
