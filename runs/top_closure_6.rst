@@ -67,8 +67,11 @@ Runs
 Sign-off and own scripts
 ------------------------
 
-The full run on top_route_13 (``signoff run signoff/drx_top.toml -j 10 --record`` at commit 8c48d60) had not
-ended when this record was written; the quick checks above stand for it until then. The full run on top_route_12
+The full run on top_route_13 (``signoff run signoff/drx_top.toml -j 10 --record`` at commit 8c48d60) had passed
+every check but the decks, levels and goals after 2 h 51 min, when this record was written: lock, design, size,
+structure, crossings, antenna, placement, grid, equiv, parasitics, electrical, slack, corners, bench, coverage,
+routing, constrained, clocks, exceptions, sdc, power, ir, macros, gatesim, lvs, mutants and rtl (27 checks). The
+decks were still running, and levels will fail on the stale pending row (below). The full run on top_route_12
 with the partition's new report (``-j 4 --record`` at commit b4ec569, the RTL before the link queue fix, 2 h 44
 min) passed every check but one::
 

@@ -16,8 +16,9 @@ pinned eight threads) and its full `signoff run` on the current RTL gives `SIGNO
 (both modes, three corners); its `--release` run passed on an earlier commit with the same layout. The top
 `drx_top` is routed to GDS with no router marker (top_route_13, built by `make top-final` at commit 8c48d60, with
 the link queue fix). On top_route_13, sign-off's slack, clocks, electrical, crossings, routing, antenna,
-placement and parasitics checks pass (setup +0.841 ns, hold +0.044 ns). Its full run was not finished in this
-round. The full run on the previous layout, top_route_12 (commit b4ec569, before the link queue fix), passed
+placement and parasitics checks pass (setup +0.841 ns, hold +0.044 ns). Its full run had passed 27 checks, LVS,
+equivalence, the gate-level bench, power and IR drop among them, with the decks still running, when this
+round ended; it started before a stale pending row was removed, so it cannot give SIGNOFF PASS. The full run on the previous layout, top_route_12 (commit b4ec569, before the link queue fix), passed
 29 checks, the decks, LVS, gate-level bench and mutants among them. It failed only levels, on a row of
 `signoff/pending` that the partition's new report had made stale (`runs/top_closure_6.rst`). That row is now
 gone. The RTL is frozen at commit 527feca, with three changes since, each recorded in `runs/rtl_freeze.rst`.
@@ -118,8 +119,9 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 Every miss of a check stands in `signoff/pending` with its figure, from the top's layout of record, top_route_13
 (record in `runs/top_closure_6.rst`, earlier layouts in `runs/top_closure_5.rst` and the records before it).
 
-- Top sign-off. The full run on top_route_13 has not finished in this round; its quick checks pass. The last
-  full run, on top_route_12, failed only on a stale pending row, which is now removed.
+- Top sign-off. The full run on top_route_13 passed 27 checks before this round ended, with the decks still
+  running, and must be repeated with the corrected pending list. The last complete full run, on top_route_12,
+  failed only on a stale pending row, which is now removed.
 - Clocks. clk_core insertion is 5.374 ns against 5.1 (its one top register, `core_reset_n`, sits at the common
   latency), clk_q spreads 1.058 ns against 0.8, and the one clk_core to clk_q register pair left (a scan step
   from `core_reset_n`) has 0.913 ns of skew against 0.5. The trees balance at a common latency of 5.37 ns, which
