@@ -126,4 +126,4 @@ signoff_top_route_12b,drx_top,signoff,b4ec569,,849181,,0.738,,0.048,,0 markers,"
 signoff_top_route_13a,drx_top,signoff,a921cfa,,,,0.839,,0.044,,not run,"slack, clocks, electrical, crossings: one register output at 305.1 fF against 300 at slow"
 signoff_top_route_13_quick,drx_top,signoff,8c48d60,57315,865812,75.5,0.841,,0.044,,not run,"placement, crossings, antenna, electrical, parasitics, slack, routing, clocks: all pass"
 rx_route_8,drx_rx,route,c9eb894 (SDC changed),32168,476331,53.7,-2.029,,-0.123,0,not run,"not kept: hold uncertainty between the partition's clocks for review case C1; flat hold inside the partitions passes, but recovery, setup and fast hold fail (runs/c1_partition_margin.rst)"
-signoff_top_route_13,drx_top,signoff,8c48d60,57315,865812,75.5,0.841,,0.044,,not run,"every check at ten jobs with --record: 27 pass (LVS, equivalence, gate-level bench, power, IR drop among them) after 2 h 51 min, the decks still running when the round ended; started with the stale levels row in the pending list, so levels would fail"
+signoff_top_route_13,drx_top,signoff,8c48d60,57315,865812,75.5,0.841,,0.044,,0 markers,"every check at ten jobs with --record in 2 h 58 min: 29 pass, decks 0 markers, power 122.6 mW; levels fails only on the stale pending row that the run read at its start"

@@ -67,11 +67,15 @@ Runs
 Sign-off and own scripts
 ------------------------
 
-The full run on top_route_13 (``signoff run signoff/drx_top.toml -j 10 --record`` at commit 8c48d60) had passed
-every check but the decks, levels and goals after 2 h 51 min, when this record was written: lock, design, size,
-structure, crossings, antenna, placement, grid, equiv, parasitics, electrical, slack, corners, bench, coverage,
-routing, constrained, clocks, exceptions, sdc, power, ir, macros, gatesim, lvs, mutants and rtl (27 checks). The
-decks were still running, and levels will fail on the stale pending row (below). The full run on top_route_12
+The full run on top_route_13 (``signoff run signoff/drx_top.toml -j 10 --record`` at commit 8c48d60) passed every
+check but levels in 2 h 58 min, the decks (0 markers), LVS, equivalence, the gate-level bench, power (122.6 mW)
+and IR drop among them::
+
+    SIGNOFF FAIL drx_top (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+    fail pending/drx_rx: nothing fails under the pending row drx_top:levels:drx_rx: remove the row
+
+It started with that row still in the pending list (below), which is now removed; the run must be repeated for
+the verdict. The full run on top_route_12
 with the partition's new report (``-j 4 --record`` at commit b4ec569, the RTL before the link queue fix, 2 h 44
 min) passed every check but one::
 

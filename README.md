@@ -16,9 +16,9 @@ pinned eight threads) and its full `signoff run` on the current RTL gives `SIGNO
 (both modes, three corners); its `--release` run passed on an earlier commit with the same layout. The top
 `drx_top` is routed to GDS with no router marker (top_route_13, built by `make top-final` at commit 8c48d60, with
 the link queue fix). On top_route_13, sign-off's slack, clocks, electrical, crossings, routing, antenna,
-placement and parasitics checks pass (setup +0.841 ns, hold +0.044 ns). Its full run had passed 27 checks, LVS,
-equivalence, the gate-level bench, power and IR drop among them, with the decks still running, when this
-round ended; it started before a stale pending row was removed, so it cannot give SIGNOFF PASS. The full run on the previous layout, top_route_12 (commit b4ec569, before the link queue fix), passed
+placement and parasitics checks pass (setup +0.841 ns, hold +0.044 ns). Its full run passed 29 checks, the decks (0
+markers), LVS, equivalence, the gate-level bench, power and IR drop among them, and failed only levels, on a row
+of `signoff/pending` that it read before the row was removed; it must be repeated for the verdict. The full run on the previous layout, top_route_12 (commit b4ec569, before the link queue fix), passed
 29 checks, the decks, LVS, gate-level bench and mutants among them. It failed only levels, on a row of
 `signoff/pending` that the partition's new report had made stale (`runs/top_closure_6.rst`). That row is now
 gone. The RTL is frozen at commit 527feca, with three changes since, each recorded in `runs/rtl_freeze.rst`.
@@ -67,11 +67,11 @@ from the full run on top_route_12 (commit b4ec569). All runs are listed in `runs
 | scan shift through every chain | pass | 8 chains, 15,170 flops, zeros, ones and a random pattern | top_route_13 and rx_route_7, `make scan-sim` |
 | no unknown control output after reset, four-state | pass | pass | a921cfa RTL, `make xcheck` |
 | flow against sign-off, per clock, check and corner | within 2% of the period | 30 of 30 | top_route_13, `make correlation` |
-| top equivalence, gate-level bench | pass | pass | top_route_12, b4ec569, sign-off |
-| top static IR drop | <= 1.5% | VDD 0.09%, VSS 0.13% | top_route_12, b4ec569, sign-off |
-| top LVS | clean | 13 of 13, the partition judged by its own run | top_route_12, b4ec569, sign-off |
-| top DRC | clean | 0 markers outside the partitions and SRAMs (density not checked) | top_route_12, b4ec569, sign-off |
-| top power | | 121.6 mW, each partition counted at its own run's 25.25 mW | top_route_12, b4ec569, sign-off |
+| top equivalence, gate-level bench | pass | pass | top_route_13, 8c48d60, sign-off |
+| top static IR drop | <= 1.5% | 0.11% worst | top_route_13, 8c48d60, sign-off |
+| top LVS | clean | 13 of 13, the partition judged by its own run | top_route_13, 8c48d60, sign-off |
+| top DRC | clean | 0 markers outside the partitions and SRAMs (density not checked) | top_route_13, 8c48d60, sign-off |
+| top power | | 122.6 mW, each partition counted at its own run's 25.25 mW | top_route_13, 8c48d60, sign-off |
 
 ## Using it
 
@@ -119,8 +119,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 Every miss of a check stands in `signoff/pending` with its figure, from the top's layout of record, top_route_13
 (record in `runs/top_closure_6.rst`, earlier layouts in `runs/top_closure_5.rst` and the records before it).
 
-- Top sign-off. The full run on top_route_13 passed 27 checks before this round ended, with the decks still
-  running, and must be repeated with the corrected pending list. The last complete full run, on top_route_12,
+- Top sign-off. The full run on top_route_13 passed 29 checks and failed only levels on the stale pending row,
+  so it must be repeated with the corrected pending list. The last complete full run, on top_route_12,
   failed only on a stale pending row, which is now removed.
 - Clocks. clk_core insertion is 5.374 ns against 5.1 (its one top register, `core_reset_n`, sits at the common
   latency), clk_q spreads 1.058 ns against 0.8, and the one clk_core to clk_q register pair left (a scan step
