@@ -29,8 +29,7 @@ Each figure names its layout and the commit that built or ran it. Bench, coverag
 `signoff run --only lock,design,bench,mutants,coverage` on the RTL of commit a921cfa (the link queue fix), which
 CI repeats; the partition's layout figures from its recorded sign-off run on rx_route_6, which rx_route_7 repeats
 (`runs/signoff.csv`); the top's from sign-off on top_route_13 (commit 8c48d60) and the own scripts (`make
-targets`, `make scan-sim`, `make xcheck`) on it, and where top_route_13's full run has not given a figure yet,
-from the full run on top_route_12 (commit b4ec569). All runs are listed in `runs/runs.csv`, with their records in
+targets`, `make scan-sim`, `make xcheck`) on it. All runs are listed in `runs/runs.csv`, with their records in
 `runs/`.
 
 | target | specification | measured | run, commit |
