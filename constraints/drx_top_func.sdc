@@ -2,10 +2,13 @@ source /opt/signoff/sdc.tcl
 
 # CLOCKS
 create_clock -name clk_core -period 6.0 [get_ports clk_core]
-# The divided clocks start at their test muxes, which the case analysis on test_mode sets to the dividers.
-create_generated_clock -name clk_h -source [get_ports clk_core] -divide_by 2 [get_pins u_clock_gen/u_clk_h_mux/u_cell/X]
-# The divider state runs so that every rising edge of clk_q is also one of clk_h.
-create_generated_clock -name clk_q -source [get_ports clk_core] -divide_by 4 [get_pins u_clock_gen/u_clk_q_mux/u_cell/X]
+# The divided clocks start at clock gates on clk_core: the clock generator's two for the top's registers and three
+# at each partition's pins. A gate passes one clk_core pulse, high for half a clk_core period, at every second
+# (clk_h) or fourth (clk_q) edge; the divider state runs so that every rising edge of clk_q is also one of clk_h.
+create_generated_clock -name clk_h -source [get_ports clk_core] -edges {1 2 5} \
+  [get_pins {u_clock_gen/u_clk_h_gate/u_cell/GCLK u_rx0_h_gate/u_cell/GCLK u_rx1_h_gate/u_cell/GCLK u_rx2_h_gate/u_cell/GCLK u_rx3_h_gate/u_cell/GCLK}]
+create_generated_clock -name clk_q -source [get_ports clk_core] -edges {1 2 9} \
+  [get_pins {u_clock_gen/u_clk_q_gate/u_cell/GCLK u_rx0_q_gate/u_cell/GCLK u_rx1_q_gate/u_cell/GCLK u_rx2_q_gate/u_cell/GCLK u_rx3_q_gate/u_cell/GCLK}]
 create_clock -name clk_link -period 16.0 [get_ports clk_link]
 create_clock -name clk_ahb -period 20.0 [get_ports clk_ahb]
 
@@ -26,7 +29,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Functional mode: the test muxes pass the dividers and the link and bus clocks.
+# Functional mode: the test muxes pass the link and bus clocks, and the divided clocks' gates follow their enables.
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan shift is off.
 set_case_analysis 0 [get_ports scan_en]

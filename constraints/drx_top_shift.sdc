@@ -1,7 +1,8 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-# In shift the test muxes put clk_core on every clock root, and the link and bus clock ports carry nothing.
+# In shift the test muxes and the divided clocks' gates put clk_core on every clock root, and the link and bus clock
+# ports carry nothing.
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]

@@ -4,6 +4,7 @@ module drx_adc_capture (
   input  logic        clk_q,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,    // read by the assertions only: in the test mode every clock is clk_core
   input  logic [13:0] adc_data,
   input  logic        adc_frame,    // with the sample of coil 0
   output logic [55:0] frame_data    // coil c at [14c +: 14]
@@ -111,15 +112,17 @@ module drx_adc_capture (
   end
 
   // ASSERTIONS
-  // No clk_q edge falls on a load edge.
+  // No clk_q edge falls on a load edge: the clk_q toggle, which moves at every clk_q edge, does not move at the
+  // edge after a load cycle. The toggle, not the clock's level, tells a clk_q edge whatever the clock's duty. In the
+  // test mode clk_q is clk_core, so the check holds in the functional mode only.
 `ifndef SYNTHESIS
   // A gate-level run starts from random register states, which hold until
   // the first reset, so the check waits for one.
   logic reset_seen = 1'b0;
   always @(negedge rst_n) reset_seen <= 1'b1;
 
-  frame_off_slow_edge: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
-    frame_load |=> !(clk_q && !$past(clk_q)));
+  frame_off_slow_edge: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen || test_mode)
+    frame_load |=> slow_toggle == $past(slow_toggle));
 `endif
 
 endmodule

@@ -1,4 +1,6 @@
-// SYNC retiming, clock dividers and test muxes at the clk_core root.
+// SYNC retiming, clock dividers and test muxes at the clk_core root. The divided clocks leave as clock gates on
+// clk_core: the two here clock the top's own registers, and en_h and en_q open the gates that stand at each
+// partition's clock pins, so that a partition's three clocks share one feed from the root.
 module drx_clock_gen (
   input  logic clk_core,
   input  logic clk_link_in,
@@ -10,6 +12,8 @@ module drx_clock_gen (
   input  logic release_next,  // the core reset release, taken one edge later as core_reset_n is
   output logic clk_h,
   output logic clk_q,
+  output logic en_h,           // opens a clk_core gate for the edges where clk_h rises
+  output logic en_q,           // opens a clk_core gate for the edges where clk_q rises
   output logic clk_link,
   output logic clk_ahb,
   output logic clear           // to the phase_clear register, high from S+7 to S+11
@@ -64,6 +68,28 @@ module drx_clock_gen (
     end
   end
 
+  // GATE ENABLES
+  // A latch gate passes the clk_core edge after a low phase with its enable high, which is the edge where the
+  // divider state would rise: h from 0, q from 0 with h at 0, unless the stop holds the state at 00.
+  // The gates here take the enables at the root. Those of the partitions' gates leave the packed clock root
+  // through the kit's largest buffer, which repair leaves at its size, and take the hold delay of their 4 ns
+  // later clock there, apart from the root's gates.
+  logic open_h;
+  logic open_q;
+
+  assign open_h = !stop_force && !divider_h && !(stop && !divider_q);
+  assign open_q = !stop_force && !divider_h && !divider_q && !stop;
+
+  sg13g2_buf_16 u_en_h_drive (
+    .A (open_h),
+    .X (en_h)
+  );
+
+  sg13g2_buf_16 u_en_q_drive (
+    .A (open_q),
+    .X (en_q)
+  );
+
   // CLEAR TOWARDS PHASE_CLEAR
   // Held from S + 7 to S + 11 so that the clk_q register takes it at S + 8
   // only, with no change near either of its edges.
@@ -72,18 +98,19 @@ module drx_clock_gen (
   end
 
   // TEST MUXES
-  drx_clock_mux u_clk_h_mux (
-    .clk0    (divider_h),
-    .clk1    (clk_core),
-    .select  (test_mode),
-    .clk_out (clk_h)
+  // The test mode opens the gates, as the muxes of the link and bus clocks select clk_core.
+  drx_clock_gate u_clk_h_gate (
+    .clk         (clk_core),
+    .enable      (open_h),
+    .test_enable (test_mode),
+    .gated_clk   (clk_h)
   );
 
-  drx_clock_mux u_clk_q_mux (
-    .clk0    (divider_q),
-    .clk1    (clk_core),
-    .select  (test_mode),
-    .clk_out (clk_q)
+  drx_clock_gate u_clk_q_gate (
+    .clk         (clk_core),
+    .enable      (open_q),
+    .test_enable (test_mode),
+    .gated_clk   (clk_q)
   );
 
   drx_clock_mux u_clk_link_mux (

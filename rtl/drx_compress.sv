@@ -85,8 +85,15 @@ module drx_compress (
   logic reset_seen = 1'b0;
   always @(negedge rst_n) reset_seen <= 1'b1;
 
+  // A clk_q toggle and its copy at each clk_h edge differ at the clk_h edges between two clk_q edges, which
+  // tells the clk_q edges whatever the clocks' duty.
+  logic slow_toggle = 1'b0;
+  logic slow_toggle_seen = 1'b0;
+  always @(posedge clk_q) slow_toggle <= !slow_toggle;
+  always @(posedge clk_h) slow_toggle_seen <= slow_toggle;
+
   phase_on_slow_edge: assert property (@(posedge clk_h) disable iff (!rst_n || !reset_seen)
-    settled |-> clk_q == !sample_cycle[0]);
+    settled |-> (slow_toggle != slow_toggle_seen) == !sample_cycle[0]);
 `endif
 
   // MATRIX WRITES

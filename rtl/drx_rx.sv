@@ -63,6 +63,7 @@ module drx_rx #(
     .clk_q      (clk_q),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .adc_data   (adc_data),
     .adc_frame  (adc_frame),
     .frame_data (frame_data)

@@ -43,6 +43,11 @@ module drx_top (
   // CLOCKS AND RESETS
   logic clk_h;
   logic clk_q;
+  logic en_h;
+  logic en_q;
+  logic [3:0] rx_clk_core;
+  logic [3:0] rx_clk_h;
+  logic [3:0] rx_clk_q;
   logic clk_link_root;
   logic clk_ahb_root;
   logic stop_request;
@@ -83,6 +88,8 @@ module drx_top (
     .release_next (release_next),
     .clk_h        (clk_h),
     .clk_q        (clk_q),
+    .en_h         (en_h),
+    .en_q         (en_q),
     .clk_link     (clk_link_root),
     .clk_ahb      (clk_ahb_root),
     .clear        (clear)
@@ -123,10 +130,91 @@ module drx_top (
   assign adc_data[3] = adc3_data;
   assign adc_frame   = {adc3_frame, adc2_frame, adc1_frame, adc0_frame};
 
+  // PARTITION CLOCK GATES
+  // Each partition's three clock pins are driven by three like gates that stand at the pins and hang on one
+  // clk_core feed, so that flat timing shares the feed between the partition's clocks (review case C1). The
+  // clk_core gate is always open; the divided ones open with the clock generator's enables, and all three
+  // in the test mode.
+  drx_clock_gate u_rx0_core_gate (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (test_mode),
+    .gated_clk   (rx_clk_core[0])
+  );
+  drx_clock_gate u_rx0_h_gate (
+    .clk         (clk_core),
+    .enable      (en_h),
+    .test_enable (test_mode),
+    .gated_clk   (rx_clk_h[0])
+  );
+  drx_clock_gate u_rx0_q_gate (
+    .clk         (clk_core),
+    .enable      (en_q),
+    .test_enable (test_mode),
+    .gated_clk   (rx_clk_q[0])
+  );
+
+  drx_clock_gate u_rx1_core_gate (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (test_mode),
+    .gated_clk   (rx_clk_core[1])
+  );
+  drx_clock_gate u_rx1_h_gate (
+    .clk         (clk_core),
+    .enable      (en_h),
+    .test_enable (test_mode),
+    .gated_clk   (rx_clk_h[1])
+  );
+  drx_clock_gate u_rx1_q_gate (
+    .clk         (clk_core),
+    .enable      (en_q),
+    .test_enable (test_mode),
+    .gated_clk   (rx_clk_q[1])
+  );
+
+  drx_clock_gate u_rx2_core_gate (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (test_mode),
+    .gated_clk   (rx_clk_core[2])
+  );
+  drx_clock_gate u_rx2_h_gate (
+    .clk         (clk_core),
+    .enable      (en_h),
+    .test_enable (test_mode),
+    .gated_clk   (rx_clk_h[2])
+  );
+  drx_clock_gate u_rx2_q_gate (
+    .clk         (clk_core),
+    .enable      (en_q),
+    .test_enable (test_mode),
+    .gated_clk   (rx_clk_q[2])
+  );
+
+  drx_clock_gate u_rx3_core_gate (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (test_mode),
+    .gated_clk   (rx_clk_core[3])
+  );
+  drx_clock_gate u_rx3_h_gate (
+    .clk         (clk_core),
+    .enable      (en_h),
+    .test_enable (test_mode),
+    .gated_clk   (rx_clk_h[3])
+  );
+  drx_clock_gate u_rx3_q_gate (
+    .clk         (clk_core),
+    .enable      (en_q),
+    .test_enable (test_mode),
+    .gated_clk   (rx_clk_q[3])
+  );
+
   drx_rx u_rx0 (
-    .clk_core     (clk_core),
-    .clk_h        (clk_h),
-    .clk_q        (clk_q),
+    .clk_core     (rx_clk_core[0]),
+    .clk_h        (rx_clk_h[0]),
+    .clk_q        (rx_clk_q[0]),
     .rst_n        (core_rst_n),
     .adc_data     (adc_data[0]),
     .adc_frame    (adc_frame[0]),
@@ -152,9 +240,9 @@ module drx_top (
   );
 
   drx_rx u_rx1 (
-    .clk_core     (clk_core),
-    .clk_h        (clk_h),
-    .clk_q        (clk_q),
+    .clk_core     (rx_clk_core[1]),
+    .clk_h        (rx_clk_h[1]),
+    .clk_q        (rx_clk_q[1]),
     .rst_n        (core_rst_n),
     .adc_data     (adc_data[1]),
     .adc_frame    (adc_frame[1]),
@@ -180,9 +268,9 @@ module drx_top (
   );
 
   drx_rx u_rx2 (
-    .clk_core     (clk_core),
-    .clk_h        (clk_h),
-    .clk_q        (clk_q),
+    .clk_core     (rx_clk_core[2]),
+    .clk_h        (rx_clk_h[2]),
+    .clk_q        (rx_clk_q[2]),
     .rst_n        (core_rst_n),
     .adc_data     (adc_data[2]),
     .adc_frame    (adc_frame[2]),
@@ -208,9 +296,9 @@ module drx_top (
   );
 
   drx_rx u_rx3 (
-    .clk_core     (clk_core),
-    .clk_h        (clk_h),
-    .clk_q        (clk_q),
+    .clk_core     (rx_clk_core[3]),
+    .clk_h        (rx_clk_h[3]),
+    .clk_q        (rx_clk_q[3]),
     .rst_n        (core_rst_n),
     .adc_data     (adc_data[3]),
     .adc_frame    (adc_frame[3]),

@@ -100,6 +100,11 @@ proc cluster_radius {groups} {
 set gate_radius 200.0
 set gate_sinks 128
 set gates [lsearch -all -inline -glob -index 1 [lmap inst [$block getInsts] {list $inst [[$inst getMaster] getName]}] sg13g2_slgcp*]
+# The divided clocks' own gates, at the root and at the partitions' pins, are clock sources, not branch gates.
+set gates [lmap entry $gates {
+  if {[regexp {^(u_clock_gen/u_clk_[hq]_gate|u_rx[0-3]_(core|h|q)_gate)/} [[lindex $entry 0] getName]]} continue
+  set entry
+}]
 set clones 0
 foreach entry $gates {
   set gate [lindex $entry 0]
@@ -152,17 +157,19 @@ repair_design -slew_margin 40 -max_wire_length $max_wire_length
 detailed_placement
 
 # CLOCK TREES
-# The dividers, the test muxes' clock inputs and the partitions' clock pins leave the clock nets before the trees
-# are built. The tree builder then balances the top's registers, SRAMs and gated branches of each clock, and the
-# partitions get feeds of their own, since the tree builder's own allowance for their insertion put the top's
-# registers 2 ns after the partitions' (top_cts_5). The dividers and test muxes return at the root afterwards, and
-# the other clock root registers (the clock generator's and the core reset request's) with them.
+# The dividers, the divided clocks' gates, the test muxes' clock inputs and the partitions' clock gates leave the
+# clock net before the trees are built. The tree builder then balances the top's registers, SRAMs and gated branches
+# of each clock, and the partitions get feeds of their own, since the tree builder's own allowance for their
+# insertion put the top's registers 2 ns after the partitions' (top_cts_5). The dividers, gates and test muxes
+# return at the root afterwards, and the other clock root registers (the clock generator's and the core reset
+# request's) with them.
 set port_net [[$block findBTerm clk_core] getNet]
 set root_pins {}
 set root_registers {}
 foreach iterm [$port_net getITerms] {
   set inst [[$iterm getInst] getName]
-  if {[string match u_clock_gen/divider_* $inst] || [string match u_clock_gen/u_clk_*_mux/u_cell $inst]} {
+  if {[string match u_clock_gen/divider_* $inst] || [string match u_clock_gen/u_clk_*_mux/u_cell $inst]
+      || [string match u_clock_gen/u_clk_*_gate/u_cell $inst]} {
     lappend root_pins $iterm
     $iterm disconnect
   } elseif {[clock_root_register $inst]} {
@@ -171,16 +178,29 @@ foreach iterm [$port_net getITerms] {
   }
 }
 if {[llength $root_registers] != 14} { error "clock root: [llength $root_registers] registers besides the dividers, not 14" }
+# A partition's three clock pins are driven by three like gates on clk_core (review case C1). They stand in the
+# channel under their pins, and the three share one feed, so that the partition's clocks share it in flat timing.
 set feeds {}
 foreach k {0 1 2 3} {
-  foreach clock {clk_core clk_h clk_q} {
-    set iterm [[$block findInst u_rx$k] findITerm $clock]
-    lappend feeds [list $k $clock [$iterm getNet]]
+  set gate_pins {}
+  foreach tag {core h q} clock {clk_core clk_h clk_q} {
+    set gate [$block findInst u_rx${k}_${tag}_gate/u_cell]
+    if {$gate eq "NULL"} { error "no clock gate u_rx${k}_${tag}_gate/u_cell" }
+    set iterm [$gate findITerm CLK]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne [$port_net getName]} {
+      error "[$gate getName] is not on the clk_core net"
+    }
     $iterm disconnect
+    lappend gate_pins $iterm
+    set box [[[$block findInst u_rx$k] findITerm $clock] getBBox]
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {[[[$block findInst u_rx$k] getBBox] yMin] - [ord::microns_to_dbu 12]}]
+    $gate setPlacementStatus PLACED
   }
+  lappend feeds [list $k $gate_pins]
 }
-puts "clock root: [llength $root_pins] divider and test mux pins, [llength $root_registers] root registers and\
-  [llength $feeds] partition clock pins held back"
+puts "clock root: [llength $root_pins] divider, gate and test mux pins, [llength $root_registers] root registers and\
+  [expr {3 * [llength $feeds]}] partition clock gates held back"
 
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
@@ -218,8 +238,8 @@ puts "clock nets over the fanout limit: $split buffers added"
 # leaf buffers 600 to 740 um away, at the pocket's mouth, and took 1,979 ps of clock slew at typ; some clk_q and
 # clk_h leaves stood over 1,000 um from their registers. Each tree buffer goes to the centre of its loads, the
 # lowest first, so that each level follows the one below it. A tree's first buffer stays where it is when the
-# clock comes from a test mux, the root or a port: those are the trunks. The tree builder's dummy loads follow
-# their driver.
+# clock comes from a test mux or a divided clock's gate at the root, the root or a port: those are the trunks.
+# The tree builder's dummy loads follow their driver.
 proc tree_buffer {inst} {
   expr {[regexp {^(clkbuf_|delaybuf_|clock_split)} [$inst getName]] && [string match sg13g2_buf* [[$inst getMaster] getName]]}
 }
@@ -241,7 +261,8 @@ foreach inst [$block getInsts] {
   foreach iterm [[[$inst findITerm A] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { set upper [$iterm getInst] }
   }
-  if {$upper eq "" || (![tree_buffer $upper] && ![string match *lgcp* [[$upper getMaster] getName]])} continue
+  if {$upper eq "" || (![tree_buffer $upper] && ![string match *lgcp* [[$upper getMaster] getName]])
+      || [string match u_clock_gen/* [$upper getName]]} continue
   lappend tree [list [tree_height $inst] $inst]
 }
 set recentred 0
@@ -272,13 +293,20 @@ foreach entry [lsort -integer -index 0 $tree] {
 puts [format "clock tree: %d buffers moved to the centre of their loads, %.0f um in all" $recentred \
   [ord::dbu_to_microns [expr {int($travel)}]]]
 
+# The cell where each clock other than clk_core starts: its instance, output and clk_core input
+proc root_driver {clock} {
+  if {$clock in {clk_h clk_q}} { return [list u_clock_gen/u_${clock}_gate/u_cell GCLK CLK] }
+  return [list u_clock_gen/u_${clock}_mux/u_cell X A1]
+}
+
 # TEST MUX DRIVE
 # A test mux is a small cell: on top_route_6 the clk_q mux drove the 1,100 um wire to its tree's first buffer, 484 fF
 # at 1.53 ns of slew and 1.29 ns of delay at slow. Where its loads stand more than 100 um away, a strong buffer
 # beside it takes the wire.
 foreach clock {clk_h clk_q clk_link clk_ahb} {
-  set mux [$block findInst u_clock_gen/u_${clock}_mux/u_cell]
-  set net [[$mux findITerm X] getNet]
+  lassign [root_driver $clock] mux output -
+  set mux [$block findInst $mux]
+  set net [[$mux findITerm $output] getNet]
   lassign [$mux getLocation] mx my
   set far 0
   set pins {}
@@ -389,22 +417,32 @@ proc path_points {points step} {
 
 set feed_y [expr {[ord::dbu_to_microns [[[$block findInst u_rx0] getBBox] yMin]] - 12}]
 set feed_count 0
+set pin_drives 0
 foreach feed $feeds {
-  lassign $feed k clock net
-  set iterm [[$block findInst u_rx$k] findITerm $clock]
-  $iterm connect $net
-  set box [$iterm getBBox]
+  lassign $feed k gate_pins
+  foreach iterm $gate_pins { $iterm connect $port_net }
+  set box [[[$block findInst u_rx$k] findITerm clk_core] getBBox]
   set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set side_x [expr {$k < 2 ? [ord::dbu_to_microns [[[$block findInst u_rx1] getBBox] xMax]] + 48
                              : [ord::dbu_to_microns [[[$block findInst u_rx2] getBBox] xMin]] - 48}]
-  set pin [get_pins u_rx$k/$clock]
+  set pins [lmap iterm $gate_pins {get_pins "[[$iterm getInst] getName]/CLK"}]
   foreach point [path_points [list $root_x $root_y $side_x $root_y $side_x $feed_y $pin_x $feed_y] 300.0] {
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
-      -location $point -buffer_name clock_feed$feed_count -net_name clock_feed$feed_count
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+      -load_pins $pins -location $point -buffer_name clock_feed$feed_count -net_name clock_feed$feed_count
     incr feed_count
   }
+  # Each gate drives its pin through a like buffer beside the pin: the partition's view gives the pin's own
+  # capacitance only, and the wire inside the partition to its first clock buffer is up to 0.19 pF.
+  foreach clock {clk_core clk_h clk_q} {
+    set pin [get_pins u_rx$k/$clock]
+    set box [[[$block findInst u_rx$k] findITerm $clock] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [expr {$feed_y + 4}]] -buffer_name clock_pin_drive$pin_drives \
+      -net_name clock_pin_drive$pin_drives
+    incr pin_drives
+  }
 }
-puts "partition clock feeds: $feed_count buffers"
+puts "partition clock feeds: $feed_count buffers, $pin_drives pin drivers"
 detailed_placement
 
 # TREE BALANCE
@@ -432,7 +470,8 @@ proc tree_input {clock} {
   if {$clock eq "clk_core"} {
     set net [[[ord::get_db_block] findBTerm clk_core] getNet]
   } else {
-    set net [[[[ord::get_db_block] findInst u_clock_gen/u_${clock}_mux/u_cell] findITerm X] getNet]
+    lassign [root_driver $clock] inst output -
+    set net [[[[ord::get_db_block] findInst $inst] findITerm $output] getNet]
   }
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
@@ -460,14 +499,15 @@ proc register_latency {clock} {
 # is up to 0.19 pF. On top_route_6 a delay cell drove that wire with 1.22 ns of slew in flat timing, 1.03 ns of delay
 # that the views do not show, and partition-internal hold from clk_core to clk_q missed by 1.369 ns at slow (review
 # case C1).
+# A partition's three clocks share the feed, so a delay cell there moves all three pins.
 proc feed_input {k clock} {
-  set net [[[[ord::get_db_block] findInst u_rx$k] findITerm $clock] getNet]
+  set net [[[[ord::get_db_block] findInst u_rx${k}_core_gate/u_cell] findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match clock_feed* [[$iterm getInst] getName]]} {
       return [get_pins "[[$iterm getInst] getName]/A"]
     }
   }
-  error "u_rx$k/$clock is not driven by its feed's last buffer"
+  error "the clock gates of u_rx$k are not driven by their feed's last buffer"
 }
 
 proc partition_latency {k clock} {
@@ -648,7 +688,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
   puts "leaf trim pass $pass: $trimmed leaf drivers delayed, $lifted lifted, latest $latest"
 }
 
-# The trim moves each clock's registers later, so the partition pins follow to the registers' median.
+# The trim moves each clock's registers later, so the partition pins follow to the registers' median. The three
+# pins of a partition move together, by the smallest gap of the three.
+set targets {}
 foreach clock {clk_core clk_h clk_q} {
   set values [lsort -real [lmap entry [concat {*}[dict values [leaf_drivers]]] {
     if {[lindex $entry 0] ne $clock} continue
@@ -656,15 +698,20 @@ foreach clock {clk_core clk_h clk_q} {
   }]]
   # With no top register of the clock on the tree, the partition pins stay at the common latency.
   set target [expr {[llength $values] ? [lindex $values [expr {[llength $values] / 2}]] : $common}]
-  foreach k {0 1 2 3} {
-    set step 0
-    while {$target - [partition_latency $k $clock] > 0.05 && $step < 8} {
-      add_delay [list [feed_input $k $clock]] [expr {$target - [partition_latency $k $clock]}] clock_balance
-      incr step
-    }
-  }
-  puts [format "partition pins of %s balanced to %.3f ns" $clock $target]
+  dict set targets $clock $target
 }
+foreach k {0 1 2 3} {
+  set step 0
+  while {$step < 8} {
+    set gap [tcl::mathfunc::min {*}[lmap clock {clk_core clk_h clk_q} {
+      expr {[dict get $targets $clock] - [partition_latency $k $clock]}
+    }]]
+    if {$gap <= 0.05} break
+    add_delay [list [feed_input $k clk_core]] $gap clock_balance
+    incr step
+  }
+}
+puts "partition pins balanced to $targets"
 detailed_placement
 
 # The earliest and latest sinks of each divided clock, with the cell that drives each
@@ -686,7 +733,8 @@ detailed_placement
 # Functional arrivals at the test muxes' outputs and the trees' depth below them, for the shift session's taps
 set taps [open $out/clock_taps.tcl w]
 foreach clock {clk_h clk_q clk_link clk_ahb} {
-  set arrival [get_property [get_pins u_clock_gen/u_${clock}_mux/u_cell/X] arrival_max_rise]
+  lassign [root_driver $clock] inst output -
+  set arrival [get_property [get_pins $inst/$output] arrival_max_rise]
   if {$clock in {clk_h clk_q}} {
     set depth [expr {$common - $arrival}]
   } else {

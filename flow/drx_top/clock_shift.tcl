@@ -30,8 +30,8 @@ proc add_delay {pins gap name} {
 
 foreach clock {clk_h clk_q clk_link clk_ahb} {
   set target [expr {$common - [dict get $tap_depth $clock]}]
-  set output [get_pins u_clock_gen/u_${clock}_mux/u_cell/X]
-  set input [get_pins u_clock_gen/u_${clock}_mux/u_cell/A1]
+  set output [get_pins [expr {$clock in {clk_h clk_q} ? "u_clock_gen/u_${clock}_gate/u_cell/GCLK" : "u_clock_gen/u_${clock}_mux/u_cell/X"}]]
+  set input [get_pins [expr {$clock in {clk_h clk_q} ? "u_clock_gen/u_${clock}_gate/u_cell/CLK" : "u_clock_gen/u_${clock}_mux/u_cell/A1"}]]
   set step 0
   while {$target - [get_property $output arrival_max_rise] > 0.05 && $step < 24} {
     add_delay [list $input] [expr {$target - [get_property $output arrival_max_rise]}] test_clock

@@ -81,8 +81,8 @@ puts [format "shift: mean clock arrival %.3f ns over %d registers of the top" $m
 set delay_cells {{0.6 sg13g2_dlygate4sd3_1} {0.3 sg13g2_dlygate4sd2_1} {0.2 sg13g2_dlygate4sd1_1} {0.0 sg13g2_buf_2}}
 set taps 0
 foreach clock {clk_h clk_q clk_link clk_ahb} {
-  set output [get_pins u_clock_gen/u_${clock}_mux/u_cell/X]
-  set input [get_pins u_clock_gen/u_${clock}_mux/u_cell/A1]
+  set output [get_pins [expr {$clock in {clk_h clk_q} ? "u_clock_gen/u_${clock}_gate/u_cell/GCLK" : "u_clock_gen/u_${clock}_mux/u_cell/X"}]]
+  set input [get_pins [expr {$clock in {clk_h clk_q} ? "u_clock_gen/u_${clock}_gate/u_cell/CLK" : "u_clock_gen/u_${clock}_mux/u_cell/A1"}]]
   set sinks [clock_sinks $output]
   if {[llength $sinks] == 0} { error "no registers below the $clock test mux" }
   set gap [expr {$mean - [mean_arrival $sinks]}]

@@ -46,7 +46,7 @@ foreach clock {clk_core clk_h clk_q} {
   }
 }
 foreach clock {clk_h clk_q} {
-  dict lappend groups "$clock test mux output" [get_property [get_pins u_clock_gen/u_${clock}_mux/u_cell/X] arrival_max_rise]
+  dict lappend groups "$clock test mux output" [get_property [get_pins [expr {$clock in {clk_h clk_q} ? "u_clock_gen/u_${clock}_gate/u_cell/GCLK" : "u_clock_gen/u_${clock}_mux/u_cell/X"}]] arrival_max_rise]
 }
 
 set out [open $output w]

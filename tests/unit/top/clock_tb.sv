@@ -103,12 +103,13 @@ module clock_tb;
         last_h_rise = edge_number;
       end
       if (clk_q && !previous_q) begin
-        if (q_run < 2) fail("clk_q low phase short");
+        if (q_run < 3) fail("clk_q low phase short");
         if (!(clk_h && !previous_h)) fail("clk_q rose without clk_h");
         last_q_rise = edge_number;
       end
-      if (!clk_h && previous_h && h_run < 1) fail("clk_h high phase short");
-      if (!clk_q && previous_q && q_run < 2) fail("clk_q high phase short");
+      // Each divided clock is a clk_core pulse through a gate: high for one clk_core high phase only.
+      if (!clk_h && previous_h && h_run != 1) fail("clk_h high for other than one clk_core pulse");
+      if (!clk_q && previous_q && q_run != 1) fail("clk_q high for other than one clk_core pulse");
       // The dividers may finish a clk_q period after S but are low from S + 3.
       if (expected_rise >= 0 && edge_number < expected_rise && edge_number > expected_rise - 8
           && (clk_q && !previous_q)) begin
@@ -157,7 +158,7 @@ module clock_tb;
   task automatic pulse_sync(input int hold);
     int s;
     s = edge_number + 1;
-    phases_seen[{clk_h, clk_q}] = 1'b1;
+    phases_seen[{u_clock_gen.divider_h, u_clock_gen.divider_q}] = 1'b1;
     sync_in = 1'b1;
     expected_rise = s + 8;
     expected_clear = s + 12;

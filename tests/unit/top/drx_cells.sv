@@ -1,4 +1,4 @@
-// Behavioural stand-ins for the two kit cells behind the clock wrappers.
+// Behavioural stand-ins for the kit cells behind the clock wrappers and the clock generator's enable drivers.
 module sg13g2_mux2_2 (
   input  logic A0,
   input  logic A1,
@@ -26,5 +26,14 @@ module sg13g2_slgcp_1 (
   end
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module sg13g2_buf_16 (
+  input  logic A,
+  output logic X
+);
+
+  assign X = A;
 
 endmodule

@@ -10,7 +10,7 @@ cd "$out"
 # CLOCK GENERATOR AND RESET SEQUENCE (four-state)
 iverilog -g2012 -o clock_tb.vvp "$root"/tests/unit/top/clock_tb.sv "$root"/tests/unit/top/drx_cells.sv \
   "$root"/rtl/drx_reset_ctrl.sv "$root"/rtl/drx_clock_gen.sv "$root"/rtl/drx_sync.sv \
-  "$root"/rtl/drx_reset_sync.sv "$root"/rtl/drx_clock_mux.sv
+  "$root"/rtl/drx_reset_sync.sv "$root"/rtl/drx_clock_mux.sv "$root"/rtl/drx_clock_gate.sv
 vvp -n clock_tb.vvp +seed=1 | grep BENCH | tail -1
 vvp -n clock_tb.vvp +seed=2 | grep BENCH | tail -1
 
