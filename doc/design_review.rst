@@ -241,7 +241,15 @@ the requirements, the plan and the specification.
        early-late spread, with the partition hardened again. A margin of
        the whole slow-corner need in the partition's constraints cleared
        flat hold but broke the partition's recovery and setup
-       (``runs/c1_partition_margin.rst``).
+       (``runs/c1_partition_margin.rst``). On the release build
+       (top_route_14) flat hold reads -0.867 ns at slow and -0.382 ns at
+       fast. A second attempt drives each partition's three pins by three
+       like clk_core gates on one feed, so that only the gate and the
+       buffer after it are unshared (top_route_15, on a branch beside the
+       release, ``runs/c1_local_gates.rst``): flat hold inside the
+       partitions then passes at both corners in both modes, and one ADC
+       input misses by 0.050 ns at slow; that layout is not yet signed
+       off.
      - flat timing of the routed top (``make flat-timing``,
        ``runs/top_abstract_vs_flat.rst``)
    * - C2

@@ -73,12 +73,12 @@ top_eco_2,drx_top,eco,de40319 (scratch),,,,,,,,0 router markers,same repair with
 top_route_4,drx_top,route,de40319 (scratch),,,,-1.645,-22.488,-1.259,0,0 router markers,scratch: top_grt_12 routed and repaired at seven threads (top_eco_2); a sign-off run without the function and deck checks read func setup -0.492 ns (the dividers only) and recovery -0.664 ns (core reset at 153 endpoints) at slow and shift hold -1.718 ns; routing with no short and antennas clean
 top_route_5,drx_top,route,3c6a41e,55995,847584,75,-3.843,-91.460,-1.630,0,0 router markers,layout of record of this floorplan: top_grt_14 routed then repaired on the routed database (top_eco_3); flow figures with the scan enable free; 3751 hold buffers (7.2% of cell area)
 top_eco_3,drx_top,eco,3c6a41e,,,,-4.058,-105.438,-2.709,,0 router markers,before repair at the sign-off extraction: clk_q -4.06 ns in the covariance (max_diag from product_1 over about 30 weak gates); resizing took it to -1.78 ns on the old wires and 1182 hold buffers went in; after every wire was routed again the flow read -3.84 ns
-top_cts_18,drx_top,cts,3c6a41e (lift kept below its own clock gate),,,,,,,,not run,common latency 4.99 ns; 5 leaves lifted, each below its own clock gate; sign-off's equivalence check passes on the tree stage's database (it failed on top_cts_17's with the same 11 bank writer registers as top_route_5)
+top_cts_18,drx_top,cts,3c6a41e (lift kept below its own clock gate),,,,,,,,not run,"common latency 4.99 ns; 5 leaves lifted, each below its own clock gate; sign-off's equivalence check passes on the tree stage's database (it failed on top_cts_17's with the same 11 bank writer registers as top_route_5)"
 top_grt_15,drx_top,grt,a5743e0,54634,826466,,-1.136,-5.697,-2.108,0,not run,tree stage of top_cts_18; no overflow at 100 congestion rounds
-top_eco_4,drx_top,eco,a5743e0,,,,-2.640,-70.875,-2.522,,0 router markers,before repair at the sign-off extraction clk_q -2.64 ns; resizing on 15 cells, 63 buffers for slew and capacitance, 1018 hold buffers, 95 antenna diodes; every wire routed again to 0 markers
+top_eco_4,drx_top,eco,a5743e0,,,,-2.640,-70.875,-2.522,,0 router markers,"before repair at the sign-off extraction clk_q -2.64 ns; resizing on 15 cells, 63 buffers for slew and capacitance, 1018 hold buffers, 95 antenna diodes; every wire routed again to 0 markers"
 top_route_6,drx_top,route,a5743e0,55836,844353,75,-2.080,-47.184,-1.434,0,0 router markers,layout of record: the corrected lift (top_cts_18) routed and repaired; flow figures with the scan enable free; 3546 hold buffers (6.9% of cell area)
-signoff_top_route_5,drx_top,signoff,3c6a41e,,,,-2.323,,-2.049,,decks run separately,every check but the decks: equivalence, RTL match and gate-level bench fail (11 bank writer registers under the tracker's file clock gate after a lift across gates); power and IR not run
-signoff_top_route_6,drx_top,signoff,a5743e0,,844353,,-1.413,,-1.774,,not run,every check but the decks: SIGNOFF FAIL only on pending rows that the run made stale (equiv, rtl, gatesim, power, ir now pass), with slack, clocks, electrical and record open; 121.6 mW, IR 0.12%
+signoff_top_route_5,drx_top,signoff,3c6a41e,,,,-2.323,,-2.049,,decks run separately,"every check but the decks: equivalence, RTL match and gate-level bench fail (11 bank writer registers under the tracker's file clock gate after a lift across gates); power and IR not run"
+signoff_top_route_6,drx_top,signoff,a5743e0,,844353,,-1.413,,-1.774,,not run,"every check but the decks: SIGNOFF FAIL only on pending rows that the run made stale (equiv, rtl, gatesim, power, ir now pass), with slack, clocks, electrical and record open; 121.6 mW, IR 0.12%"
 top_place_18,drx_top,place,4b675e8 (its wire estimate),49050,712863,74,-0.260,-0.419,-0.305,,not run,layer capacitance scaled to the sign-off extraction per corner (1.4 at slow) and 20 ohm vias: setup -0.260 ns at the estimate (top_place_17 +0.006 ns on the platform's values)
 top_cts_19,drx_top,cts,4b675e8 (without its chain removal and wire bound),54237,826646,,-3.005,-14.554,-2.327,,not run,tree buffers moved to the centre of their loads and a buffer at each test mux: clk_q insertion 6.64 ns and setup -1.41 ns at the scaled estimate (top_cts_17 read at the same values: 7.14 ns and -3.25 ns); clk_core -3.005 ns from a chain of 44 rebuffer cells between sync_delayed and restart_count
 top_grt_16,drx_top,grt,4b675e8 (without its chain removal and wire bound),,,,,,,,not run,stopped: its script was edited while the stage ran (invalid command name at line 51); no figures
@@ -87,10 +87,10 @@ top_grt_17,drx_top,grt,4b675e8,,,,,,,,not run,stopped with GRT-0228 in repair_ti
 top_cts_21,drx_top,cts,2d1ae79,54471,832868,,-1.628,-6.640,-2.292,,not run,a partition pin's delay cells ahead of its feed's last buffer (review case C1): clk_h -0.672 ns and clk_q -1.628 ns at the estimate
 top_grt_18,drx_top,grt,f3f3029,55414,840154,,-1.791,-22.807,-1.813,0,not run,tree stage of top_cts_21; repair on the scaled placement estimate and the top routed globally again after it: no overflow and 4.86 m of wire
 top_route_7,drx_top,route,f3f3029,55602,842725,,-0.769,,-0.756,0,0 router markers,layout of record: top_grt_18 routed to 0 markers; routed repair one corner a session (setup at slow: 10 cells; hold at fast: 85 cells; shift: 8 delay cells at the test taps and 51 hold buffers) each routed again to 0 markers with no antenna violation; WNS and hold from sign-off; 2692 hold buffers (5.22%)
-signoff_top_route_7,drx_top,signoff,f3f3029,,842725,,-0.769,,-0.756,,not run,every check but the decks: 25 pass; setup -0.769 ns at 4 endpoints (dividers C4); functional hold -0.756 ns at 62 endpoints (60 ADC inputs into the partitions up to -0.539 ns, one scan step into the tracker); shift hold and output hold pass; clock slew 383 ps at typ on 25 pins; 27 slew misses; crossings fail on two chain ends; 121.3 mW
-drc_top_route_6,drx_top,signoff,a5743e0,,,,,,,,0 markers,deck run of top_route_6 (--only drc): 862 rules pass in 3 h 10 min, outside the partitions and SRAMs, which are checked in their own runs; density not checked
+signoff_top_route_7,drx_top,signoff,f3f3029,,842725,,-0.769,,-0.756,,not run,"every check but the decks: 25 pass; setup -0.769 ns at 4 endpoints (dividers C4); functional hold -0.756 ns at 62 endpoints (60 ADC inputs into the partitions up to -0.539 ns, one scan step into the tracker); shift hold and output hold pass; clock slew 383 ps at typ on 25 pins; 27 slew misses; crossings fail on two chain ends; 121.3 mW"
+drc_top_route_6,drx_top,signoff,a5743e0,,,,,,,,0 markers,"deck run of top_route_6 (--only drc): 862 rules pass in 3 h 10 min, outside the partitions and SRAMs, which are checked in their own runs; density not checked"
 top_route_8,drx_top,route,015571a,55683,844061,,-0.748,,0.046,0,0 router markers,layout of record: top_route_7's routed database with hold repaired at slow in the slow session too (165 hold buffers) before the fast and shift sessions; each routed again to 0 markers with no antenna violation; WNS and hold from sign-off; 2775 hold buffers (5.37%)
-signoff_top_route_8,drx_top,signoff,015571a,,844061,,-0.748,,0.046,,not run,every check but the decks: 25 pass; hold passes in both modes at every corner; setup -0.748 ns at 4 endpoints (dividers C4); clock slew 397 ps at typ on 25 pins; 27 slew misses; crossings fail on two chain ends; 121.5 mW; FAIL only on the stale hold pending row, now removed
+signoff_top_route_8,drx_top,signoff,015571a,,844061,,-0.748,,0.046,,not run,"every check but the decks: 25 pass; hold passes in both modes at every corner; setup -0.748 ns at 4 endpoints (dividers C4); clock slew 397 ps at typ on 25 pins; 27 slew misses; crossings fail on two chain ends; 121.5 mW; FAIL only on the stale hold pending row, now removed"
 drc_top_route_7,drx_top,signoff,f3f3029,,,,,,,,0 markers,"deck run of top_route_7 (--only drc at four cores): 862 rules pass in 2 h 53 min outside the partitions and SRAMs; density not checked"
 drc_top_route_8,drx_top,signoff,015571a,,,,,,,,0 markers,"deck run of top_route_8 (--only drc at five cores): 862 rules pass in 3 h 01 min outside the partitions and SRAMs; density not checked"
 top_place_19,drx_top,place,97febb1,49050,712863,74,-0.260,-0.419,-0.305,,not run,"scan chains kept off the named crossing sources at their ends; placement figures as top_place_18"
@@ -127,3 +127,6 @@ signoff_top_route_13a,drx_top,signoff,a921cfa,,,,0.839,,0.044,,not run,"slack, c
 signoff_top_route_13_quick,drx_top,signoff,8c48d60,57315,865812,75.5,0.841,,0.044,,not run,"placement, crossings, antenna, electrical, parasitics, slack, routing, clocks: all pass"
 rx_route_8,drx_rx,route,c9eb894 (SDC changed),32168,476331,53.7,-2.029,,-0.123,0,not run,"not kept: hold uncertainty between the partition's clocks for review case C1; flat hold inside the partitions passes, but recovery, setup and fast hold fail (runs/c1_partition_margin.rst)"
 signoff_top_route_13,drx_top,signoff,8c48d60,57315,865812,75.5,0.841,,0.044,,0 markers,"every check at ten jobs with --record in 2 h 58 min: 29 pass, decks 0 markers, power 122.6 mW; levels fails only on the stale pending row that the run read at its start"
+top_cts_29,drx_top,cts,local-gates (before 7123d1e),,900075,,-1.343,-1.343,-1.629,,not run,"not kept, stopped in detailed routing: review case C1, each partition's three clocks from gates on one feed; one enable net for all five gates of a clock took the partitions' hold delay onto the root's gates (setup -1.343 ns at u_clock_gen/u_clk_q_gate), and the root gates' first tree buffers were moved as branches; hold buffers 9.21% (runs/c1_local_gates.rst)"
+top_cts_30,drx_top,cts,7123d1e (branch local-gates),,877056,,-1.139,-3.929,-1.447,,not run,"review case C1, second attempt: the root gates take the enable before the partitions' drive buffer and their first tree buffers stay trunks; common latency 5.39 ns as top_cts_28; the misses left are the core reset release, as at top_cts_28; hold buffers 7.09%"
+top_route_15,drx_top,route,7123d1e (branch local-gates),,891530,76,0.130,,0.040,0,0 router markers,"review case C1, second attempt, through the last repair stage; figures are sign-off's (--only slack and the layout and timing checks): electrical fails one fanout (9 against 8) and clocks one clock slew (151.19 ps at typ against 150); flat hold inside the partitions passes in both modes at both corners, one ADC input misses -0.050 ns at slow; skew clk_h 0.531 and clk_q 0.732 ns, crossing skew 0.457 ns, insertion clk_core 5.363 ns; not on the main line (runs/c1_local_gates.rst)"
