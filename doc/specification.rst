@@ -600,23 +600,23 @@ the PDK's fast SRAM views are characterized at -55 C, and the cell views at
 Known risks
 -----------
 
-We measure the two known risks of the plan on the routed layout (top_route_13
-with rx_route_7), flat across both levels in the functional mode at each
-corner, with ``make known-risks``.
+We measure the two known risks of the plan on the routed layout of release 1.0
+(top_route_14 with rx_route_7), flat across both levels in the functional
+mode at each corner, with ``make known-risks``.
 
 - The divider delay appears as skew on the crossings between clk_core and
   the divided clocks, because the dividers sit at the clock root and their
   outputs are balanced to the common latency. The worst fast-to-slow hold
   path is clk_h to clk_q inside a partition (``u_mixer/product_i`` to
-  ``u_mixer/mix_data``), +0.036 ns at fast with 0.161 ns of skew. The
+  ``u_mixer/mix_data``), +0.030 ns at fast with 0.167 ns of skew. The
   worst slow-to-fast setup path is clk_q to clk_core (``u_cic/delay`` to
-  the scan input of ``core_reset_n``), +2.413 ns at slow with -0.180 ns
+  the scan input of ``core_reset_n``), +2.447 ns at slow with -0.177 ns
   of skew.
 - The bank swap and the partial-sum add around the notch each have one
   clk_h cycle. The swap from ``u_bank_writer/mtx_swap`` to the far
-  partition (3,637 um of top wire) has +8.369 ns of setup slack at slow,
-  and the partial sums into ``u_psum_add`` have +5.858 ns at worst
-  (u_rx0, 3,430 um). Hold on both is +0.505 ns or more at fast.
+  partition (3,634 um of top wire) has +8.320 ns of setup slack at slow,
+  and the partial sums into ``u_psum_add`` have +5.852 ns at worst
+  (u_rx0, 3,434 um). Hold on both is +0.511 ns or more at fast.
 
 Every path, its clock arrivals and wire length are listed in the generated
 tables below.
