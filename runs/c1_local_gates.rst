@@ -129,9 +129,9 @@ the own scripts with ``make targets``. top_route_14 is the release build of the 
 
 The only flat miss left is at the ADC inputs: ``adc0_data[11]`` into ``u_rx0/u_adc_capture/sample[11]`` holds by
 -0.050 ns at slow, with four more ADC bits of u_rx0 and u_rx1 down to -0.01 ns. The top's repair sees these
-paths through the partition's view, where they pass. The bench passes on the new RTL (16 of 16 runs, with the
-workload's figures unchanged: 139 and 3,240 clk_q cycles, 651.04 kS/s, no lost vector), as does
-``make unit``.
+paths through the partition's view, where they pass. On the new RTL, ``signoff run --only
+lock,design,bench,mutants,coverage`` passes at both levels (the bench's 16 runs with the workload's figures
+unchanged: 139 and 3,240 clk_q cycles, 651.04 kS/s, no lost vector), as does ``make unit``.
 
 What follows from it
 --------------------
@@ -148,6 +148,5 @@ What was not run
 ----------------
 
 - The top's decks, LVS, equivalence, the gate-level bench, power and IR drop on top_route_15, and the partition's
-  full sign-off on the new RTL. The mutants and coverage runs on the new RTL were started and did not end before
-  this record.
+  full sign-off on the new RTL.
 - ``make scan-sim`` and ``make xcheck`` on top_route_15.
