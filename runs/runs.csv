@@ -130,3 +130,9 @@ signoff_top_route_13,drx_top,signoff,8c48d60,57315,865812,75.5,0.841,,0.044,,0 m
 top_cts_29,drx_top,cts,local-gates (before 7123d1e),,900075,,-1.343,-1.343,-1.629,,not run,"not kept, stopped in detailed routing: review case C1, each partition's three clocks from gates on one feed; one enable net for all five gates of a clock took the partitions' hold delay onto the root's gates (setup -1.343 ns at u_clock_gen/u_clk_q_gate), and the root gates' first tree buffers were moved as branches; hold buffers 9.21% (runs/c1_local_gates.rst)"
 top_cts_30,drx_top,cts,7123d1e (branch local-gates),,877056,,-1.139,-3.929,-1.447,,not run,"review case C1, second attempt: the root gates take the enable before the partitions' drive buffer and their first tree buffers stay trunks; common latency 5.39 ns as top_cts_28; the misses left are the core reset release, as at top_cts_28; hold buffers 7.09%"
 top_route_15,drx_top,route,7123d1e (branch local-gates),,891530,76,0.130,,0.040,0,0 router markers,"review case C1, second attempt, through the last repair stage; figures are sign-off's (--only slack and the layout and timing checks): electrical fails one fanout (9 against 8) and clocks one clock slew (151.19 ps at typ against 150); flat hold inside the partitions passes in both modes at both corners, one ADC input misses -0.050 ns at slow; skew clk_h 0.531 and clk_q 0.732 ns, crossing skew 0.457 ns, insertion clk_core 5.363 ns; not on the main line (runs/c1_local_gates.rst)"
+top_route_14,drx_top,route,179dad1,,865850,76,0.835,,0.052,0,0 router markers,"release build: make signoff on a clean clone at 179dad1; equal to top_route_13 through placement, another database from the tree stage on with the same inputs; figures are sign-off's (runs/release.rst)"
+signoff_rx_route_7c,drx_rx,signoff,179dad1,23976,452243,51.6,0.558,,0.066,,0 markers,"release run (make signoff on a clean clone), four jobs beside the top's build, 46 min: SIGNOFF PASS, 30 passed; the rebuilt partition has rx_route_7's DEF"
+signoff_top_route_14,drx_top,signoff,179dad1,39178,865850,76,0.835,,0.052,,0 markers,"release run (make signoff on a clean clone), eight jobs, 2 h 41 min with the kit's full deck: SIGNOFF PASS, 31 passed; power 122.62 mW, IR drop 0.11%; own scripts: make targets fails (insertion, skew clk_q, crossing skew, flat timing C1), scan-sim and xcheck pass"
+release_rx_route_7,drx_rx,signoff,179dad1,23976,452243,51.6,0.558,,0.066,,0 markers,"signoff run --release on the release build, three jobs, 33 min: SIGNOFF PASS, 30 passed"
+release_top_route_14,drx_top,signoff,179dad1,39178,865850,76,0.835,,0.052,,0 markers,"signoff run --release on the release build, four jobs, 43 min: SIGNOFF PASS, 31 passed; the kit's extra deck rules are left out for a release of over 10,000 cells (590 of 862 rules)"
+release_top_route_13,drx_top,signoff,179dad1,39178,865812,75.5,0.841,,0.044,,0 markers,"signoff run --release on top_route_13 and rx_route_7 (built at 8c48d60), six and three jobs: SIGNOFF PASS at both levels, 31 and 30 passed"

@@ -11,66 +11,73 @@ and clk_ahb asynchronous), two modes (functional and scan shift), 13 SRAMs.
 
 ![Routed top level: partitions (light), SRAMs (grey), top units by colour, buffers and delay cells (dark)](runs/drx_top_final.png)
 
-The design is **not signed off** yet. The partition `drx_rx` is routed to GDS (rx_route_7, built at the flow's
-pinned eight threads) and its full `signoff run` on the current RTL gives `SIGNOFF PASS drx_rx: 30 passed`
-(both modes, three corners); its `--release` run passed on an earlier commit with the same layout. The top
-`drx_top` is routed to GDS with no router marker (top_route_13, built by `make top-final` at commit 8c48d60, with
-the link queue fix). On top_route_13, sign-off's slack, clocks, electrical, crossings, routing, antenna,
-placement and parasitics checks pass (setup +0.841 ns, hold +0.044 ns). Its full run passed 29 checks, the decks (0
-markers), LVS, equivalence, the gate-level bench, power and IR drop among them, and failed only levels, on a row
-of `signoff/pending` that it read before the row was removed; it must be repeated for the verdict. The full run on the previous layout, top_route_12 (commit b4ec569, before the link queue fix), passed
-29 checks, the decks, LVS, gate-level bench and mutants among them. It failed only levels, on a row of
-`signoff/pending` that the partition's new report had made stale (`runs/top_closure_6.rst`). That row is now
-gone. The RTL is frozen at commit 527feca, with three changes since, each recorded in `runs/rtl_freeze.rst`.
+**Release 1.0 is commit 179dad1.** On a clean clone of that commit with an empty build folder, `make signoff`
+rebuilt both levels to GDS and their hand-off views and gave `SIGNOFF PASS drx_rx: 30 passed` and
+`SIGNOFF PASS drx_top: 31 passed` (both modes, three corners, the kit's full deck); `signoff run
+--release` then gave SIGNOFF PASS at both levels (`runs/release.rst`). The partition's build is rx_route_7 again,
+with the same DEF; the top's is top_route_14, which equals top_route_13 through placement and differs slightly from
+the tree stage on, since that stage did not repeat exactly. Both levels are signed off by `signoff`. The
+project's own targets are not all met, so `make signoff` itself ends `not signed off: targets`: clk_core
+insertion, the skew within clk_q and at the clk_core to clk_q crossing, and flat timing across both levels
+(review case C1), each listed under "Open items" and in `signoff/pending`. A second attempt at C1, on a branch
+beside the release, clears the flat hold misses inside the partitions (`runs/c1_local_gates.rst`); it is not
+signed off and not part of the release.
 
 ## Targets and results
 
-Each figure names its layout and the commit that built or ran it. Bench, coverage and mutant figures come from
-`signoff run --only lock,design,bench,mutants,coverage` on the RTL of commit a921cfa (the link queue fix), which
-CI repeats; the partition's layout figures from its recorded sign-off run on rx_route_6, which rx_route_7 repeats
-(`runs/signoff.csv`); the top's from sign-off on top_route_13 (commit 8c48d60) and the own scripts (`make
-targets`, `make scan-sim`, `make xcheck`) on it. All runs are listed in `runs/runs.csv`, with their records in
-`runs/`.
+Each figure names its layout and the run that gave it. "release run" is `make signoff` on the clean clone at
+179dad1 (sign-off and the own scripts `make targets`, `make scan-sim`, `make xcheck` on what it built); the
+layouts are rx_route_7 and top_route_14. Bench figures are those of the release run's sign-off; the coverage
+and mutant counts are those of sign-off at a921cfa, on the same RTL, whose checks the release run passes again.
+CI repeats the bench, coverage and mutant checks on the RTL. All runs are listed in `runs/runs.csv`, with their records in `runs/`.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | layout, run |
 |---|---|---|---|
-| covariance update | <= 160 clk_q cycles | 139 | bench `+test=workload`, a921cfa |
-| tracker step | <= 4,096 clk_q cycles | 3,240 | bench `+test=workload`, a921cfa |
-| output rate | >= 651.0 kS/s | 651.04 | bench `+test=workload`, a921cfa |
-| lost vectors in the workload | 0 | 0 | bench `+test=workload`, a921cfa |
-| coverage, lines and branches | >= 90% | top 98.8% and 98.3%, partition 100% and 100% | `signoff --only coverage`, a921cfa |
-| mutants caught, top / partition | 85% of 30, 70% of 20 control | 29 and 18 / 28 and 17 | `signoff --only mutants`, a921cfa |
-| partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,958 | `make rx-synth` |
-| top cells, synthesis | about 14,500 (ceiling 43,500) | 39,142 | `make top-synth`, a921cfa |
-| partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 452,243 um2, macros 145,755 um2 | rx_route_6 |
-| partition utilization | 52% | 51.6% | rx_route_6 |
-| partition setup, slow corner | >= 0 | +0.558 ns | rx_route_6, sign-off |
-| partition hold, fast corner | >= 0 | +0.066 ns | rx_route_6, sign-off |
-| partition insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.60, 1.56, 1.64 ns | rx_route_7, own clock script |
-| partition skew within a domain | <= 0.8 ns | 0.16, 0.20, 0.27 ns | rx_route_7, own clock script |
+| covariance update | <= 160 clk_q cycles | 139 | RTL, release run (bench `+test=workload`) |
+| tracker step | <= 4,096 clk_q cycles | 3,240 | RTL, release run (bench `+test=workload`) |
+| output rate | >= 651.0 kS/s | 651.04 | RTL, release run (bench `+test=workload`) |
+| lost vectors in the workload | 0 | 0 | RTL, release run (bench `+test=workload`) |
+| coverage, lines and branches | >= 90% | top 98.8% and 98.3%, partition 100% and 100% | RTL, sign-off at a921cfa; the release run's coverage check passes |
+| mutants caught, top / partition | 85% of 30, 70% of 20 control | 29 and 18 / 28 and 17 | RTL, sign-off at a921cfa; the release run's mutants check passes |
+| partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,976 | release run |
+| top cells, synthesis | about 14,500 (ceiling 43,500) | 39,178 | release run |
+| partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 452,243 um2, macros 145,755 um2 | rx_route_7 |
+| partition utilization | 52% | 51.6% | rx_route_7, own script |
+| partition setup, slow corner | >= 0 | +0.558 ns | rx_route_7, release run |
+| partition hold, fast corner | >= 0 | +0.066 ns | rx_route_7, release run |
+| partition insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.603, 1.562, 1.643 ns | rx_route_7, own clock script |
+| partition skew within a domain | <= 0.8 ns | 0.156, 0.195, 0.266 ns | rx_route_7, own clock script |
 | partition skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.158 ns | rx_route_7, own clock script |
-| partition hold buffers | < 10% of cell area | 790 cells, 2.85% | rx_route_7, own script |
-| partition static IR drop | <= 1.5% | 0.05% | rx_route_6, sign-off |
-| partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_6, sign-off |
-| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_13 |
-| top setup, slow corner | >= 0 | +0.841 ns (both modes, all corners pass) | top_route_13, 8c48d60, sign-off |
-| top hold | >= 0 | +0.044 ns (both modes, all corners pass) | top_route_13, 8c48d60, sign-off |
-| top slew, capacitance, fanout, clock slew | within the limits | pass | top_route_13, 8c48d60, sign-off |
-| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 5.374, 5.498, 5.372 ns | top_route_13, 8c48d60, own clock script |
-| top skew within a domain | <= 0.8 ns | clk_h 0.772 ns, clk_q 1.058 ns, others under 0.1 ns; the clock root's 16 registers listed apart | top_route_13, own clock script |
-| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.913 ns (a scan step from `core_reset_n`); the root's `clear` listed apart | top_route_13, own clock script |
-| top hold buffers | < 10% of cell area | 5.94% | top_route_13, own script |
-| top channels | <= 30 um | 20.64 um | top_route_13, own script |
-| top router markers and antennas | 0 | 0 and 0 | top_route_13, router and sign-off |
-| top crossings | every crossing listed and judged | pass | top_route_13, sign-off |
-| scan shift through every chain | pass | 8 chains, 15,170 flops, zeros, ones and a random pattern | top_route_13 and rx_route_7, `make scan-sim` |
-| no unknown control output after reset, four-state | pass | pass | a921cfa RTL, `make xcheck` |
-| flow against sign-off, per clock, check and corner | within 2% of the period | 30 of 30 | top_route_13, `make correlation` |
-| top equivalence, gate-level bench | pass | pass | top_route_13, 8c48d60, sign-off |
-| top static IR drop | <= 1.5% | 0.11% worst | top_route_13, 8c48d60, sign-off |
-| top LVS | clean | 13 of 13, the partition judged by its own run | top_route_13, 8c48d60, sign-off |
-| top DRC | clean | 0 markers outside the partitions and SRAMs (density not checked) | top_route_13, 8c48d60, sign-off |
-| top power | | 122.6 mW, each partition counted at its own run's 25.25 mW | top_route_13, 8c48d60, sign-off |
+| partition hold buffers | < 10% of cell area | 2.85% | rx_route_7, own script |
+| partition static IR drop | <= 1.5% | 0.05% | rx_route_7, release run |
+| partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_7, release run |
+| partition power | | 25.25 mW | rx_route_7, release run |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_14 |
+| top setup, slow corner | >= 0 | +0.835 ns (both modes, all corners pass) | top_route_14, release run |
+| top hold | >= 0 | +0.052 ns (both modes, all corners pass) | top_route_14, release run |
+| top slew, capacitance, fanout, clock slew | within the limits | pass | top_route_14, release run |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | **5.375**, 5.476, 5.354 ns | top_route_14, own clock script |
+| top skew within a domain | <= 0.8 ns | clk_h 0.780 ns, **clk_q 1.047 ns**, others under 0.1 ns; the clock root's 16 registers listed apart | top_route_14, own clock script |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | **0.912 ns** (a scan step from `core_reset_n`); the root's `clear` listed apart | top_route_14, own clock script |
+| flat timing across both levels | setup and hold met | **hold -0.867 ns at slow, -0.382 ns at fast** inside the partitions (review case C1); setup met | top_route_14, `make flat-timing` |
+| top hold buffers | < 10% of cell area | 5.94% | top_route_14, own script |
+| top channels | <= 30 um | 20.64 um | top_route_14, own script |
+| top router markers and antennas | 0 | 0 and 0 | top_route_14, router and release run |
+| top crossings | every crossing listed and judged | pass | top_route_14, release run |
+| scan shift through every chain | pass | 8 chains, 15,170 flops, zeros, ones and a random pattern | top_route_14 and rx_route_7, `make scan-sim` |
+| no unknown control output after reset, four-state | pass | pass | RTL at 179dad1, `make xcheck` |
+| flow against sign-off, per clock, check and corner | within 2% of the period | 30 of 30 | top_route_14, `make correlation` |
+| top equivalence, gate-level bench | pass | pass | top_route_14, release run |
+| top static IR drop | <= 1.5% | 0.11% worst (VSS; VDD 0.09%) | top_route_14, release run |
+| top LVS | clean | 13 of 13, the partition judged by its own run | top_route_14, release run |
+| top DRC | clean | 0 markers outside the partitions and SRAMs, the kit's full deck (density not checked) | top_route_14, release run |
+| top power | | 122.6 mW, each partition counted at its own run's 25.25 mW | top_route_14, release run |
+
+The misses are in bold. `doc/clock_pairs.rst` gives, from flat timing of top_route_14, the worst setup and
+hold slack and skew of every clock pair in both modes at both corners. Setup is met on every pair (worst
++0.268 ns, clk_h to clk_q at slow). Hold is met on every pair but three, which are C1's steps inside the
+partitions: clk_q to clk_h (-0.867 ns at slow, -0.382 ns at fast, with 1.38 and 0.56 ns of skew), clk_q to
+clk_core (-0.633 and -0.342 ns) and, in shift, clk_core to clk_core (-0.819 and -0.376 ns).
 
 ## Using it
 
@@ -115,40 +122,62 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-Every miss of a check stands in `signoff/pending` with its figure, from the top's layout of record, top_route_13
-(record in `runs/top_closure_6.rst`, earlier layouts in `runs/top_closure_5.rst` and the records before it).
+Every miss of an own target stands in `signoff/pending` with its figure on top_route_14, the release build
+(records of the closure in `runs/top_closure_6.rst` and the records before it). Sign-off has no open item at
+either level.
 
-- Top sign-off. The full run on top_route_13 passed 29 checks and failed only levels on the stale pending row,
-  so it must be repeated with the corrected pending list. The last complete full run, on top_route_12,
-  failed only on a stale pending row, which is now removed.
-- Clocks. clk_core insertion is 5.374 ns against 5.1 (its one top register, `core_reset_n`, sits at the common
-  latency), clk_q spreads 1.058 ns against 0.8, and the one clk_core to clk_q register pair left (a scan step
-  from `core_reset_n`) has 0.913 ns of skew against 0.5. The trees balance at a common latency of 5.37 ns, which
+- Clocks. clk_core insertion is 5.375 ns against 5.1 (its one top register, `core_reset_n`, sits at the common
+  latency), clk_q spreads 1.047 ns against 0.8, and the one clk_core to clk_q register pair left (a scan step
+  from `core_reset_n`) has 0.912 ns of skew against 0.5. The trees balance at a common latency of 5.37 ns, which
   the top's clk_q registers set where the tree builder meets the gated branches of the tracker and the
   covariance. Three tree-stage attempts did not lower it (`runs/top_closure_4.rst`). These are the project's own
   targets; sign-off's setup, hold and clock checks pass.
 - The clock root's two paths into the balanced trees (`clear` into `phase_clear`, the release into
   `core_reset_n`) carry a skew of about the common latency by design. The own clock script lists them apart, as
   the plan does for the clock generator's registers (review case K1, a reading of the targets that stays open).
-- Review case C1, the largest risk. Flat timing of top_route_13 (`make flat-timing`) misses hold at 705
-  endpoints at slow, all but three inside the partitions on steps between a partition's own clocks: scan inputs
-  down to -0.86 ns and 206 functional inputs (mostly the FIR's memory write data) down to -0.59 ns; -0.380 ns
-  at fast. Sign-off reads the partitions as their views and passes. The top's arrivals at one partition's three
-  pins differ by up to 0.66 ns, and the early-late spread of each pin's feed adds about 0.45 ns. The fix needs a
-  window for the pins at the top and a matching hold margin between the partition's clocks, with the partition
-  hardened again (`runs/top_closure_6.rst`). Setup passes flat in both modes. A first attempt that put the whole
-  slow-corner need into the partition's constraints cleared flat hold but broke setup and recovery
-  (`runs/c1_partition_margin.rst`).
+- Review case C1, the largest risk. Flat timing of top_route_14 (`make flat-timing`) misses hold inside the
+  partitions on steps between a partition's own clocks: -0.867 ns at slow and -0.382 ns at fast in the
+  functional mode, -0.819 and -0.376 ns in shift (on top_route_13, 705 endpoints at slow, 206 of them functional
+  inputs, mostly the FIR's memory write data). Sign-off reads the partitions as their views and passes. Each of
+  a partition's three clock pins has a feed of its own from the root, about 4 ns long: the late arrivals at one
+  partition's pins differ by up to 0.66 ns, and the early-late spread of each feed adds about 0.45 ns. Setup
+  passes flat in both modes. Two attempts and a timer reading are recorded:
+  - putting the whole slow-corner need into the partition's constraints cleared flat hold but broke setup and
+    recovery (`runs/c1_partition_margin.rst`, first attempt);
+  - aligning the pins in the timer alone left 541 endpoints (same record, second reading);
+  - driving each partition's three pins from three like clk_core gates on one feed, with clk_h and clk_q made
+    by gates at the root too (top_route_15, branch `local-gates`, `runs/c1_local_gates.rst`), clears flat hold
+    inside the partitions in both modes at both corners and brings the divided clocks' skew and the crossing
+    skew within their targets. One ADC input misses flat by 0.050 ns at slow, sign-off fails one fanout and one
+    clock slew by a hair, and its full sign-off has not run, so it is not part of the release.
 - Three top mutants survive, each with its reason: the link reset synchronizer's first stage (its only
   effect is a release one clk_link edge earlier, which no specified behaviour fixes), the tracker start held at
   0 and the bank writer's swap pulse reset (both redundant with other logic, so no port can tell them apart).
-- Both levels are above their planned cell counts (23,958 against 18,000 and 39,142 against 14,500), inside
+- Both levels are above their planned cell counts (23,976 against 18,000 and 39,178 against 14,500), inside
   the ceiling of 1.5 times the locked size.
+- The top's tree stage does not repeat exactly at its pinned eight threads: from the same inputs, the release
+  build wrote a database other than top_route_13's. Both pass sign-off (setup +0.835 against +0.841 ns, hold
+  +0.052 against +0.044 ns, power 122.62 against 122.61 mW).
 
 ## Release 1.0
 
-Not made. A release needs `make signoff` to run once, end to end, on a clean clone at the release commit and to
-give SIGNOFF PASS at both levels, then `signoff run --release` on each level, with the verdict lines in
-`runs/release.rst`. Neither has run on the current commit: the rebuild and both full runs take about six hours
-on this machine, most of it the top's decks. The hand-off documents' generated tables come from top_route_13,
-and `make handoff` builds every view of both levels from it.
+Release 1.0 is commit **179dad1**. To rebuild it:
+
+    git clone <repository> drx && cd drx && git checkout 179dad1
+    make signoff
+
+on a machine with the tools above; the run takes about 5 h 10 min on 15 cores and ends with the verdicts of
+`runs/release.rst`. Then `signoff run signoff/drx_rx.toml --release` and `signoff run signoff/drx_top.toml
+--release` give the release verdicts. The release contains:
+
+- the RTL, constraints, flow and checks of both levels, and the bench with its generated cases;
+- the hand-off views that `make handoff` (part of `make signoff`) writes under `build/<level>/handoff`: GDS,
+  LEF with antenna areas, Liberty at slow, typical and fast, netlist, SPEF per extraction corner and the SDC of
+  both modes, the top reading only the partition's views;
+- `doc/integration.rst` (pin map, clocks and insertion, SYNC, resets, modes and chains, supplies and IR
+  drop, keep-outs, estimates, open items), `doc/clock_pairs.rst`, and the known risks measured in the
+  specification, all from top_route_14 and rx_route_7;
+- the records of the closure in `runs/` with `runs/runs.csv`, and `runs/release.rst` with the release runs.
+
+Verdicts: `drx_rx` SIGNOFF PASS (30 passed, and under `--release`); `drx_top` SIGNOFF PASS (31 passed,
+and 31 under `--release`). Not met: the own targets listed above.
