@@ -1,6 +1,7 @@
 # Electrical repair of the last misses on the routed top, after the hold repairs of both modes, timed at slow with
-# the sign-off extraction. On top_route_12 the hold repairs left three register outputs at up to 309 fF against
-# 300, and a psum_add register behind an 850 um clock wire at 181 ps of clock slew at typical against 150.
+# the sign-off extraction, then one hold repair at the ADC inputs at slow. On top_route_12 the hold repairs left
+# three register outputs at up to 309 fF against 300, and a psum_add register behind an 850 um clock wire at 181 ps
+# of clock slew at typical against 150.
 source $::env(FLOW_DIR)/drx_top/setup.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/extract.tcl
@@ -69,7 +70,53 @@ foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= 0.17} continue
   if {[eco_net_loads [$iterm getNet]] == 1} { lappend lone_pins $pin }
 }
+# A leaf over the limit is split onto its buffer's input net (eco_clock_leaves), unless that net already drives 8
+# pins, the kit's fanout limit. Such a leaf's buffer moves to the centre of its registers instead, with any dummy
+# load, so that the long wire lies ahead of the buffer. On top_route_16's first pass the buffer of the covariance
+# leaf clknet_leaf_65_clk_q_regs stood 480 um from its eight registers, which took 221 ps of clock slew at typical
+# against 150. The leaves are found before any clock net changes.
+set full_leaves {}
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  if {[get_property $pin slew_max] <= 0.17} continue
+  set net [$iterm getNet]
+  if {[lsearch -exact $full_leaves [$net getName]] >= 0} continue
+  set driver ""
+  set other 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} { set driver [$load getInst]; continue }
+    if {[[$load getMTerm] getName] ne "CLK" && ![eco_dummy_load [$load getInst]]} { set other 1 }
+  }
+  if {$driver eq "" || $other || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  if {[eco_net_loads [[$driver findITerm A] getNet]] >= 8} { lappend full_leaves [$net getName] }
+}
 set moved_clock [eco_clock_leaves 0.17]
+foreach name $full_leaves {
+  set net [$block findNet $name]
+  set xs {}
+  set ys {}
+  set movers {}
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[$load isOutputSignal] || [eco_dummy_load $inst]} { lappend movers $inst; continue }
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  foreach inst $movers {
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $cx) + abs($y - $cy)) / [$block getDbUnitsPerMicron]}]
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    # A moved cell is legalized as a new one.
+    dict unset ::eco_before [$inst getName]
+    puts [format "clock leaf %s: %s moved %.0f um to the centre of its %d registers" $name [$inst getName] $distance \
+      [llength $xs]]
+  }
+}
 set lone 0
 foreach pin $lone_pins {
   set iterm [sta::sta_to_db_pin $pin]
@@ -82,6 +129,25 @@ foreach pin $lone_pins {
   incr lone
 }
 puts "last repair: $lone lone clock pins buffered, $sized drivers sized up"
+
+# HOLD AT THE ADC INPUTS, SLOW
+# Flat timing, with the partitions' own netlists and extraction in place of their views, read slow hold from
+# adc0_data[11] into u_rx0's sample register at -0.050 ns on top_route_15 (TNS -0.136 ns), which the top's timing on
+# the views reads as met, at +0.186 ns: inside the partition the sample register's early clock arrival lies below
+# what the view gives. Repair only: the ADC inputs' minimum input delay is taken 0.35 ns below the constraint's for
+# one hold repair at slow, and set back after it. At 0.2 ns the repair took only that one input (top_route_16's
+# first pass), while four more missed flat by up to 0.01 ns.
+set file [open $sdc_func]
+set sdc [read $file]
+close $file
+if {![regexp {set_input_delay -clock clk_core -min ([0-9.]+) \[get_ports \{adc\*_data\[\*\] adc\*_frame\}\]} $sdc -> adc_min]} {
+  error "eco_last: no minimum input delay for the ADC inputs in $sdc_func"
+}
+set adc_ports [get_ports {adc*_data[*] adc*_frame}]
+set_input_delay -clock clk_core -min [expr {$adc_min - 0.35}] $adc_ports
+repair_timing -hold -hold_margin 0.0
+set_input_delay -clock clk_core -min $adc_min $adc_ports
+report_corner_stage eco_last_adc_hold
 
 eco_close eco_last $moved_clock
 write_db $out/eco_last.odb

@@ -67,6 +67,15 @@ proc eco_net_loads {net} {
   return $count
 }
 
+# The tree builder's dummy loads (an inverter whose output is unconnected, clkload*) only add capacitance to a
+# leaf; a leaf that drives one is split like any other, the dummy staying with the near half. On top_route_15 a
+# covariance leaf with one was left at 151 ps of clock slew at typical against 150.
+proc eco_dummy_load {inst} {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} { return 0 }
+  set output [$inst findITerm Y]
+  return [expr {$output eq "NULL" || [$output getNet] eq "NULL"}]
+}
+
 # Clock pins over limit (ns at the session's corner). A register that hangs on a net which also drives clock
 # buffers, more than 300 um from its driver, moves to the output of the nearest of those buffers that drives fewer than 8 pins. A leaf net with pins over
 # the limit is split: the sinks beyond the median distance from its buffer take a copy of that buffer, driven
@@ -94,6 +103,8 @@ proc eco_clock_leaves {limit} {
       set inst [$iterm getInst]
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
         lappend buffers $inst
+      } elseif {[eco_dummy_load $inst]} {
+        continue
       } elseif {[[$iterm getMTerm] getName] ne "CLK" || [[$inst getMaster] isBlock]} {
         incr others
       }
@@ -146,6 +157,12 @@ proc eco_clock_leaves {limit} {
     if {![llength $far] || [llength $loads] < 2} continue
     set leaf_driver [$driver getInst]
     set input [[$leaf_driver findITerm A] getNet]
+    # The copy hangs on the leaf buffer's input net, which the kit's fanout limit of 8 binds too: on top_route_15
+    # two leaves of one parent were split and its buffer drove 9 pins.
+    if {[eco_net_loads $input] >= 8} {
+      puts "clock leaf $name: its input net [$input getName] drives [eco_net_loads $input] pins, left as it is"
+      continue
+    }
     set copy [odb::dbInst_create $block [$leaf_driver getMaster] eco_clock_split_$split]
     set copy_net [odb::dbNet_create $block eco_clock_split_net_$split]
     $copy_net setSigType CLOCK
