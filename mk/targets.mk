@@ -15,8 +15,9 @@ TOP_CLOCKS := clk_core clk_h clk_q clk_link clk_ahb
   top-flat-groups
 
 # EXTRACTION
-# finish.tcl writes no SPEF, so each routed level is extracted here, once for both corners. The databases are
-# other rules' outputs and are not made from here: a missing one fails.
+# One nominal extraction of a routed level, without the kit's via resistances, for the fault runs below. The
+# targets themselves read the flow's sign-off extraction (SIGN-OFF EXTRACTION). The databases are other rules'
+# outputs and are not made from here: a missing one fails.
 level_db = $(if $(filter drx_rx,$(1)),$(RX),$(TOP))/final.odb
 
 $(TARGETS_DIR)/%/final.spef: FORCE
@@ -27,21 +28,26 @@ $(TARGETS_DIR)/%/final.spef: FORCE
 	  DATABASE=$(call level_db,$*) SPEF_OUT=$@ $(TARGETS_OPENROAD) -log $(@D)/extract.log scripts/targets/extract.tcl \
 	    > /dev/null || (rm -f $@; false); fi
 
-# A routed database is read with its SPEF, a placed one with estimates.
-spef_for = $(if $(filter %/final.odb,$(1)),$(TARGETS_DIR)/$(notdir $(patsubst %/,%,$(dir $(1))))/final.spef)
+# SIGN-OFF EXTRACTION
+# The targets are timed on the routed levels with the extraction that sign-off uses, which the flow's final stage
+# writes (flow/lib/extract.tcl): the kit's rules and via resistances, capacitance 1.12 times nominal at slow, 0.88
+# at fast and nominal at typical. The one nominal extraction above, without the via resistances, read top_route_16's
+# insertion at slow 0.02 to 0.15 ns below it (clk_h 5.566 against 5.715 ns). A missing file fails the script.
+# $(1) a routed database (final.odb), $(2) the corner; a placed database is read with estimates.
+corner_spef = $(if $(filter %/final.odb,$(1)),$(dir $(1))final$(if $(filter typ,$(2)),,_$(2)).spef)
+level_spef = $(call corner_spef,$(call level_db,$(1)),$(2))
 
 # LEVELS
 # Every script runs on both levels, and each failure, a missing database included, is listed at the end.
 targets:
 	@rm -f $(TARGETS_DIR)/failed
-	-@$(MAKE) --no-print-directory $(call spef_for,$(TARGETS_RX_DB)) $(call spef_for,$(TARGETS_TOP_DB))
 	@$(TARGETS_RUN) $(TARGETS_DIR)/drx_rx_clocks.log pass env DATABASE=$(TARGETS_RX_DB) \
-	  SPEF=$(call spef_for,$(TARGETS_RX_DB)) SDC=constraints/drx_rx_func.sdc LEVEL=drx_rx CLOCKS="$(RX_CLOCKS)" \
+	  SPEF=$(call corner_spef,$(TARGETS_RX_DB),slow) SDC=constraints/drx_rx_func.sdc LEVEL=drx_rx CLOCKS="$(RX_CLOCKS)" \
 	  $(TARGETS_OPENROAD) scripts/targets/clocks.tcl
 	@$(TARGETS_RUN) $(TARGETS_DIR)/drx_rx_area.log pass env DATABASE=$(TARGETS_RX_DB) LEVEL=drx_rx \
 	  $(TARGETS_OPENROAD) scripts/targets/area.tcl
 	@$(TARGETS_RUN) $(TARGETS_DIR)/drx_top_clocks.log pass env DATABASE=$(TARGETS_TOP_DB) \
-	  SPEF=$(call spef_for,$(TARGETS_TOP_DB)) SDC=constraints/drx_top_func.sdc LEVEL=drx_top CLOCKS="$(TOP_CLOCKS)" \
+	  SPEF=$(call corner_spef,$(TARGETS_TOP_DB),slow) SDC=constraints/drx_top_func.sdc LEVEL=drx_top CLOCKS="$(TOP_CLOCKS)" \
 	  BLOCK_LIBS=$(RX)/drx_rx_final_slow.lib $(TARGETS_OPENROAD) scripts/targets/clocks.tcl
 	@$(TARGETS_RUN) $(TARGETS_DIR)/drx_top_area.log pass env DATABASE=$(TARGETS_TOP_DB) LEVEL=drx_top \
 	  $(TARGETS_OPENROAD) scripts/targets/area.tcl
@@ -56,29 +62,27 @@ targets:
 # times the partition alone).
 FLAT_DIR := $(TARGETS_DIR)/flat
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
-TOP_FLAT_ENV = DESIGN=drx_top NETLIST=$(TOP)/final.v SPEF=$(TARGETS_DIR)/drx_top/final.spef \
-  BLOCKS="$(foreach k,0 1 2 3,u_rx$(k) $(RX)/final.v $(TARGETS_DIR)/drx_rx/final.spef)"
-TOP_SPEFS := $(TARGETS_DIR)/drx_rx/final.spef $(TARGETS_DIR)/drx_top/final.spef
+# $(1) the corner
+TOP_FLAT_ENV = DESIGN=drx_top NETLIST=$(TOP)/final.v SPEF=$(call level_spef,drx_top,$(1)) \
+  BLOCKS="$(foreach k,0 1 2 3,u_rx$(k) $(RX)/final.v $(call level_spef,drx_rx,$(1)))"
 ifeq ($(FLAT_LEVEL),drx_top)
 FLAT_ENV = $(TOP_FLAT_ENV)
 FLAT_CLOCKS_func := $(TOP_CLOCKS)
 else
-FLAT_ENV = DESIGN=drx_rx NETLIST=$(RX)/final.v SPEF=$(TARGETS_DIR)/drx_rx/final.spef
+FLAT_ENV = DESIGN=drx_rx NETLIST=$(RX)/final.v SPEF=$(call level_spef,drx_rx,$(1))
 FLAT_CLOCKS_func := $(RX_CLOCKS)
 endif
 FLAT_CLOCKS_shift := clk_core
-FLAT_SPEFS := $(TARGETS_DIR)/drx_rx/final.spef $(if $(filter drx_top,$(FLAT_LEVEL)),$(TARGETS_DIR)/drx_top/final.spef)
 
 # mode and corner of a run name such as func_slow
 flat_run = rm -f $(FLAT_DIR)/$(FLAT_LEVEL)_$(1).pairs $(FLAT_DIR)/$(FLAT_LEVEL)_$(1).groups; \
   $(TARGETS_RUN) $(FLAT_DIR)/$(FLAT_LEVEL)_$(1).log $(3) env \
-  $(FLAT_ENV) MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1))) \
+  $(call FLAT_ENV,$(word 2,$(subst _, ,$(1)))) MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1))) \
   CLOCKS="$(FLAT_CLOCKS_$(word 1,$(subst _, ,$(1))))" SDC=$(2) PAIRS_OUT=$(FLAT_DIR)/$(FLAT_LEVEL)_$(1).pairs \
   GROUPS_OUT=$(FLAT_DIR)/$(FLAT_LEVEL)_$(1).groups $(TARGETS_STA) scripts/targets/flat_timing.tcl
 
 flat-timing:
 	@rm -f $(FLAT_DIR)/failed
-	-@$(MAKE) --no-print-directory $(FLAT_SPEFS)
 	@$(foreach run,$(FLAT_RUNS),$(call flat_run,$(run),constraints/$(FLAT_LEVEL)_$(word 1,$(subst _, ,$(run))).sdc,pass);) true
 	@if [ -s $(FLAT_DIR)/failed ]; then echo "FLAT TIMING FAILED:"; cat $(FLAT_DIR)/failed; false; \
 	  else echo "FLAT TIMING PASSED"; fi
@@ -86,7 +90,6 @@ flat-timing:
 # CLOCK PAIRS
 # The table is written from the runs of both modes at both corners, even where a run misses its slack.
 clock-pairs:
-	-@$(MAKE) --no-print-directory $(FLAT_SPEFS)
 	@$(foreach run,$(FLAT_RUNS),$(call flat_run,$(run),constraints/$(FLAT_LEVEL)_$(word 1,$(subst _, ,$(run))).sdc,pass);) true
 	python3 scripts/targets/clock_pairs.py --out doc/clock_pairs.rst $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(FLAT_LEVEL)_$(run).pairs)
 
@@ -101,12 +104,11 @@ TOP_FUNC_SDC ?= constraints/drx_top_func.sdc
 RUN ?=
 
 # log, expected verdict, corner, SDC and rows file of one session
-risk_run = $(TARGETS_RUN) $(1) $(2) env $(TOP_FLAT_ENV) MODE=func CORNER=$(3) SDC=$(4) ROWS_OUT=$(5) \
+risk_run = $(TARGETS_RUN) $(1) $(2) env $(call TOP_FLAT_ENV,$(3)) MODE=func CORNER=$(3) SDC=$(4) ROWS_OUT=$(5) \
   $(TARGETS_STA) scripts/targets/known_risks.tcl
 
 known-risks:
 	@rm -f $(RISKS_DIR)/failed
-	-@$(MAKE) --no-print-directory $(TOP_SPEFS)
 	@$(TARGETS_RUN) $(RISKS_DIR)/net_lengths.log pass env DATABASE=$(TARGETS_TOP_DB) \
 	  LENGTHS_OUT=$(RISKS_DIR)/net_lengths.txt $(TARGETS_OPENROAD) scripts/targets/net_lengths.tcl
 	@$(foreach corner,$(RISKS_CORNERS),$(call risk_run,$(RISKS_DIR)/func_$(corner).log,pass,$(corner),$(strip \
@@ -131,9 +133,8 @@ COMPARE_DIR := $(TARGETS_DIR)/compare
 
 abstract-vs-flat:
 	@rm -f $(COMPARE_DIR)/failed $(COMPARE_DIR)/*.groups
-	-@$(MAKE) --no-print-directory $(TOP_SPEFS)
 	@$(foreach corner,slow fast,$(TARGETS_RUN) $(COMPARE_DIR)/abstract_$(corner).log pass env \
-	  DATABASE=$(TARGETS_TOP_DB) SPEF=$(TARGETS_DIR)/drx_top/final.spef SDC=$(TOP_FUNC_SDC) \
+	  DATABASE=$(TARGETS_TOP_DB) SPEF=$(call corner_spef,$(TARGETS_TOP_DB),$(corner)) SDC=$(TOP_FUNC_SDC) \
 	  LEVEL=drx_top CORNER=$(corner) BLOCK_LIBS=$(RX)/drx_rx_final_$(corner).lib \
 	  GROUPS_OUT=$(COMPARE_DIR)/abstract_$(corner).groups $(TARGETS_OPENROAD) scripts/targets/level_timing.tcl;) true
 	@if [ -s $(COMPARE_DIR)/failed ]; then echo "LEVEL TIMING FAILED:"; cat $(COMPARE_DIR)/failed; false; fi
@@ -235,7 +236,6 @@ targets-faults: $(TARGETS_DIR)/drx_rx/final.spef
 # The known-risk session must fail on a top with no clk_h path, and the table writer on a line it cannot read.
 known-risks-faults:
 	@mkdir -p $(FAULT_DIR)
-	-@$(MAKE) --no-print-directory $(TOP_SPEFS)
 	cat $(TOP_FUNC_SDC) tests/faults/known_risks_no_clk_h.sdc > $(FAULT_DIR)/no_clk_h.sdc
 	@$(call risk_run,$(FAULT_DIR)/no_clk_h.log,"known_risks: no setup path in group clk_h",slow,$(strip \
 	  $(FAULT_DIR)/no_clk_h.sdc),$(FAULT_DIR)/no_clk_h.rows)
