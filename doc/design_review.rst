@@ -218,9 +218,10 @@ the requirements, the plan and the specification.
        at slow and 0.13 ns at fast, against the partition's own hold margin
        of 0.066 ns.
      - serious
-     - Open. The partition's constraints need a hold margin between its
-       three clocks, or a latency window per pin that the top meets, and
-       the partition must then be hardened again. On top_route_6, flat hold
+     - Fixed by the second attempt at the end of this entry (top_route_16).
+       The first reading was that the partition's constraints need a hold
+       margin between its three clocks, or a latency window per pin that
+       the top meets, and the partition must then be hardened again. On top_route_6, flat hold
        inside partition 0 read -1.369 ns at slow and -0.585 ns at fast,
        partly because a delay cell drove the partition's internal clock
        wire, which its view leaves out. With each pin driven by the last
@@ -248,8 +249,13 @@ the requirements, the plan and the specification.
        buffer after it are unshared (top_route_15, on a branch beside the
        release, ``runs/c1_local_gates.rst``): flat hold inside the
        partitions then passes at both corners in both modes, and one ADC
-       input misses by 0.050 ns at slow; that layout is not yet signed
-       off.
+       input misses by 0.050 ns at slow. top_route_16 is that layout with
+       the last repair stage taking the ADC inputs' hold at slow with
+       0.35 ns for the partition's own tree: every functional hold and
+       every hold inside the partitions passes flat at both corners, and
+       sign-off passes. The partition's layout is unchanged (rx_route_7).
+       One top path in shift misses flat at fast by 0.014 ns (listed in
+       ``signoff/pending``).
      - flat timing of the routed top (``make flat-timing``,
        ``runs/top_abstract_vs_flat.rst``)
    * - C2
@@ -344,3 +350,104 @@ paths out of the root and the shift mode, and found no fault there.
      - The specification now times the scan inputs in ``shift`` only, and
        gives the exception's reason there and in the SDC.
      - sign-off constraint checks; shift-mode hold on the routed top
+
+Clock gates at the partitions' pins
+-----------------------------------
+
+The clock plan with the divided clocks made by clock gates, at the root and
+at each partition's pins (review case C1, second attempt), was reviewed as
+given in the specification's clock sections, by a reviewer who read only
+those and the requirements and the plan. The cases and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The gate and its pin buffer add delay to a partition's feed, so
+       clk_core insertion, which already missed 5.1 ns, stays missed, and
+       the divided clocks' 5.6 ns has little margin.
+     - serious
+     - Open, as K2: on top_route_16, on sign-off's extraction, clk_core
+       insertion is 5.389 ns, clk_h 5.715 ns and clk_q 5.616 ns, with the
+       partitions counted at their views, so all three miss. Flat, with
+       each partition's own tree, 5.756, 5.733 and 5.750 ns. Listed in
+       ``signoff/pending``.
+     - own clock script; ``make flat-timing``
+   * - G2
+     - The own skew figures leave out the clock root's registers, and now
+       the paths from the root into the gates' enables too, with about
+       L of designed skew.
+     - moderate
+     - As K1: the enables are register to gate paths, not register pairs,
+       so the skew figures do not count them; sign-off times their setup
+       and hold at all three corners.
+     - sign-off setup and hold on the routed top
+   * - G3
+     - The partitions' gates take their clock about 4 ns after the root's
+       registers launch the enables, so the enables need a hold delay of
+       about L that shrinks differently from the clock across corners; a
+       repair sized at one corner alone would let a partition's gate pass
+       the wrong pulse.
+     - moderate
+     - The tree stage repairs hold at both corners and the routed stage at
+       fast, and the enables of the partitions' gates are apart from the
+       root gates'. Sign-off times the gates' enable pins at slow, typical
+       and fast: on top_route_16 the worst setup of the design is such a
+       path (``stop_age[2]`` to ``u_rx0_q_gate``), and hold passes at all
+       three corners.
+     - sign-off setup and hold on the routed top
+   * - G4
+     - The clock plan table and the known risks still came from the
+       layout with test muxes and one feed per pin.
+     - moderate
+     - Fixed: both are generated from top_route_16 again.
+     - ``make clock-plan``, ``make known-risks``
+   * - G5
+     - clk_h and clk_q are high 3 ns instead of 6 and 12, and the
+       requirements give no duty tolerance of clk_core.
+     - moderate
+     - The design uses rising edges only. Sign-off's pulse width check
+       passes at all three corners in both modes on the top. The clk_core
+       duty is taken as 50%, as the constraints give it.
+     - sign-off pulse width on the routed top
+   * - G6
+     - In capture (``test_mode`` 1, ``scan_en`` 0) the divided domains
+       could run from free dividers if the gates' test enable were
+       ``scan_en``; the shift constraints must not keep the divided
+       clocks' edges.
+     - moderate
+     - The divided clocks' gates take ``test_mode`` as test enable, so in
+       both test modes every clock is clk_core; the specification now
+       says so. The shift constraints define clk_core alone.
+     - ``make scan-sim``; sign-off in shift
+   * - G7
+     - The partition's constraints give clk_h and clk_q a 50% duty, where
+       the gated clocks are high for 3 ns.
+     - moderate
+     - Open. With rising edges only, setup and hold are unchanged; the
+       partition's pulse width checks see 6 and 12 ns in place of 3 ns.
+       The fix is a waveform of {0 3} on both clocks in the partition's
+       constraints and the partition's sign-off again.
+     - sign-off pulse width on the partition, to be run
+   * - G8
+     - The gates' latches and the dividers' state at reset and in
+       four-state simulation are not described.
+     - minor
+     - The dividers are synchronous registers on clk_core, so the enables
+       change only at clk_core edges.
+     - ``make xcheck``; the bench's reset runs
+   * - G9
+     - The always-open clk_core gate has no logic function and could be
+       removed.
+     - minor
+     - It is an instance of the kit's cell in the RTL, which synthesis
+       keeps and the equivalence check compares; the specification gives
+       its reason.
+     - sign-off equivalence
+

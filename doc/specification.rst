@@ -58,11 +58,11 @@ Clocks and modes
      - 6.0 ns
      - ADC capture, clock generator, reset sequencer
    * - clk_h
-     - divider at the notch, clk_core / 2
+     - clock gates on clk_core, every second edge
      - 12.0 ns
      - FIR, compression, partial-sum add, queue write, bank swap
    * - clk_q
-     - divider at the notch, clk_core / 4
+     - clock gates on clk_core, every fourth edge
      - 24.0 ns
      - NCO, mixer, CIC, covariance, tracker, bank writes, registers
    * - clk_link
@@ -75,12 +75,23 @@ Clocks and modes
      - AHB-Lite slave
 
 The slow clocks are divided, not enabled, to hold the coil housing's heat
-budget. The dividers are two registers clocked by clk_core at the root. A
-rising edge of clk_q is always also a rising edge of clk_h and of clk_core.
-clk_h and clk_q are defined as generated clocks on the outputs of the test
-muxes at the notch, with clk_core as master. Paths among clk_core, clk_h
-and clk_q are timed at their default edges, with no multicycle or false
-path, so a clk_core to clk_q path gets one clk_core period.
+budget: their registers see one clock edge in two or four. Two divider
+registers clocked by clk_core at the root give the gates' enables, and each
+divided clock leaves as latch clock gates (``drx_clock_gate``) on clk_core
+that pass the clk_core pulse at which the divider would rise. The clock
+generator's two gates clock the top's registers; three like gates stand at
+each partition's clock pins, one each for clk_core (always open), clk_h and
+clk_q, on one clk_core feed (see the clock plan); the clk_core gate gives
+the partition's clk_core the same cell as its divided clocks, so that the
+three pins match. The test enable of these gates is ``test_mode``, so in
+both test modes every gate is open. A gated clock is high for
+one clk_core high phase, so clk_h is high 3 ns of 12 and clk_q 3 ns of 24;
+the design uses rising edges only. A rising edge of clk_q is always also a
+rising edge of clk_h and of clk_core. clk_h and clk_q are defined once
+each, as generated clocks on their five gate outputs with clk_core as
+master (``-edges {1 2 5}`` and ``-edges {1 2 9}``). Paths among clk_core,
+clk_h and clk_q are timed at their default edges, with no multicycle or
+false path, so a clk_core to clk_q path gets one clk_core period.
 
 Between related clocks:
 
@@ -88,20 +99,20 @@ Between related clocks:
   for a whole period of the slower clock.
 - A transfer from clk_core to a divided clock changes only at a clk_core
   edge that is not also an edge of the divided clock. In zero-delay
-  simulation a divided clock rises after the clk_core registers have
-  changed, so a change at a common edge would be taken one cycle early.
-  clk_h and clk_q come from one divider and rise together in simulation as
-  in silicon, so a clk_h to clk_q transfer may change at a common edge. The
-  clk_q register then takes the old value, and static timing checks its
-  hold.
+  simulation the divided clock's rise and the clk_core registers' change
+  at a common edge have no set order, so such a change could be taken one
+  cycle early. clk_h and clk_q come from like gates on clk_core and rise
+  together in simulation as in silicon, so a clk_h to clk_q transfer may
+  change at a common edge. The clk_q register then takes the old value,
+  and static timing checks its hold.
 - A transfer from a slower clock to a faster one is taken once, in the
   faster clock's first cycle after the slower edge. A phase register in each
   fast domain, cleared by ``phase_clear``, marks those cycles.
 
 The modes are ``func`` (``test_mode`` = 0) and ``shift`` (``test_mode`` = 1,
-``scan_en`` = 1). In ``shift`` the dividers are bypassed and a test mux at
-each clock root (clk_h, clk_q, clk_link, clk_ahb) selects clk_core, so every
-chain shifts at 25 MHz on clk_core. While ``test_mode`` is 1, the three
+``scan_en`` = 1). In ``shift`` the divided clocks' gates are open and a
+test mux at the link and bus clock roots selects clk_core, so every chain
+shifts at 25 MHz on clk_core. While ``test_mode`` is 1, the three
 internal resets follow ``rst_core_n``, ``rst_link_n`` and ``rst_ahb_n``
 directly and bypass their synchronizers. The link and bus synchronizers'
 registers are on the chains; the core reset request's are clock root
@@ -378,8 +389,8 @@ Top
      - function
    * - ``drx_clock_gen``
      - clk_core
-     - SYNC retiming, dividers, test muxes, the one-bit clear towards
-       ``phase_clear``
+     - SYNC retiming, dividers and the divided clocks' gates and enables,
+       test muxes, the one-bit clear towards ``phase_clear``
    * - ``drx_reset_ctrl``
      - all
      - reset synchronizers, core reset sequencing
@@ -496,28 +507,37 @@ Clock plan
 Every clock of the core starts at the clk_core pin on the notch floor. All
 sinks of clk_core, clk_h and clk_q, including those inside the partitions,
 are balanced at one common latency L. Only the clock root's sixteen
-registers are kept ahead of the trees: the two dividers, the clock
+registers are kept ahead of the trees: the two divider registers, the clock
 generator's other registers (SYNC capture, the release copy ``release_n``,
 the restart count and ``clear``) and the core reset request (its
 synchronizer and stop age).
 
-- One buffer under the pin clocks the dividers and feeds the test muxes'
-  clock inputs, and two buffers beside it clock the other fourteen root
-  registers, seven each. The divided trees start at the test muxes'
-  outputs, a divider's clock-to-output and a mux later than the root.
+- One buffer under the pin clocks the divider registers and feeds the
+  clock generator's two gates and the test muxes' clock inputs, and two
+  buffers beside it clock the other fourteen root registers, seven each.
+  The top's divided trees start at the clock generator's gates, one gate
+  delay later than the root.
 - The tree builder makes one tree for each clock over the top's registers,
   SRAM clock pins and clock gates, and balances the gated branches against
   the free ones. A gate whose registers lie more than 200 um from their
   centre is copied for each cluster of at least 24 of them, so that the
   trees under the gates stay local. A leaf net whose registers arrive more
   than 0.6 ns before the latest of their clock then takes a delay cell.
-- Each partition clock pin has a buffer chain of its own from its clock's
-  root, a buffer every 300 um, down the pocket's side and along the channel
-  under the partitions.
-- Delay cells at the trees' roots and at the partition pins bring every
-  group to the latest group's mean arrival, which sets L. A partition's
-  registers count at its pin's arrival plus the insertion in its timing
-  view (1.26 to 1.37 ns at the slow corner).
+- Each partition has one clk_core feed from the root, a buffer every
+  300 um, down the pocket's side and along the channel under the
+  partitions, to its three gates, which stand in the channel under its
+  pins; each gate drives its pin through a ``sg13g2_buf_16`` beside it.
+  Only the gate and that buffer are not shared among a partition's three
+  clocks, so in flat timing its internal crossings see the same feed at
+  both ends (review case C1). The enables of the partitions' gates leave
+  the root through a ``sg13g2_buf_16`` each, apart from the root gates'
+  enables, and take there the hold delay of a clock about 4 ns later than
+  the root's.
+- Delay cells at the trees' roots and at the partition feeds bring every
+  group to the latest group's mean arrival, which sets L; a partition's
+  three pins move together. A partition's registers count at its pin's
+  arrival plus the insertion in its timing view (1.26 to 1.37 ns at the
+  slow corner).
 - Every path into the dividers starts at a root register, so the divider
   stop does not depend on L (review case C4). Two paths leave the root for
   the balanced trees, each into one register: the release into
@@ -526,11 +546,11 @@ synchronizer and stop age).
   clear into ``phase_clear``. Each takes a hold delay of about L on its way.
 - The root registers are plain flops, off the scan chains. A chain step
   between the root and the trees would need a hold delay of about L in both
-  modes, and in ``shift`` the dividers are bypassed.
-- In ``shift`` the test muxes put the root on every tree. Their clock inputs
-  take delay cells so that each tree's sinks arrive at L there as well, the
-  divided trees' without the dividers and the link and bus trees' from the
-  root instead of their own ports.
+  modes, and in ``shift`` the dividers are not used.
+- In ``shift`` the open gates and the test muxes put the root on every
+  tree. The test muxes' clock inputs take delay cells so that the link and
+  bus trees' sinks arrive at L there as well, from the root instead of
+  their own ports.
 
 The targets are 5.1 ns of insertion for clk_core and 5.6 ns for the divided
 clocks at the slow corner, 0.8 ns of skew within a domain, and 0.5 ns at
@@ -600,23 +620,28 @@ the PDK's fast SRAM views are characterized at -55 C, and the cell views at
 Known risks
 -----------
 
-We measure the two known risks of the plan on the routed layout of release 1.0
-(top_route_14 with rx_route_7), flat across both levels in the functional
-mode at each corner, with ``make known-risks``.
+We measure the two known risks of the plan on the routed layout of the main
+line (top_route_16 with rx_route_7), flat across both levels in the
+functional mode at each corner, on sign-off's extraction, with ``make
+known-risks``.
 
-- The divider delay appears as skew on the crossings between clk_core and
-  the divided clocks, because the dividers sit at the clock root and their
-  outputs are balanced to the common latency. The worst fast-to-slow hold
-  path is clk_h to clk_q inside a partition (``u_mixer/product_i`` to
-  ``u_mixer/mix_data``), +0.030 ns at fast with 0.167 ns of skew. The
-  worst slow-to-fast setup path is clk_q to clk_core (``u_cic/delay`` to
-  the scan input of ``core_reset_n``), +2.447 ns at slow with -0.177 ns
-  of skew.
+- The gate delay of the divided clocks appears as skew on the crossings
+  between clk_core and the divided clocks, since their gates stand at the
+  root and at each partition's pins and their outputs are balanced to the
+  common latency. The worst fast-to-slow hold path is clk_h to clk_q
+  inside a partition (``u_mixer/product_i`` to ``u_mixer/mix_data``),
+  +0.020 ns at fast with 0.174 ns of skew. The worst slow-to-fast setup
+  path is clk_q to clk_core (``u_cic/delay`` to the scan input of
+  ``core_reset_n``), +1.213 ns at slow with -0.649 ns of skew.
 - The bank swap and the partial-sum add around the notch each have one
   clk_h cycle. The swap from ``u_bank_writer/mtx_swap`` to the far
-  partition (3,634 um of top wire) has +8.320 ns of setup slack at slow,
-  and the partial sums into ``u_psum_add`` have +5.852 ns at worst
-  (u_rx0, 3,434 um). Hold on both is +0.511 ns or more at fast.
+  partition (3,756 um of top wire) has +3.203 ns of setup slack at slow,
+  and the partial sums into ``u_psum_add`` have +4.894 ns at worst
+  (u_rx0, 3,656 um). Hold on both is +0.743 ns or more at fast. On the
+  release build the swap had +8.320 ns at slow and hold of +0.511 ns at
+  fast, so the swap path now carries about 2 ns more delay at fast. Its
+  cause is not read yet; the tree stage's hold repair, which runs with
+  both corners loaded, is the first candidate.
 
 Every path, its clock arrivals and wire length are listed in the generated
 tables below.

@@ -144,9 +144,76 @@ repair stage, the top's setup margin (0.130 ns against 0.841 ns) read path by pa
 levels (the partition's RTL has changed, its layout has not), and the insertion of clk_core, which still
 misses (5.363 ns against 5.1).
 
-What was not run
-----------------
+What was not run on top_route_15
+--------------------------------
 
 - The top's decks, LVS, equivalence, the gate-level bench, power and IR drop on top_route_15, and the partition's
   full sign-off on the new RTL.
 - ``make scan-sim`` and ``make xcheck`` on top_route_15.
+
+top_route_16: the last repairs
+------------------------------
+
+top_route_16 is top_route_15 built again from the first routed repair stage (``make top-final``, eight threads),
+since only the routed repair scripts changed; the RTL, the partition (rx_route_7) and every stage up to the
+detailed route are top_route_15's. The changes, each at the cause that sign-off and flat timing showed:
+
+- **Fanout.** The routed repair splits a clock leaf over the slew limit by hanging a copy of its buffer on the
+  buffer's input net. Two leaves under one parent were split and the parent, ``wire22069``, drove 9 pins. A
+  split now keeps the input net within 8 pins.
+- **Clock slew.** A leaf that drove one of the tree builder's dummy loads (an inverter with its output open) was
+  never split, and one covariance register kept 151.19 ps. Dummy loads no longer stop a split. With the fanout
+  rule above, one covariance leaf (``clknet_leaf_65_clk_q_regs``) could not be split and read 221 ps at typical
+  on the first pass; its buffer stood 480 um from its eight registers. In the last repair stage such a leaf's
+  buffer now moves to the centre of its registers (496 um).
+- **ADC hold.** The top's timing on the partition's views read the slow hold from ``adc0_data[11]`` at
+  +0.186 ns where flat timing read -0.050 ns. The last repair stage now lowers the ADC inputs' minimum input
+  delay by a margin, for one hold repair at slow, and sets it back. At 0.2 ns it took that input only, and four
+  more missed flat; at 0.35 ns it put 31 hold buffers on the ADC inputs (31 endpoints, -0.164 ns against the
+  margin before the repair). The gap between the views and flat timing is 0.24 ns at slow on this input. Its
+  cause was not isolated; the partition's views are written from the typical extraction with a sharp 0.05 ns
+  clock edge at the pins, where sign-off scales capacitance at slow and the top drives each pin through a
+  ``sg13g2_buf_16``, and those are the first candidates.
+
+Figures on top_route_16 (own scripts: ``make targets``, eight threads for the build and three for the scripts),
+read like top_route_15's on the nominal extraction; ``runs/targets_extraction.rst`` gives both on sign-off's
+extraction, which the own scripts use from now on and on which clk_h and clk_q insertion miss as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_route_15
+     - top_route_16
+   * - sign-off electrical and clocks (``--only``)
+     - fail: fanout 9 against 8, clock slew 151.19 ps
+     - pass
+   * - flat hold, functional, slow: clk_core, clk_h, clk_q
+     - -0.050, +0.032, +0.098 ns
+     - +0.077, +0.009, +0.097 ns
+   * - flat hold, functional, fast: clk_core, clk_h, clk_q
+     - +0.056, +0.035, 0.000 ns
+     - +0.052, +0.037, +0.020 ns
+   * - flat hold, shift, slow and fast
+     - +0.032, 0.000 ns
+     - +0.009, -0.014 ns
+   * - top insertion, slow: clk_core, clk_h, clk_q (limits 5.1, 5.6, 5.6)
+     - 5.363, 5.562, 5.394 ns
+     - 5.365, 5.566, 5.418 ns
+   * - top skew clk_h, clk_q (limit 0.8)
+     - 0.531, 0.732 ns
+     - 0.523, 0.740 ns
+   * - crossing skew clk_core to clk_q (limit 0.5)
+     - 0.457 ns
+     - 0.464 ns
+   * - flat insertion clk_core, clk_h, clk_q; flat skew clk_q
+     - 5.671, 5.637, 5.668; 1.005 ns
+     - 5.673, 5.641, 5.674; 0.996 ns
+   * - hold buffers, own script
+     - 7.72%
+     - 7.81%
+
+The shift miss at fast is a top path, ``u_link_queue/read_gray[6]`` to the first stage of its synchronizer,
+which in shift is a clk_core step with 0.494 ns of skew; sign-off's shift hold at fast reads it as met. It is
+listed in ``signoff/pending``. The flat insertion and the flat clk_q skew count each partition's own tree, about
+1.3 ns, on top of the top's arrival at its pins.

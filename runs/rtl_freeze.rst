@@ -65,3 +65,16 @@ Changes after the freeze
        missing (``BENCH FAIL 26 errors`` on the RTL before the change). The DRX interface, Resets, asks that
        vectors produced during the flush be dropped and counted, and that queueing resume with the next whole
        vector; the bench now passes every offset.
+   * - the divided clocks leave the clock generator as clock gates on clk_core (``u_clk_h_gate``,
+       ``u_clk_q_gate``) in place of the test muxes after the dividers, with the enables ``en_h`` and ``en_q``
+       driven out through a ``sg13g2_buf_16`` each; the top drives each partition's three clock pins from
+       three like gates on one clk_core feed (``u_rx<k>_core_gate``, ``u_rx<k>_h_gate``, ``u_rx<k>_q_gate``);
+       the partition's assertions ``phase_on_slow_edge`` and ``frame_off_slow_edge`` read a clk_q toggle in
+       place of clk_q's level, and the second is off in the test mode (new ``test_mode`` input of
+       ``drx_adc_capture``, read by the assertion only)
+     - flat timing of the release build (top_route_14, ``make flat-timing``, review case C1): hold inside the
+       partitions -0.633 ns on clk_core and -0.867 ns on clk_h at slow, -0.342 and -0.382 ns at fast, -0.819
+       ns in shift at slow, on steps between a partition's clocks whose three pins each had a feed of its own.
+       With one feed and three gates (``runs/c1_local_gates.rst``) those misses clear at both corners in both
+       modes. A gated clock is high for one clk_core high phase, so the two assertions, which read clk_q's
+       level to find its edges, read a toggle instead; the partition's synthesized netlist is unchanged.
