@@ -357,8 +357,9 @@ foreach inst [$block getInsts] {
 puts "clock tree: $moved cells moved off blockages"
 
 # CLOCK ROOT
-# One buffer under the clk_core pin clocks the dividers and feeds the test muxes, ahead of the tree. Two buffers
-# beside it clock the other root registers, seven each by position, which keeps the root net at eight loads.
+# One buffer under the clk_core pin clocks the dividers and feeds the root's two gates and the test muxes, ahead of
+# the tree. Two buffers beside it clock the other root registers, seven each by position, which keeps the root net
+# at eight loads.
 set root_box [[$block findBTerm clk_core] getBBox]
 set root_x [ord::dbu_to_microns [$root_box xMin]]
 set root_y [expr {[ord::dbu_to_microns [$root_box yMin]] - 12}]
@@ -396,7 +397,7 @@ global_connect
 detailed_placement
 
 # PARTITION FEEDS
-# Each partition clock pin gets a buffer chain of its own from its clock's root: down the pocket's side past the
+# Each partition gets one clk_core feed from the root to its three clock gates: down the pocket's side past the
 # covariance SRAMs and along the channel under the partitions, a buffer every 300 um.
 proc path_points {points step} {
   set samples {}
