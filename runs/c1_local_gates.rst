@@ -217,3 +217,26 @@ The shift miss at fast is a top path, ``u_link_queue/read_gray[6]`` to the first
 which in shift is a clk_core step with 0.494 ns of skew; sign-off's shift hold at fast reads it as met. It is
 listed in ``signoff/pending``. The flat insertion and the flat clk_q skew count each partition's own tree, about
 1.3 ns, on top of the top's arrival at its pins.
+
+Sign-off of top_route_16
+------------------------
+
+- Partition: ``signoff run signoff/drx_rx.toml`` on rx_route_7 with the new RTL (commit 8d81e83, four jobs beside
+  the top's routed repair, 36 min): ``SIGNOFF PASS drx_rx: 30 passed``; setup +0.558 ns, hold +0.066 ns,
+  25.45 mW (25.25 mW on the release, the bench's activity with the gated clocks), IR drop 0.05%, DRC 0 markers,
+  LVS 11 of 11.
+- Top: ``signoff run signoff/drx_top.toml`` on top_route_16 (eight jobs, the kit's full deck): ``SIGNOFF PASS drx_top: 31 passed`` (2 h 17 min). Setup
+  +0.299 ns at slow on the enable of ``u_rx0_q_gate`` (recovery +0.278 ns), hold +0.030 ns (shift, fast), power
+  123.7 mW, IR drop 0.17% (VDD) and 0.11% (VSS), LVS 13 of 13, DRC 0 markers with the kit's 862 rules (2 h 18 min), equivalence and the gate-level bench pass. Its main figures were written to
+  ``runs/signoff.csv`` by a run of the figure checks with ``--record`` (``--only
+  design,bench,size,placement,routing,power,corners,parasitics,slack,constrained,exceptions,sdc,record``), beside
+  the full run.
+- ``make correlation``: flow against sign-off within 2% of the period on 30 of 30 rows.
+- ``make scan-sim``: 8 chains, 15,170 flops, zeros, ones and a random pattern; ``make xcheck`` passes.
+
+The setup margin of the top fell from +0.835 ns (release) to +0.299 ns. The worst path is the enable of a
+partition's clk_q gate from ``u_reset_ctrl/stop_age[2]`` at the clock root: the gate takes its clock about 4 ns
+after the root, so the enable carries a hold delay of about that much, sized at fast, which takes 2.3 times as long
+at slow (review case G3). Launching the enables closer to the gates' clock would return the margin; it was not tried.
+
+With these runs the gates are on the main line. ``make signoff`` on a clean checkout of it has not run.

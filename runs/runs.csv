@@ -138,3 +138,4 @@ release_top_route_14,drx_top,signoff,179dad1,39178,865850,76,0.835,,0.052,,0 mar
 release_top_route_13,drx_top,signoff,179dad1,39178,865812,75.5,0.841,,0.044,,0 markers,"signoff run --release on top_route_13 and rx_route_7 (built at 8c48d60), six and three jobs: SIGNOFF PASS at both levels, 31 and 30 passed"
 signoff_rx_route_7d,drx_rx,signoff,8d81e83,23976,452243,51.6,0.558,,0.066,,0 markers,"full run on the RTL with the divided clocks' gates (two partition assertions read a clk_q toggle), four jobs beside the top's routed repair, 36 min: SIGNOFF PASS, 30 passed; power 25.45 mW, IR drop 0.05%, LVS 11 of 11"
 top_route_16,drx_top,route,b0fa052,,892490,76,0.299,,0.030,0,0 router markers,"top_route_15 built again from its first routed repair stage with the routed repair's fixes (a split keeps its input net within 8 pins, dummy loads no longer stop a split, a leaf on a full net has its buffer moved to its registers, ADC hold at slow with 0.35 ns); signoff --only of the layout and timing checks: 12 of 12 pass; own scripts on sign-off's extraction: insertion 5.389, 5.715, 5.616 ns (misses), skew clk_q 0.794, crossing 0.335 ns; flat hold passes except one top shift path at fast (-0.013 ns); hold buffers 7.81%"
+signoff_top_route_16,drx_top,signoff,b0fa052,38981,892494,76,0.299,,0.030,,0 markers,"full run on top_route_16 with rx_route_7, eight jobs, 2 h 17 min with the kit's full deck: SIGNOFF PASS, 31 passed; recovery +0.278 ns, power 123.7 mW, IR drop 0.17%; figures recorded by a --record run of the figure checks beside it; own scripts on sign-off's extraction: make targets fails (insertion of clk_core, clk_h, clk_q; flat timing), scan-sim and xcheck pass"
