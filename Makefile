@@ -120,7 +120,7 @@ $(RX)/final.gds: $(RX)/final_gds.sum
 	  > $(RX)/gds.log 2>&1 || (tail $(RX)/gds.log; false)
 
 # Routed views, one corner a session as for the placed ones
-$(RX)/drx_rx_final_%.lib: $(RX)/final.odb flow/lib/views.tcl
+$(RX)/drx_rx_final_%.lib: $(RX)/final.odb flow/lib/views.tcl flow/lib/extract.tcl
 	cd $(RX) && LEVEL=drx_rx CORNERS=$* OUT_DIR=$(CURDIR)/$(RX) $(OPENROAD) -log views_$*.log $(FLOW_DIR)/lib/views.tcl
 
 $(RX)/drx_rx_final.lef: $(RX)/drx_rx_final_slow.lib
@@ -277,7 +277,7 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/klayout.lyt $(RX)/final.gds
 	  > $(TOP)/gds.log 2>&1 || (tail $(TOP)/gds.log; false)
 
 # Routed views of the top, one corner a session
-$(TOP)/drx_top_final_%.lib: $(TOP)/final.odb flow/lib/views.tcl
+$(TOP)/drx_top_final_%.lib: $(TOP)/final.odb flow/lib/views.tcl flow/lib/extract.tcl
 	cd $(TOP) && LEVEL=drx_top CORNERS=$* OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log views_$*.log $(FLOW_DIR)/lib/views.tcl
 
 $(TOP)/drx_top_final.lef: $(TOP)/drx_top_final_slow.lib

@@ -31,12 +31,16 @@ run build_rx make handoff-drx_rx
 run signoff_rx verdict signoff/drx_rx.toml --out build/signoff/drx_rx -j 4 &
 run build_top make handoff-drx_top
 wait
-run signoff_top verdict signoff/drx_top.toml --out build/signoff/drx_top -j $threads
+
+# The own scripts read the flow's databases and extraction, not sign-off's outputs, so they run beside the top's
+# sign-off, one after another on the cores that it leaves.
+run signoff_top verdict signoff/drx_top.toml --out build/signoff/drx_top -j $threads &
 
 # OWN SCRIPTS
 run targets make targets
 run scan_sim make scan-sim
 run xcheck make xcheck
+wait
 
 echo
 if [ ! -s $out/failed ]; then

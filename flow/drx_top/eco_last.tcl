@@ -132,11 +132,13 @@ puts "last repair: $lone lone clock pins buffered, $sized drivers sized up"
 
 # HOLD AT THE ADC INPUTS, SLOW
 # Flat timing, with the partitions' own netlists and extraction in place of their views, read slow hold from
-# adc0_data[11] into u_rx0's sample register at -0.050 ns on top_route_15 (TNS -0.136 ns), which the top's timing on
-# the views reads as met, at +0.186 ns: inside the partition the sample register's early clock arrival lies below
-# what the view gives. Repair only: the ADC inputs' minimum input delay is taken 0.35 ns below the constraint's for
-# one hold repair at slow, and set back after it. At 0.2 ns the repair took only that one input (top_route_16's
-# first pass), while four more missed flat by up to 0.01 ns.
+# adc0_data[11] into u_rx0's sample register at -0.050 ns on top_route_15, which the top's timing on the views read
+# as met, at +0.186 ns. Most of that gap was the views' extraction (nominal, without the kit's via resistances):
+# views written with sign-off's extraction read the ADC inputs' hold 0.22 to 0.27 ns longer, and top_route_16's
+# slow hold on them 0.133 ns against 0.117 ns flat (runs/views_extraction.rst). Repair only: the ADC inputs' minimum
+# input delay is taken 0.1 ns below the constraint's for one hold repair at slow, and set back after it. The
+# 0.1 ns covers the 0.016 ns left between the corrected views and flat timing, and gives the ADC paths about the
+# hold delay that top_route_16 signed off with (0.35 ns on views that read 0.22 to 0.27 ns short).
 set file [open $sdc_func]
 set sdc [read $file]
 close $file
@@ -144,7 +146,7 @@ if {![regexp {set_input_delay -clock clk_core -min ([0-9.]+) \[get_ports \{adc\*
   error "eco_last: no minimum input delay for the ADC inputs in $sdc_func"
 }
 set adc_ports [get_ports {adc*_data[*] adc*_frame}]
-set_input_delay -clock clk_core -min [expr {$adc_min - 0.35}] $adc_ports
+set_input_delay -clock clk_core -min [expr {$adc_min - 0.1}] $adc_ports
 repair_timing -hold -hold_margin 0.0
 set_input_delay -clock clk_core -min $adc_min $adc_ports
 report_corner_stage eco_last_adc_hold

@@ -10,13 +10,15 @@ set corner_views {
 }
 
 # Reads the views of the cells and of the macros named, at both corners unless CORNERS names one.
-# Blocks are hardened levels, read as their routed views under build/.
+# Blocks are hardened levels, read as their routed views under build/. The cells' Liberty is the one that sign-off
+# reads, in the flow's platform folder (revision 0.1.3); the kit's libs.ref holds revision 0.1.4, whose pin
+# capacitance ranges put hold up to 0.04 ns apart from sign-off's (runs/targets_liberty.rst).
 proc read_kit {macros {blocks {}}} {
   set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
   define_corners {*}$corners
   foreach corner $corners {
     lassign [dict get $::corner_views $corner] cells suffix
-    read_liberty -corner $corner $::kit/sg13g2_stdcell/lib/$cells.lib
+    read_liberty -corner $corner $::platform/lib/$cells.lib
     foreach macro $macros {
       read_liberty -corner $corner $::kit/sg13g2_sram/lib/$macro$suffix.lib
     }

@@ -1,7 +1,8 @@
 yosys -import
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells' Liberty that sign-off reads, as in flow/lib/kit.tcl
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
 proc dont_use_args {} {
