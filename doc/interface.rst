@@ -455,6 +455,17 @@ the write side stops queueing, the link side stops at a vector boundary,
 both pointers are cleared together, and queueing resumes with the next
 whole vector.
 
+The link side leaves the link reset at the second rising edge of
+``clk_link`` after ``rst_link_n`` rises, through a two-register
+synchronizer. The flush then needs seven more ``clk_link`` edges: two to
+see the write side's request, one to clear the read pointer, one to
+acknowledge, two to see the request withdrawn and one to drop the
+acknowledgement. The write side drops every vector until it has seen that
+last step, so no vector is queued before the ninth ``clk_link`` edge after
+``rst_link_n`` rises, even with the link clock stopped in between. With
+the edges far enough apart for the write side to answer in between (about
+100 ns), vectors are queued again from the ninth edge on.
+
 SYNC
 ----
 

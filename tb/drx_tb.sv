@@ -144,10 +144,18 @@ module drx_tb;
     end
   end
 
+  // A test may stop the link clock and hand out single edges. A stopped clock waits in whole periods,
+  // so its edges stay on the same grid.
+  int link_edges_left = -1;   // -1 while free-running
+
   initial begin
     #0.001;
     #(real'(random_below(1600)) / 100.0);
     forever begin
+      while (link_edges_left == 0)
+        #16.0;
+      if (link_edges_left > 0)
+        link_edges_left--;
       clk_link = 1'b1;
       #8.0;
       clk_link = 1'b0;
@@ -1490,6 +1498,7 @@ module drx_tb;
     logic [31:0] dropped;
     bit          error;
     int          k_before;
+    int          lost;
 
     load_case(case_name);
     bring_up(32'h1);
@@ -1539,6 +1548,55 @@ module drx_tb;
     gap_allowed = 1'b1;
     wait_vector(last_case_k);
     reg_expect(BANK_ERRORS, 32'h0, "BANK_ERRORS");
+
+    // flush length
+    // The flush closes at the ninth clk_link edge after the release, two of them in the reset
+    // synchronizer, so eight edges must leave the queue shut and nine must open it.
+    ready_mode = 0;
+    stop_link_after_reset(8, lost);
+    if (lost < 10)
+      fail($sformatf("queue took vectors after 8 clk_link edges from the link reset release (%0d lost)", lost));
+    stop_link_after_reset(9, lost);
+    if (lost >= 10)
+      fail($sformatf("queue still dropped vectors 9 clk_link edges after the link reset release (%0d lost)", lost));
+  endtask
+
+  // A link reset of the minimum length on an empty queue, then single clk_link edges 200 ns apart, then
+  // the link clock stopped for ten output samples. A flush still open through the stop loses all ten of
+  // them; one that has closed queues them, and they leave once the clock runs again.
+  task automatic stop_link_after_reset(input int edges, output int lost);
+    int missing_before;
+    int received_before;
+    int quiet = 0;
+
+    while (quiet < 32) begin
+      @(posedge clk_link);
+      quiet = link_valid ? 0 : quiet + 1;
+    end
+    missing_before = vectors_missing;
+    #1.0;
+    rst_link_n = 1'b0;
+    repeat (16)
+      @(posedge clk_link);
+    link_edges_left = 0;
+    #1.0;
+    rst_link_n = 1'b1;
+    gap_allowed = 1'b1;
+    #100.0;
+
+    repeat (edges) begin
+      link_edges_left = 1;
+      @(posedge clk_link);
+      #200.0;
+    end
+    #(10.0 * 256.0 * period_ns);
+
+    received_before = vectors_received;
+    link_edges_left = -1;
+    while (vectors_received == received_before)
+      @(posedge clk_link);
+    lost = vectors_missing - missing_before;
+    $display("link clock stopped %0d edges after the link reset release: %0d vectors lost", edges, lost);
   endtask
 
   // A write or read is cut by rst_ahb_n in each cycle of its handshake. A write leaves the old
