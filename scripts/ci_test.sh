@@ -34,13 +34,37 @@ signoff_step() {
   step "$name" run_signoff "$@"
 }
 
-# MODEL
-step model python3 tests/test_model.py
+# Each line of a step that ran in the background, written to its own file and counted at the end
+background() {
+  local name=$1
+  shift
+  ( step "$name" "$@" > build/ci/$name.result; echo "$failed" > build/ci/$name.failed ) &
+}
+
+collect() {
+  local name
+  for name in "$@"; do
+    cat build/ci/$name.result
+    if [ "$(cat build/ci/$name.failed)" = 0 ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+}
 
 # FUNCTION
+# The two levels' bench, mutant and coverage runs take most of the time, so they run side by side while the
+# steps below take the remaining cores.
+background rx_function run_signoff signoff/drx_rx.toml --only lock,design,bench,mutants,coverage \
+  --out build/ci/signoff_rx_function -j 6
+background top_function run_signoff signoff/drx_top.toml --only lock,design,bench,mutants,coverage \
+  --out build/ci/signoff_top_function -j 6
+
+# MODEL
+step model python3 tests/test_model.py
 step unit make unit
-signoff_step rx_function signoff/drx_rx.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_rx_function -j 8
-signoff_step top_function signoff/drx_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top_function -j 8
 
 # HAND-OFF LEF WRITER
 step handoff_check make handoff-check
@@ -51,8 +75,11 @@ step rx_place make ci-place
 step floorplan_check make ci-floorplan-check
 
 # EARLY CONSTRAINT CHECKS
-signoff_step rx_early signoff/drx_rx.toml --early build/drx_rx/3_place.odb --out build/ci/signoff_rx_early -j 4
-signoff_step top_early signoff/drx_top.toml --early build/drx_top/1_synth.v --out build/ci/signoff_top_early -j 4
+signoff_step rx_early signoff/drx_rx.toml --early build/drx_rx/3_place.odb --out build/ci/signoff_rx_early -j 2
+signoff_step top_early signoff/drx_top.toml --early build/drx_top/1_synth.v --out build/ci/signoff_top_early -j 2
+
+wait
+collect rx_function top_function
 
 echo
 [ $failed -eq 0 ] || echo "failed steps: ${failures[*]}"
