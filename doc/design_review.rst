@@ -254,8 +254,12 @@ the requirements, the plan and the specification.
        0.35 ns for the partition's own tree: every functional hold and
        every hold inside the partitions passes flat at both corners, and
        sign-off passes. The partition's layout is unchanged (rx_route_7).
-       One top path in shift misses flat at fast by 0.014 ns (listed in
-       ``signoff/pending``).
+       One top path in shift missed flat at fast by 0.013 ns, which was
+       the own scripts reading the kit's Liberty revision, not sign-off's
+       (``runs/targets_liberty.rst``). On top_route_17, built from a clean
+       checkout with the ADC margin at 0.1 ns on views with sign-off's
+       extraction (``runs/views_extraction.rst``), every hold passes flat
+       in both modes at both corners (worst +0.015 ns at fast).
      - flat timing of the routed top (``make flat-timing``,
        ``runs/top_abstract_vs_flat.rst``)
    * - C2
@@ -330,8 +334,10 @@ paths out of the root and the shift mode, and found no fault there.
      - At L = 5.4 to 5.7 ns the clk_core insertion misses 5.1 ns, and the
        divided clocks' 5.6 ns has no margin.
      - moderate
-     - Open, listed with its figures. L is set by the gated clk_q
-       branches (case C4's earlier text).
+     - Met on top_route_17, where L is about 4.5 ns (insertion 4.497,
+       5.281 and 4.982 ns). On top_route_16 it missed at all three
+       clocks. L is set by the gated clk_q branches (case C4's earlier
+       text).
      - own clock script
    * - K3
      - ``core_reset_n`` is a top clk_core register at L, so the mean over
@@ -373,11 +379,12 @@ those and the requirements and the plan. The cases and what covers them:
        clk_core insertion, which already missed 5.1 ns, stays missed, and
        the divided clocks' 5.6 ns has little margin.
      - serious
-     - Open, as K2: on top_route_16, on sign-off's extraction, clk_core
-       insertion is 5.389 ns, clk_h 5.715 ns and clk_q 5.616 ns, with the
-       partitions counted at their views, so all three miss. Flat, with
-       each partition's own tree, 5.756, 5.733 and 5.750 ns. Listed in
-       ``signoff/pending``.
+     - Met on top_route_17, built by ``make signoff`` from a clean
+       checkout with views on sign-off's extraction: clk_core insertion
+       4.497 ns, clk_h 5.281 ns and clk_q 4.982 ns at the top, and 4.590,
+       5.281 and 4.982 ns flat. top_route_16 had missed all three (5.389,
+       5.715 and 5.616 ns). The skew within clk_h and clk_q now misses
+       instead (``runs/main_line_build.rst``, ``signoff/pending``).
      - own clock script; ``make flat-timing``
    * - G2
      - The own skew figures leave out the clock root's registers, and now
@@ -406,7 +413,9 @@ those and the requirements and the plan. The cases and what covers them:
      - The clock plan table and the known risks still came from the
        layout with test muxes and one feed per pin.
      - moderate
-     - Fixed: both are generated from top_route_16 again.
+     - Fixed: both were generated from top_route_16 again. The known
+       risks are now generated from top_route_17; the clock plan table is
+       not yet.
      - ``make clock-plan``, ``make known-risks``
    * - G5
      - clk_h and clk_q are high 3 ns instead of 6 and 12, and the

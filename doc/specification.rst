@@ -621,27 +621,28 @@ Known risks
 -----------
 
 We measure the two known risks of the plan on the routed layout of the main
-line (top_route_16 with rx_route_7), flat across both levels in the
+line (top_route_17 with rx_route_8), flat across both levels in the
 functional mode at each corner, on sign-off's extraction, with ``make
 known-risks``.
 
 - The gate delay of the divided clocks appears as skew on the crossings
   between clk_core and the divided clocks, since their gates stand at the
   root and at each partition's pins and their outputs are balanced to the
-  common latency. The worst fast-to-slow hold path is clk_h to clk_q
-  inside a partition (``u_mixer/product_i`` to ``u_mixer/mix_data``),
-  +0.020 ns at fast with 0.174 ns of skew. The worst slow-to-fast setup
-  path is clk_q to clk_core (``u_cic/delay`` to the scan input of
-  ``core_reset_n``), +1.213 ns at slow with -0.649 ns of skew.
+  common latency. The worst fast-to-slow hold path is clk_h to clk_q at the
+  top (``u_psum_add/in_coil_data`` to the scan input of
+  ``u_bank_writer/mtx_wr_data``), +0.075 ns at fast with 0.371 ns of skew;
+  on a data pin it is inside a partition (``u_mixer/product_i`` to
+  ``u_mixer/mix_data``), +0.105 ns at fast. The worst slow-to-fast setup
+  path is clk_q to clk_h inside a partition (``u_nco/cosine`` to
+  ``u_mixer/product_i``), +2.542 ns at slow with -0.231 ns of skew.
 - The bank swap and the partial-sum add around the notch each have one
   clk_h cycle. The swap from ``u_bank_writer/mtx_swap`` to the far
-  partition (3,756 um of top wire) has +3.203 ns of setup slack at slow,
-  and the partial sums into ``u_psum_add`` have +4.894 ns at worst
-  (u_rx0, 3,656 um). Hold on both is +0.743 ns or more at fast. On the
-  release build the swap had +8.320 ns at slow and hold of +0.511 ns at
-  fast, so the swap path now carries about 2 ns more delay at fast. Its
-  cause is not read yet; the tree stage's hold repair, which runs with
-  both corners loaded, is the first candidate.
+  partitions (3,526 um of top wire) has +7.593 ns of setup slack at slow,
+  and the partial sums into ``u_psum_add`` have +5.628 ns at worst
+  (u_rx1, 1,879 um). Hold on both is +0.595 ns or more at fast. The swap
+  path is back near the release build's figures (+8.320 ns at slow, hold
+  +0.511 ns at fast); on top_route_16 it carried about 2 ns more delay at
+  fast, whose cause was not read.
 
 Every path, its clock arrivals and wire length are listed in the generated
 tables below.
