@@ -139,3 +139,7 @@ release_top_route_13,drx_top,signoff,179dad1,39178,865812,75.5,0.841,,0.044,,0 m
 signoff_rx_route_7d,drx_rx,signoff,8d81e83,23976,452243,51.6,0.558,,0.066,,0 markers,"full run on the RTL with the divided clocks' gates (two partition assertions read a clk_q toggle), four jobs beside the top's routed repair, 36 min: SIGNOFF PASS, 30 passed; power 25.45 mW, IR drop 0.05%, LVS 11 of 11"
 top_route_16,drx_top,route,b0fa052,,892490,76,0.299,,0.030,0,0 router markers,"top_route_15 built again from its first routed repair stage with the routed repair's fixes (a split keeps its input net within 8 pins, dummy loads no longer stop a split, a leaf on a full net has its buffer moved to its registers, ADC hold at slow with 0.35 ns); signoff --only of the layout and timing checks: 12 of 12 pass; own scripts on sign-off's extraction: insertion 5.389, 5.715, 5.616 ns (misses), skew clk_q 0.794, crossing 0.335 ns; flat hold passes except one top shift path at fast (-0.013 ns); hold buffers 7.81%"
 signoff_top_route_16,drx_top,signoff,b0fa052,38981,892494,76,0.299,,0.030,,0 markers,"full run on top_route_16 with rx_route_7, eight jobs, 2 h 17 min with the kit's full deck: SIGNOFF PASS, 31 passed; recovery +0.278 ns, power 123.7 mW, IR drop 0.17%; figures recorded by a --record run of the figure checks beside it; own scripts on sign-off's extraction: make targets fails (insertion of clk_core, clk_h, clk_q; flat timing), scan-sim and xcheck pass"
+rx_route_8,drx_rx,route,ee912bd,23976,448897,51.3,0.560,,0.077,0,0 router markers,"make signoff on a clean clone of ee912bd at eight threads, the partition from synthesis with the cells' Liberty that sign-off reads and views on sign-off's extraction; 18 min; own scripts: every partition target passes (insertion 1.615, 1.612, 1.616 ns; skew 0.162, 0.207, 0.257 ns; hold buffers 2.24%)"
+signoff_rx_route_8,drx_rx,signoff,ee912bd,23976,448897,51.3,0.560,,0.077,,0 markers,"full run within make signoff, four jobs beside the top's build, 1 h 14 min: SIGNOFF PASS, 29 passed (lock not applicable in the clone); record 18 of 18 within 2%; power 25.38 mW, IR drop 0.07%, LVS 11 of 11"
+top_route_17,drx_top,route,ee912bd,38976,,,0.757,,0.015,0,0 router markers,"make signoff on a clean clone of ee912bd, every stage in order at eight threads, 3 h 02 min; own scripts on sign-off's extraction: insertion 4.497, 5.281, 4.982 ns (pass), skew clk_h 1.035 and clk_q 0.939 ns (misses), crossing 0.246 ns, hold buffers 5.69%; flat timing: every setup and hold passes, flat skew clk_h 1.079 and clk_q 0.939 ns miss; flow against sign-off 30 of 30 within 0.001 ns"
+signoff_top_route_17,drx_top,signoff,ee912bd,38976,,,0.757,,0.015,,not read,"full run within make signoff, eight jobs from 02:20: clocks fails (clock slew 313.85 ps against 150 ps at the typical corner, two registers on one net), so SIGNOFF FAIL; every other check that had ended by 04:50 passes; DRC, IR drop, gate-level bench and macro views had not ended then"

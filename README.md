@@ -15,24 +15,29 @@ and clk_ahb asynchronous), two modes (functional and scan shift), 13 SRAMs.
 gave `SIGNOFF PASS drx_rx: 30 passed` and `SIGNOFF PASS drx_top: 31 passed` (`runs/release.rst`).
 
 **The main line since then** drives each partition's three clock pins from three like clock gates on one clk_core
-feed, with clk_h and clk_q made by gates at the root too (review case C1, `runs/c1_local_gates.rst`). Its top,
-top_route_16, is built on rx_route_7 (the partition's layout unchanged; its RTL changed in two assertions only).
-`signoff run` on that build gave `SIGNOFF PASS drx_rx: 30 passed` and `SIGNOFF PASS drx_top: 31 passed` (both
-modes, three corners, the kit's full deck). With it, flat hold inside the partitions passes at both corners in
-both modes, and the skew within clk_q and at the clk_core to clk_q crossing meet their targets. `make signoff` on
-a clean checkout of the main line has not run yet, so the main line is not a release. The own scripts now read
-sign-off's extraction (`runs/targets_extraction.rst`), on which the insertion of all three core clocks misses, and
-flat timing misses on insertion, clk_q skew and one top path in shift, each listed under "Open items" and in
-`signoff/pending`.
+feed, with clk_h and clk_q made by gates at the root too (review case C1, `runs/c1_local_gates.rst`), reads the
+cells' Liberty that sign-off reads (`runs/targets_liberty.rst`), and writes the routed views on sign-off's
+extraction (`runs/views_extraction.rst`). `make signoff` on a clean clone of commit **ee912bd** rebuilt both
+levels (rx_route_8 and top_route_17) and gave `SIGNOFF PASS drx_rx: 29 passed` (both modes, three corners, the
+kit's full deck; the lock check is not applicable in a clone without the locked copy beside it). **`drx_top` is not
+signed off on that build**: its `clocks` check fails on the clock slew at the typical corner, 313.85 ps against
+150 ps at two registers on one clock net that the last repair stage left unbuffered, so the run's verdict is
+SIGNOFF FAIL. Every other check of the top that had ended when this was written passes (design, size,
+structure, equivalence, antenna, grid, bench, placement, crossings, coverage, parasitics, electrical, slack,
+corners, power, exceptions, sdc, LVS, mutants, rtl); DRC, IR drop, the gate-level bench and the macro views were
+still running (`runs/main_line_build.rst`). `make scan-sim` and `make xcheck` pass on that build. `make targets`
+fails on the skew within clk_h and clk_q, at the top and flat; insertion, crossing skew and every flat setup and
+hold now pass. These misses stand under "Open items" and in `signoff/pending`, so the main line is not a release.
 
 ## Targets and results
 
-Each figure names its layout and the run that gave it. "main-line run" is `signoff run` at both levels on
-top_route_16 and rx_route_7 built from the main line's flow, and the own scripts (`make targets`, `make scan-sim`,
-`make xcheck`) on the same build, reading sign-off's extraction. Bench figures are those of the main-line run's
-sign-off; the coverage and mutant counts are those of sign-off at a921cfa, whose checks the main-line run passes
-again. CI repeats the bench, coverage and mutant checks on the RTL. All runs are listed in `runs/runs.csv`, with
-their records in `runs/`; the release's figures are in `runs/release.rst`.
+Each figure names its layout and the run that gave it. "main-line run" is `make signoff` on a clean clone of
+ee912bd: `signoff run` at both levels on rx_route_8 and top_route_17, which it built, and the own scripts (`make
+targets`, `make scan-sim`, `make xcheck`) on the same build, reading sign-off's extraction. Bench figures are
+those of the main-line run's sign-off. The top's coverage and mutant counts are those of the local CI run at
+90fa935, whose bench adds the link flush check that catches the link reset synchronizer's mutant; the
+main-line run's bench, at ee912bd, caught 29 of 30 (coverage 98.8% and 98.3%). All runs are listed in
+`runs/runs.csv`, with their records in `runs/`; the release's figures are in `runs/release.rst`.
 
 | target | specification | measured | layout, run |
 |---|---|---|---|
@@ -40,46 +45,46 @@ their records in `runs/`; the release's figures are in `runs/release.rst`.
 | tracker step | <= 4,096 clk_q cycles | 3,240 | RTL, main-line run (bench `+test=workload`) |
 | output rate | >= 651.0 kS/s | 651.04 | RTL, main-line run (bench `+test=workload`) |
 | lost vectors in the workload | 0 | 0 | RTL, main-line run (bench `+test=workload`) |
-| coverage, lines and branches | >= 90% | top 98.8% and 98.3%, partition 100% and 100% | RTL, sign-off at a921cfa; the main-line run's coverage check passes |
-| mutants caught, top / partition | 85% of 30, 70% of 20 control | 29 and 18 / 28 and 17 | RTL, sign-off at a921cfa; the main-line run's mutants check passes |
+| coverage, lines and branches | >= 90% | top 98.9% and 98.5%, partition 100% and 100% | RTL, CI at 90fa935 (top), main-line run (partition) |
+| mutants caught, top / partition | 85% of 30, 70% of 20 control | 30 and 18 / 28 and 17 | RTL, CI at 90fa935 (top), main-line run (partition) |
 | partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,976 | main-line run |
-| top cells, synthesis | about 14,500 (ceiling 43,500) | 38,981 | main-line run |
-| partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 452,243 um2, macros 145,755 um2 | rx_route_7 |
-| partition utilization | 52% | 51.6% | rx_route_7, own script |
-| partition setup, slow corner | >= 0 | +0.558 ns | rx_route_7, main-line run |
-| partition hold, fast corner | >= 0 | +0.066 ns | rx_route_7, main-line run |
-| partition insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.628, 1.596, 1.684 ns | rx_route_7, own clock script |
-| partition skew within a domain | <= 0.8 ns | 0.157, 0.203, 0.273 ns | rx_route_7, own clock script |
-| partition skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.147 ns | rx_route_7, own clock script |
-| partition hold buffers | < 10% of cell area | 2.85% | rx_route_7, own script |
-| partition static IR drop | <= 1.5% | 0.05% | rx_route_7, main-line run |
-| partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_7, main-line run |
-| partition power | | 25.45 mW | rx_route_7, main-line run |
-| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_16 |
-| top setup, slow corner | >= 0 | +0.299 ns, the enable of a partition's clk_q gate (recovery +0.278 ns; both modes, all corners pass) | top_route_16, main-line run |
-| top hold | >= 0 | +0.030 ns (both modes, all corners pass) | top_route_16, main-line run |
-| top slew, capacitance, fanout, clock slew | within the limits | pass | top_route_16, main-line run |
-| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | **5.389, 5.715, 5.616 ns** | top_route_16, own clock script |
-| top skew within a domain | <= 0.8 ns | clk_h 0.540 ns, clk_q 0.794 ns, others under 0.1 ns; the clock root's 16 registers listed apart | top_route_16, own clock script |
-| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.335 ns (a scan step from `core_reset_n`); the root's `clear` listed apart | top_route_16, own clock script |
-| flat timing across both levels | setup and hold met, clock targets met | hold met but **-0.013 ns in shift at fast** on one top path; **flat insertion 5.756, 5.733, 5.750 ns and clk_q skew 0.927 ns**; setup met | top_route_16, `make flat-timing` |
-| top hold buffers | < 10% of cell area | 7.81% | top_route_16, own script |
-| top channels | <= 30 um | 20.64 um | top_route_16, own script |
-| top router markers and antennas | 0 | 0 and 0 | top_route_16, router and main-line run |
-| top crossings | every crossing listed and judged | pass | top_route_16, main-line run |
-| scan shift through every chain | pass | 8 chains, 15,170 flops, zeros, ones and a random pattern | top_route_16 and rx_route_7, `make scan-sim` |
+| top cells, synthesis | about 14,500 (ceiling 43,500) | 38,976 | main-line run |
+| partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 448,897 um2, macros 145,755 um2 | rx_route_8 |
+| partition utilization | 52% | 51.3% | rx_route_8, own script |
+| partition setup, slow corner | >= 0 | +0.560 ns | rx_route_8, main-line run |
+| partition hold, fast corner | >= 0 | +0.077 ns | rx_route_8, main-line run |
+| partition insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.615, 1.612, 1.616 ns | rx_route_8, own clock script |
+| partition skew within a domain | <= 0.8 ns | 0.162, 0.207, 0.257 ns | rx_route_8, own clock script |
+| partition skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.130 ns | rx_route_8, own clock script |
+| partition hold buffers | < 10% of cell area | 2.24% | rx_route_8, own script |
+| partition static IR drop | <= 1.5% | 0.07% | rx_route_8, main-line run |
+| partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_8, main-line run |
+| partition power | | 25.38 mW | rx_route_8, main-line run |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_17 |
+| top setup, slow corner | >= 0 | +0.757 ns (clk_core; clk_h +1.480, clk_q +1.026 ns), both modes and all corners pass | top_route_17, main-line run |
+| top hold | >= 0 | +0.015 ns (clk_h at fast), both modes and all corners pass | top_route_17, main-line run |
+| top slew, capacitance, fanout, clock slew | within the limits | slew, capacitance and fanout pass; **clock slew misses at the typical corner: 313.85 ps against 150 ps at two registers** | top_route_17, main-line run |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 4.497, 5.281, 4.982 ns | top_route_17, own clock script |
+| top skew within a domain | <= 0.8 ns | **clk_h 1.035 ns, clk_q 0.939 ns**, clk_link 0.091, clk_ahb 0.098 ns; the clock root's 16 registers listed apart | top_route_17, own clock script |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.246 ns; the root's `clear` listed apart | top_route_17, own clock script |
+| flat timing across both levels | setup and hold met, clock targets met | setup and hold met in both modes at both corners (worst hold +0.015 ns); flat insertion 4.590, 5.281, 4.982 ns; **flat skew clk_h 1.079 ns, clk_q 0.939 ns** | top_route_17, `make flat-timing` |
+| top hold buffers | < 10% of cell area | 5.69% | top_route_17, own script |
+| top channels | <= 30 um | 20.64 um | top_route_17, own script |
+| top router markers and antennas | 0 | 0 and 0 | top_route_17, router and main-line run |
+| top crossings | every crossing listed and judged | pass | top_route_17, main-line run |
+| scan shift through every chain | pass | 8 chains, 15,170 flops, zeros, ones and a random pattern | top_route_17 and rx_route_8, `make scan-sim` |
 | no unknown control output after reset, four-state | pass | pass | RTL, `make xcheck` |
-| flow against sign-off, per clock, check and corner | within 2% of the period | 30 of 30 | top_route_16, `make correlation` |
-| top equivalence, gate-level bench | pass | pass | top_route_16, main-line run |
-| top static IR drop | <= 1.5% | 0.17% worst (VDD; VSS 0.11%) | top_route_16, main-line run |
-| top LVS | clean | 13 of 13, the partition judged by its own run | top_route_16, main-line run |
-| top DRC | clean | 0 markers outside the partitions and SRAMs, the kit's full deck (density not checked) | top_route_16, main-line run |
-| top power | | 123.7 mW, each partition counted at its own run's 25.45 mW | top_route_16, main-line run |
+| flow against sign-off, per clock, check and corner | within 2% of the period | 30 of 30, the largest difference 0.001 ns (top_route_16, on the kit's Liberty revision: up to 0.127 ns) | top_route_17, `make correlation` |
+| top equivalence, gate-level bench | pass | equivalence passes (6 of 6); the gate-level bench was still running | top_route_17, main-line run |
+| top static IR drop | <= 1.5% | still running | top_route_17, main-line run |
+| top LVS | clean | 13 of 13, the partition judged by its own run | top_route_17, main-line run |
+| top DRC | clean | still running | top_route_17, main-line run |
+| top power | | the power check passes; its figure was not read yet | top_route_17, main-line run |
 
-The misses are in bold. `doc/clock_pairs.rst` gives, from flat timing of top_route_16, the worst setup and
-hold slack and skew of every clock pair in both modes at both corners. Setup is met on every pair (worst +0.422 ns, clk_core to clk_q at slow, into
-the clk_q register `phase_clear`). Hold is met on every pair in the functional mode (worst +0.020 ns, clk_h to
-clk_q at fast, inside a partition) and misses in shift at fast by 0.013 ns on one top path.
+The misses are in bold. `doc/clock_pairs.rst` gives, from flat timing of top_route_17, the worst setup and hold
+slack and skew of every clock pair in both modes at both corners. Setup is met on every pair (worst +1.026 ns,
+clk_core to clk_q at slow, into the clk_q register `phase_clear`). Hold is met on every pair in both modes
+(worst +0.015 ns at fast, clk_q to clk_h into the scan input of a `u_psum_add` snapshot register).
 
 ## Using it
 
@@ -124,40 +129,43 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-Every miss of an own target stands in `signoff/pending` with its figure on top_route_16 (records of the closure in
-`runs/top_closure_6.rst` and the records before it, then `runs/c1_local_gates.rst` and
-`runs/targets_extraction.rst`). Sign-off has no open item at either level.
+Every miss of an own target stands in `signoff/pending` with its figure on top_route_17 (`runs/main_line_build.rst`,
+with the records of the closure before it from `runs/top_closure.rst` to `runs/c1_local_gates.rst`).
+Sign-off's open item is the top's clock slew at the typical corner (`drx_top:clocks` in `signoff/pending`).
 
-- `make signoff` on a clean checkout of the main line has not run; the figures above come from a build whose top
-  was restarted at its first routed repair stage from top_route_15 (`runs/c1_local_gates.rst`).
-- Clocks. On sign-off's extraction the insertion misses at all three core clocks: clk_core 5.389 ns against
-  5.1, clk_h 5.715 and clk_q 5.616 ns against 5.6. The trees balance at a common latency of about 5.4 ns, which
-  the top's clk_q registers set where the tree builder meets the gated branches of the tracker and the
-  covariance; the partitions' divided clocks add their gate and pin buffer. Three tree-stage attempts did not
-  lower the common latency (`runs/top_closure_4.rst`). The clk_q skew (0.794 ns) keeps 6 ps of its limit.
-- Flat timing (`make flat-timing`). Every functional hold and every hold inside the partitions passes at both
-  corners (review case C1). One top path in shift misses hold at fast by 0.013 ns
-  (`u_link_queue/read_gray[6]` to its synchronizer's first stage), which sign-off reads at +0.087 ns; the gap
-  between the two on a path with no partition in it is not explained yet. Flat insertion (5.756, 5.733, 5.750 ns)
-  and flat clk_q skew (0.927 ns) miss, since each partition's own tree adds about 1.3 ns to its pins' arrival.
-- The partition's views read the slow hold at the ADC inputs 0.24 ns better than flat timing does. The last
-  repair stage takes 0.35 ns of margin there; the cause is not isolated (the views come from the typical
-  extraction with a sharp clock edge at the pins; `runs/c1_local_gates.rst`).
+- Sign-off of the top. On top_route_17 the clock slew at the typical corner misses at two registers on one
+  clock net (313.85 ps against 150 ps), which the last repair stage left unbuffered since every buffer on its
+  driver's net already drives 8 pins (`runs/main_line_build.rst`). The fix is a new buffer for such a leaf in
+  that stage, then the top's rebuild and full sign-off.
+- Clocks. The skew within clk_h (1.035 ns) and clk_q (0.939 ns) misses 0.8 ns at the top, and flat (1.079 and
+  0.939 ns). Each spread lies inside one unit: u_psum_add's snapshot registers sit behind three leaf trim delay
+  cells 1.0 ns after its input registers, and part of u_bank_writer's matrix write registers hang off the
+  partitions' clk_q branch 0.9 ns before the rest. The tree stage's leaf trim, which works on placement
+  estimates, has not been read against the routed figures yet. On top_route_16, built with the kit's Liberty
+  revision and views on a nominal extraction, the skews met (0.540 and 0.794 ns) while the insertion missed at
+  all three core clocks (5.389, 5.715, 5.616 ns); on top_route_17 the trees balance about 0.9 ns lower and the
+  insertion passes (4.497, 5.281, 4.982 ns).
 - The partition's constraints give clk_h and clk_q a 50% duty where the gated clocks are high 3 ns (review case
   G7): setup and hold are unchanged, since the design uses rising edges only, and the partition's pulse width
-  checks see the longer phase. The setup margin of the top (+0.299 ns at slow) lies on the enables of the
-  partitions' gates, which carry a hold delay of about the common latency (review case G3).
+  checks see the longer phase.
 - The clock root's two paths into the balanced trees (`clear` into `phase_clear`, the release into
   `core_reset_n`) and the enables of the divided clocks' gates carry a skew of about the common latency by
   design. The own clock script lists them apart, as the plan does for the clock generator's registers (review
   cases K1 and G2, a reading of the targets that stays open).
-- Three top mutants survive, each with its reason: the link reset synchronizer's first stage (its only
-  effect is a release one clk_link edge earlier, which no specified behaviour fixes), the tracker start held at
-  0 and the bank writer's swap pulse reset (both redundant with other logic, so no port can tell them apart).
-- Both levels are above their planned cell counts (23,976 against 18,000 and 38,981 against 14,500), inside
-  the ceiling of 1.5 times the locked size.
-- The top's tree stage does not repeat exactly at its pinned eight threads: from the same inputs, the release
-  build wrote a database other than top_route_13's. Both passed sign-off.
+- Two top mutants survive, and both are equivalent to the design under every input sequence that the
+  specification allows. Holding the tracker's `start` at 0 in the logic of its pair counter removes a clear of
+  a counter that is already 0 whenever the tracker is outside its product state. Leaving the bank writer's swap
+  pulse out of the reset changes only a register that the first clk_q edge after a reset reloads, before any
+  clk_h edge can read it, since the core reset stops and restarts clk_h and clk_q together. A difference needs
+  a core reset shorter than a clk_core cycle made through test_mode in functional operation, which the
+  specification excludes.
+- Both levels are above their planned cell counts (23,976 against 18,000 and 38,976 against 14,500),
+  inside the ceiling of 1.5 times the locked size.
+- `make clock-plan` was not run on top_route_17, so `doc/clock_plan_table.rst` stays that of top_route_16.
+  `make correlation`, `make integration-tables` and `make clock-pairs` were run on it.
+- The top's tree stage did not repeat exactly at its pinned eight threads on an earlier machine: from the same
+  inputs, the release build wrote a database other than top_route_13's. Both passed sign-off. top_route_17 has
+  not been built twice.
 
 ## Release 1.0
 
@@ -176,7 +184,7 @@ on a machine with the tools above; the run takes about 5 h 10 min on 15 cores an
   both modes, the top reading only the partition's views;
 - `doc/integration.rst` (pin map, clocks and insertion, SYNC, resets, modes and chains, supplies and IR
   drop, keep-outs, estimates, open items), `doc/clock_pairs.rst`, and the known risks measured in the
-  specification, all from top_route_14 and rx_route_7 at 179dad1 (on the main line they come from top_route_16);
+  specification, all from top_route_14 and rx_route_7 at 179dad1 (on the main line they come from top_route_17, the clock plan table from top_route_16);
 - the records of the closure in `runs/` with `runs/runs.csv`, and `runs/release.rst` with the release runs.
 
 Verdicts: `drx_rx` SIGNOFF PASS (30 passed, and under `--release`); `drx_top` SIGNOFF PASS (31 passed,
