@@ -222,7 +222,8 @@ $(TOP)/route.odb: $(TOP)/route.sum
 top-eco: $(TOP)/eco_last.odb
 
 $(TOP)/eco.sum: $(TOP)/route.odb constraints/drx_top_func.sdc constraints/drx_top_shift.sdc flow/drx_top/setup.tcl \
-  flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_electrical.tcl flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
+  flow/lib/eco.tcl flow/drx_top/skew_trim.tcl flow/lib/eco_route.tcl flow/lib/eco_electrical.tcl flow/lib/extract.tcl \
+  flow/lib/clock_report.tcl $(RX)/drx_rx_final_slow.lib $(PR_TCL) FORCE
 	$(call digest)
 
 # One corner a session: design and setup at slow, then hold at fast, since the timer mixes two loaded corners in

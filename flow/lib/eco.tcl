@@ -57,6 +57,11 @@ if {$design eq "drx_top"} {
     lappend moved_clock $net $upper
     puts "SYNC capture: clock taken from [$upper getName], ahead of [[$driver getInst] getName]"
   }
+
+  # Skew within the divided clocks on the routed tree, ahead of the repairs, which then see the new arrivals
+  # (flow/drx_top/skew_trim.tcl).
+  source $::env(FLOW_DIR)/drx_top/skew_trim.tcl
+  set moved_clock [concat $moved_clock [skew_trim]]
 }
 
 # CLOCK LEAVES AND LONG WIRES

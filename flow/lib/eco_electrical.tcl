@@ -120,7 +120,10 @@ proc eco_clock_leaves {limit} {
     lassign [[$driver getInst] getLocation] dx dy
     if {[llength $buffers]} {
       # A register on a trunk net: it takes the output of the nearest buffer on the same net. Registers near the
-      # driver, such as the dividers at the clock root, stay.
+      # driver, such as the dividers at the clock root, stay. Where every buffer on the net drives 8 pins, the
+      # registers left take a new buffer of their own on the net, at their centre: on top_route_17 two registers
+      # left on such a net (net21141) read 313.85 ps of clock slew at typical against 150.
+      set left {}
       foreach sink $sinks {
         lassign [[$sink getInst] getLocation] sx sy
         if {abs($sx - $dx) + abs($sy - $dy) <= 300 * $dbu} continue
@@ -133,7 +136,7 @@ proc eco_clock_leaves {limit} {
           if {$best eq "" || $distance < $best_distance} { set best $buffer; set best_distance $distance }
         }
         if {$best eq ""} {
-          puts "clock leaf $name: [[$sink getInst] getName] left as it is, every buffer on the net drives 8 pins"
+          lappend left $sink
           continue
         }
         set target [[$best findITerm X] getNet]
@@ -142,6 +145,26 @@ proc eco_clock_leaves {limit} {
         lappend moved [$net getName] [$target getName]
         puts [format "clock leaf %s: %s to %s, %.0f um from the register" $name [[$sink getInst] getName] \
           [$target getName] [expr {double($best_distance) / $dbu}]]
+      }
+      if {[llength $left]} {
+        set serial 0
+        while {[$block findInst eco_clock_tap_$serial] ne "NULL"} { incr serial }
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_clock_tap_$serial]
+        set tap_net [odb::dbNet_create $block eco_clock_tap_net_$serial]
+        $tap_net setSigType CLOCK
+        [$tap findITerm A] connect $net
+        [$tap findITerm X] connect $tap_net
+        set cx 0; set cy 0
+        foreach sink $left {
+          lassign [[$sink getInst] getLocation] sx sy
+          incr cx $sx; incr cy $sy
+          $sink disconnect
+          $sink connect $tap_net
+        }
+        $tap setLocation [expr {$cx / [llength $left]}] [expr {$cy / [llength $left]}]
+        $tap setPlacementStatus PLACED
+        lappend moved [$net getName]
+        puts "clock leaf $name: [lmap sink $left {[$sink getInst] getName}] to a new buffer eco_clock_tap_$serial on the net, every buffer on it driving 8 pins"
       }
       continue
     }
@@ -163,8 +186,11 @@ proc eco_clock_leaves {limit} {
       puts "clock leaf $name: its input net [$input getName] drives [eco_net_loads $input] pins, left as it is"
       continue
     }
-    set copy [odb::dbInst_create $block [$leaf_driver getMaster] eco_clock_split_$split]
-    set copy_net [odb::dbNet_create $block eco_clock_split_net_$split]
+    # Names stay free of an earlier stage's copies.
+    set serial $split
+    while {[$block findInst eco_clock_split_$serial] ne "NULL"} { incr serial }
+    set copy [odb::dbInst_create $block [$leaf_driver getMaster] eco_clock_split_$serial]
+    set copy_net [odb::dbNet_create $block eco_clock_split_net_$serial]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect $input
     [$copy findITerm X] connect $copy_net
@@ -179,7 +205,7 @@ proc eco_clock_leaves {limit} {
     $copy setPlacementStatus PLACED
     lappend moved [$net getName] [$input getName]
     puts [format "clock leaf %s: %d of %d sinks to eco_clock_split_%d (%s, beside %s)" $name [llength $far] \
-      [llength $loads] $split [[$leaf_driver getMaster] getName] [$leaf_driver getName]]
+      [llength $loads] $serial [[$leaf_driver getMaster] getName] [$leaf_driver getName]]
     incr split
   }
   puts "clock leaves: [dict size $nets] nets over [format %.3f $limit] ns, $split split"
