@@ -523,6 +523,14 @@ synchronizer and stop age).
   centre is copied for each cluster of at least 24 of them, so that the
   trees under the gates stay local. A leaf net whose registers arrive more
   than 0.6 ns before the latest of their clock then takes a delay cell.
+- That trim works on placement estimates, so the first repair on the routed
+  top trims clk_h and clk_q again, timed at the slow corner with the
+  sign-off extraction. Each clock's sinks are brought into a window of
+  0.7 ns that also holds the partitions' registers (each pin's arrival plus
+  its view's shortest and longest insertion). Trim cells above late sinks
+  step down to smaller delay cells, the tree builder's root delay buffers
+  above late untrimmed sinks are removed, and leaves whose sinks arrive
+  before the window take a delay cell at their input.
 - Each partition has one clk_core feed from the root, a buffer every
   300 um, down the pocket's side and along the channel under the
   partitions, to its three gates, which stand in the channel under its
