@@ -219,7 +219,7 @@ $(TOP)/route.odb: $(TOP)/route.sum
 
 # The top's last slew, capacitance and timing misses are repaired on the routed database, timed with the
 # sign-off extraction, in both modes.
-top-eco: $(TOP)/eco_last.odb
+top-eco: $(TOP)/eco_drc.odb
 
 $(TOP)/eco.sum: $(TOP)/route.odb constraints/drx_top_func.sdc constraints/drx_top_shift.sdc flow/drx_top/setup.tcl \
   flow/lib/eco.tcl flow/drx_top/skew_trim.tcl flow/lib/eco_route.tcl flow/lib/eco_electrical.tcl flow/lib/extract.tcl \
@@ -254,12 +254,20 @@ $(TOP)/eco_last.sum: $(TOP)/eco_shift.odb constraints/drx_top_func.sdc flow/drx_
 $(TOP)/eco_last.odb: $(TOP)/eco_last.sum
 	cd $(TOP) && LEVEL=drx_top CORNERS=slow OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_last.log $(FLOW_DIR)/drx_top/eco_last.tcl
 
-$(TOP)/final.sum: $(TOP)/eco_last.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/finish.tcl \
+# The router's own checker over the whole die, as sign-off's routing check runs it, and a new route of the nets
+# that a marker names: the last stage's detailed route reported no violation where sign-off found one (top_route_18).
+$(TOP)/eco_drc.sum: $(TOP)/eco_last.odb flow/drx_top/setup.tcl flow/lib/eco_drc.tcl $(PR_TCL) FORCE
+	$(call digest)
+
+$(TOP)/eco_drc.odb: $(TOP)/eco_drc.sum
+	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_drc.log $(FLOW_DIR)/lib/eco_drc.tcl
+
+$(TOP)/final.sum: $(TOP)/eco_drc.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/finish.tcl \
   flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 $(TOP)/final.odb: $(TOP)/final.sum
-	cd $(TOP) && LEVEL=drx_top ROUTED=eco_last OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log final.log $(FLOW_DIR)/lib/finish.tcl
+	cd $(TOP) && LEVEL=drx_top ROUTED=eco_drc OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log final.log $(FLOW_DIR)/lib/finish.tcl
 
 TOP_SRAMS := $(RX_SRAMS) RM_IHPSG13_2P_512x32_c2_bm_bist
 
