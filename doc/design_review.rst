@@ -259,7 +259,9 @@ the requirements, the plan and the specification.
        (``runs/targets_liberty.rst``). On top_route_17, built from a clean
        checkout with the ADC margin at 0.1 ns on views with sign-off's
        extraction (``runs/views_extraction.rst``), every hold passes flat
-       in both modes at both corners (worst +0.015 ns at fast).
+       in both modes at both corners (worst +0.015 ns at fast); on
+       top_route_18, with the skew trimmed on the routed top, +0.022 ns
+       (``runs/top_skew_trim.rst``).
      - flat timing of the routed top (``make flat-timing``,
        ``runs/top_abstract_vs_flat.rst``)
    * - C2
@@ -335,8 +337,8 @@ paths out of the root and the shift mode, and found no fault there.
        divided clocks' 5.6 ns has no margin.
      - moderate
      - Met on top_route_17, where L is about 4.5 ns (insertion 4.497,
-       5.281 and 4.982 ns). On top_route_16 it missed at all three
-       clocks. L is set by the gated clk_q branches (case C4's earlier
+       5.281 and 4.982 ns), and on top_route_18 (4.497, 4.775 and
+       4.765 ns). On top_route_16 it missed at all three clocks. L is set by the gated clk_q branches (case C4's earlier
        text).
      - own clock script
    * - K3
@@ -383,8 +385,11 @@ those and the requirements and the plan. The cases and what covers them:
        checkout with views on sign-off's extraction: clk_core insertion
        4.497 ns, clk_h 5.281 ns and clk_q 4.982 ns at the top, and 4.590,
        5.281 and 4.982 ns flat. top_route_16 had missed all three (5.389,
-       5.715 and 5.616 ns). The skew within clk_h and clk_q now misses
-       instead (``runs/main_line_build.rst``, ``signoff/pending``).
+       5.715 and 5.616 ns). The skew within clk_h and clk_q then missed
+       instead (1.035 and 0.939 ns, ``runs/main_line_build.rst``); with
+       the skew trimmed on the routed top, top_route_18 meets both (0.552
+       and 0.599 ns, flat 0.575 and 0.687 ns) and the insertion (4.497,
+       4.775 and 4.765 ns; ``runs/top_skew_trim.rst``).
      - own clock script; ``make flat-timing``
    * - G2
      - The own skew figures leave out the clock root's registers, and now
@@ -413,9 +418,8 @@ those and the requirements and the plan. The cases and what covers them:
      - The clock plan table and the known risks still came from the
        layout with test muxes and one feed per pin.
      - moderate
-     - Fixed: both were generated from top_route_16 again. The known
-       risks are now generated from top_route_17; the clock plan table is
-       not yet.
+     - Fixed: both were generated from top_route_16 again, and are now
+       generated from top_route_18.
      - ``make clock-plan``, ``make known-risks``
    * - G5
      - clk_h and clk_q are high 3 ns instead of 6 and 12, and the

@@ -629,26 +629,27 @@ Known risks
 -----------
 
 We measure the two known risks of the plan on the routed layout of the main
-line (top_route_17 with rx_route_8), flat across both levels in the
+line (top_route_18 with rx_route_8), flat across both levels in the
 functional mode at each corner, on sign-off's extraction, with ``make
 known-risks``.
 
 - The gate delay of the divided clocks appears as skew on the crossings
   between clk_core and the divided clocks, since their gates stand at the
   root and at each partition's pins and their outputs are balanced to the
-  common latency. The worst fast-to-slow hold path is clk_h to clk_q at the
-  top (``u_psum_add/in_coil_data`` to the scan input of
-  ``u_bank_writer/mtx_wr_data``), +0.075 ns at fast with 0.371 ns of skew;
-  on a data pin it is inside a partition (``u_mixer/product_i`` to
-  ``u_mixer/mix_data``), +0.105 ns at fast. The worst slow-to-fast setup
+  common latency. The worst fast-to-slow hold path is clk_h to clk_q
+  inside a partition (``u_mixer/product_i`` to the scan input of
+  ``u_mixer/mix_data``), +0.089 ns at fast with 0.104 ns of skew, and on
+  a data pin +0.106 ns at fast; at slow the worst is at the top, inside
+  ``u_bank_writer`` (``bank_seen`` to the scan input of ``target_bank``),
+  +0.285 ns with 0.300 ns of skew. The worst slow-to-fast setup
   path is clk_q to clk_h inside a partition (``u_nco/cosine`` to
-  ``u_mixer/product_i``), +2.542 ns at slow with -0.231 ns of skew.
+  ``u_mixer/product_i``), +2.544 ns at slow with -0.229 ns of skew.
 - The bank swap and the partial-sum add around the notch each have one
   clk_h cycle. The swap from ``u_bank_writer/mtx_swap`` to the far
-  partitions (3,526 um of top wire) has +7.593 ns of setup slack at slow,
-  and the partial sums into ``u_psum_add`` have +5.628 ns at worst
-  (u_rx1, 1,879 um). Hold on both is +0.595 ns or more at fast. The swap
-  path is back near the release build's figures (+8.320 ns at slow, hold
+  partitions (3,523 um of top wire) has +7.612 ns of setup slack at slow,
+  and the partial sums into ``u_psum_add`` have +5.557 ns at worst
+  (u_rx1, 2,086 um). Hold on both is +0.616 ns or more at fast. The swap
+  path is near the release build's figures (+8.320 ns at slow, hold
   +0.511 ns at fast); on top_route_16 it carried about 2 ns more delay at
   fast, whose cause was not read.
 

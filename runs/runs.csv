@@ -143,3 +143,6 @@ rx_route_8,drx_rx,route,ee912bd,23976,448897,51.3,0.560,,0.077,0,0 router marker
 signoff_rx_route_8,drx_rx,signoff,ee912bd,23976,448897,51.3,0.560,,0.077,,0 markers,"full run within make signoff, four jobs beside the top's build, 1 h 14 min: SIGNOFF PASS, 29 passed (lock not applicable in the clone); record 18 of 18 within 2%; power 25.38 mW, IR drop 0.07%, LVS 11 of 11"
 top_route_17,drx_top,route,ee912bd,38976,,,0.757,,0.015,0,0 router markers,"make signoff on a clean clone of ee912bd, every stage in order at eight threads, 3 h 02 min; own scripts on sign-off's extraction: insertion 4.497, 5.281, 4.982 ns (pass), skew clk_h 1.035 and clk_q 0.939 ns (misses), crossing 0.246 ns, hold buffers 5.69%; flat timing: every setup and hold passes, flat skew clk_h 1.079 and clk_q 0.939 ns miss; flow against sign-off 30 of 30 within 0.001 ns"
 signoff_top_route_17,drx_top,signoff,ee912bd,38976,,,0.757,,0.015,,not read,"full run within make signoff, eight jobs from 02:20: clocks fails (clock slew 313.85 ps against 150 ps at the typical corner, two registers on one net), so SIGNOFF FAIL; every other check that had ended by 04:50 passes; DRC, IR drop, gate-level bench and macro views had not ended then"
+signoff_rx_route_8b,drx_rx,signoff,7134fde,23976,448897,51.3,0.560,,0.077,,0 markers,"rx_route_8 signed off again in the working tree (four jobs, beside the top's routed repair), with the locked copy beside it: SIGNOFF PASS, 30 passed (lock included); record 18 of 18"
+top_route_18,drx_top,route,7134fde,38967,864935,75.5,0.136,,0.022,0,1 sign-off routing marker,"top_route_17 made again from its first routed repair stage with the routed skew trim, the new buffer for a register on a full trunk net and the hold leftover repair at fast (05:14 to 08:26 from the first repair to the hand-off views, the fast hold stage restarted once with its leftover repair); own scripts on sign-off's extraction: skew clk_h 0.552 and clk_q 0.599 ns (flat 0.575, 0.687), insertion 4.497, 4.775, 4.765 ns, crossing 0.234 ns, hold buffers 5.58%; make targets, flat-timing, scan-sim and xcheck pass; flow 0 router markers, sign-off's routing check 1 (TopMetal1 spacing)"
+top_route_19,drx_top,route,af6fee1,38967,864935,75.5,0.136,,0.022,0,0 markers,"top_route_18 with the routing check stage after its last repair (drt::check_drc over the die: 1 marker before, 0 after, 9 min); make targets and flat-timing pass (clk_h insertion 4.776 ns, every other figure as on top_route_18); make correlation 30 of 30 within the bound against the top_route_19 sign-off run"

@@ -9,35 +9,52 @@ compression matrix by power iteration with Gram-Schmidt, and rewrites the partit
 and writes the block over AHB-Lite. Five clocks (clk_core 166.7 MHz, clk_h and clk_q divided from it, clk_link
 and clk_ahb asynchronous), two modes (functional and scan shift), 13 SRAMs.
 
-![Routed top level: partitions (light), SRAMs (grey), top units by colour, buffers and delay cells (dark)](runs/drx_top_final.png)
+![Routed top level, top_route_19: partitions (light), SRAMs (grey), top units by colour, buffers and delay cells (dark)](runs/drx_top_final.png)
 
 **Release 1.0 is commit 179dad1** (section "Release 1.0" below). On a clean clone of that commit, `make signoff`
 gave `SIGNOFF PASS drx_rx: 30 passed` and `SIGNOFF PASS drx_top: 31 passed` (`runs/release.rst`).
 
 **The main line since then** drives each partition's three clock pins from three like clock gates on one clk_core
 feed, with clk_h and clk_q made by gates at the root too (review case C1, `runs/c1_local_gates.rst`), reads the
-cells' Liberty that sign-off reads (`runs/targets_liberty.rst`), and writes the routed views on sign-off's
-extraction (`runs/views_extraction.rst`). `make signoff` on a clean clone of commit **ee912bd** rebuilt both
-levels (rx_route_8 and top_route_17) and gave `SIGNOFF PASS drx_rx: 29 passed` (both modes, three corners, the
-kit's full deck; the lock check is not applicable in a clone without the locked copy beside it). **`drx_top` is not
-signed off on that build**: its `clocks` check fails on the clock slew at the typical corner, 313.85 ps against
-150 ps at two registers on one clock net that the last repair stage left unbuffered, so the run's verdict is
-SIGNOFF FAIL. Every other check of the top that had ended when this was written passes (design, size,
-structure, equivalence, antenna, grid, bench, placement, crossings, coverage, parasitics, electrical, slack,
-corners, power, exceptions, sdc, LVS, mutants, rtl); DRC, IR drop, the gate-level bench and the macro views were
-still running (`runs/main_line_build.rst`). `make scan-sim` and `make xcheck` pass on that build. `make targets`
-fails on the skew within clk_h and clk_q, at the top and flat; insertion, crossing skew and every flat setup and
-hold now pass. These misses stand under "Open items" and in `signoff/pending`, so the main line is not a release.
+cells' Liberty that sign-off reads (`runs/targets_liberty.rst`), writes the routed views on sign-off's extraction
+(`runs/views_extraction.rst`), trims the skew within clk_h and clk_q on the routed top, and checks and mends the
+routed top with the router's own checker (`runs/top_skew_trim.rst`). `make signoff` on a clean clone of commit
+ee912bd rebuilt both levels (rx_route_8 and top_route_17): `drx_rx` signed off, `drx_top` failed on the clock
+slew at the typical corner at two registers, and the own clock script read the skew within clk_h and clk_q over
+0.8 ns (`runs/main_line_build.rst`). top_route_18 is that build's top made again from its first routed repair
+stage at commit 7134fde, and **top_route_19** is top_route_18 with the new routing check stage after its last
+repair (commit af6fee1); every stage before the first routed repair, and the partition, have the same inputs as
+at ee912bd and were not run again.
+
+- `drx_rx` (rx_route_8): `SIGNOFF PASS drx_rx: 30 passed`, run again in this tree with the lock check.
+- `drx_top`, top_route_18: the full `signoff run` (twelve jobs, from 08:26): every check that had ended by 09:55
+  passes except routing, which found one TopMetal1 spacing marker between two covariance nets that the last
+  repair's detailed route had not reported; clocks (the typical clock slew that top_route_17 missed), slack,
+  electrical, LVS, IR drop, power, gate-level bench, equivalence and mutants pass. Its DRC was still running.
+- `drx_top`, top_route_19: `signoff run --only` of the checks that the new route of two nets can move
+  (routing, antenna, parasitics, electrical, slack, corners, clocks, placement, structure, equivalence,
+  crossings, LVS, power, IR drop): 13 passed, and routing failed only on the pending row that top_route_18's
+  marker had put there (`nothing fails under the pending row drx_top:routing: remove the row`), with its rules
+  clean; a run of the routing check alone with the row removed was still running.
+- On top_route_19 with rx_route_8, `make targets` (with `make flat-timing`) passes, and on top_route_18 `make
+  scan-sim` and `make xcheck` pass (the stage changes no cell, so the netlist is the same); `signoff/pending` is
+  empty.
+
+**So `drx_top` is not signed off by one full run yet**: top_route_19, the layout that the flow now builds, has not
+had its DRC and its gate-level bench, and `make signoff` from a clean checkout of this commit (about 5 h 40 min)
+has not been run.
 
 ## Targets and results
 
 Each figure names its layout and the run that gave it. "main-line run" is `make signoff` on a clean clone of
-ee912bd: `signoff run` at both levels on rx_route_8 and top_route_17, which it built, and the own scripts (`make
-targets`, `make scan-sim`, `make xcheck`) on the same build, reading sign-off's extraction. Bench figures are
-those of the main-line run's sign-off. The top's coverage and mutant counts are those of the local CI run at
-90fa935, whose bench adds the link flush check that catches the link reset synchronizer's mutant; the
-main-line run's bench, at ee912bd, caught 29 of 30 (coverage 98.8% and 98.3%). All runs are listed in
-`runs/runs.csv`, with their records in `runs/`; the release's figures are in `runs/release.rst`.
+ee912bd, which built rx_route_8 and top_route_17 and ran `signoff run` and the own scripts on them; the partition's
+figures come from it. "top_route_18 run" is the full `signoff run` on top_route_18 with rx_route_8 (twelve jobs),
+"top_route_19 run" the `signoff run --only` on top_route_19, and the own scripts (`make targets`, `make scan-sim`,
+`make xcheck`) ran on the same builds, reading sign-off's extraction.
+Bench figures are those of the main-line run's sign-off. The top's coverage and mutant counts are those of the
+local CI run at 90fa935, whose bench adds the link flush check that catches the link reset synchronizer's
+mutant; the main-line run's bench, at ee912bd, caught 29 of 30 (coverage 98.8% and 98.3%). All runs are listed
+in `runs/runs.csv`, with their records in `runs/`; the release's figures are in `runs/release.rst`.
 
 | target | specification | measured | layout, run |
 |---|---|---|---|
@@ -60,31 +77,31 @@ main-line run's bench, at ee912bd, caught 29 of 30 (coverage 98.8% and 98.3%). A
 | partition static IR drop | <= 1.5% | 0.07% | rx_route_8, main-line run |
 | partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_8, main-line run |
 | partition power | | 25.38 mW | rx_route_8, main-line run |
-| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_17 |
-| top setup, slow corner | >= 0 | +0.757 ns (clk_core; clk_h +1.480, clk_q +1.026 ns), both modes and all corners pass | top_route_17, main-line run |
-| top hold | >= 0 | +0.015 ns (clk_h at fast), both modes and all corners pass | top_route_17, main-line run |
-| top slew, capacitance, fanout, clock slew | within the limits | slew, capacitance and fanout pass; **clock slew misses at the typical corner: 313.85 ps against 150 ps at two registers** | top_route_17, main-line run |
-| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 4.497, 5.281, 4.982 ns | top_route_17, own clock script |
-| top skew within a domain | <= 0.8 ns | **clk_h 1.035 ns, clk_q 0.939 ns**, clk_link 0.091, clk_ahb 0.098 ns; the clock root's 16 registers listed apart | top_route_17, own clock script |
-| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.246 ns; the root's `clear` listed apart | top_route_17, own clock script |
-| flat timing across both levels | setup and hold met, clock targets met | setup and hold met in both modes at both corners (worst hold +0.015 ns); flat insertion 4.590, 5.281, 4.982 ns; **flat skew clk_h 1.079 ns, clk_q 0.939 ns** | top_route_17, `make flat-timing` |
-| top hold buffers | < 10% of cell area | 5.69% | top_route_17, own script |
-| top channels | <= 30 um | 20.64 um | top_route_17, own script |
-| top router markers and antennas | 0 | 0 and 0 | top_route_17, router and main-line run |
-| top crossings | every crossing listed and judged | pass | top_route_17, main-line run |
-| scan shift through every chain | pass | 8 chains, 15,170 flops, zeros, ones and a random pattern | top_route_17 and rx_route_8, `make scan-sim` |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_19 |
+| top setup, slow corner | >= 0 | +0.136 ns (recovery, `core_reset_n` into `u_bank_writer/bank_seen[1]` on clk_h; worst register setup +0.792 ns flat, clk_core), both modes and all corners pass | top_route_19, top_route_19 run (top_route_18 the same) |
+| top hold | >= 0 | +0.022 ns (shift at fast), +0.032 ns functional (fast), both modes and all corners pass | top_route_19, top_route_19 run (top_route_18 the same) |
+| top slew, capacitance, fanout, clock slew | within the limits | pass (electrical 19 of 19, clocks 13 of 13; top_route_17 had missed the clock slew at the typical corner) | top_route_19, top_route_19 run |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 4.497, 4.776, 4.765 ns | top_route_19, own clock script |
+| top skew within a domain | <= 0.8 ns | clk_h 0.552 ns, clk_q 0.599 ns, clk_link 0.084, clk_ahb 0.098 ns (top_route_17: 1.035 and 0.939 ns); the clock root's 16 registers listed apart | top_route_19, own clock script |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.234 ns; the root's `clear` listed apart | top_route_19, own clock script |
+| flat timing across both levels | setup and hold met, clock targets met | setup and hold met in both modes at both corners (worst setup +0.792 ns, clk_core at slow; worst hold +0.022 ns, shift at fast); flat insertion 4.570, 4.775, 4.765 ns; flat skew 0.332, 0.575, 0.687 ns; crossing skew 0.234 ns | top_route_19, `make flat-timing` |
+| top hold buffers | < 10% of cell area | 5.58% | top_route_19, own script |
+| top channels | <= 30 um | 20.64 um | top_route_19, own script |
+| top router markers and antennas | 0 | 0 and 0 (top_route_18: one TopMetal1 spacing marker in sign-off's routing check, which the routing check stage clears) | top_route_19, top_route_19 run |
+| top crossings | every crossing listed and judged | pass | top_route_19, top_route_19 run |
+| scan shift through every chain | pass | 8 chains, 15,170 flops, zeros, ones and a random pattern | top_route_18 (the netlist of top_route_19) and rx_route_8, `make scan-sim` |
 | no unknown control output after reset, four-state | pass | pass | RTL, `make xcheck` |
-| flow against sign-off, per clock, check and corner | within 2% of the period | 30 of 30, the largest difference 0.001 ns (top_route_16, on the kit's Liberty revision: up to 0.127 ns) | top_route_17, `make correlation` |
-| top equivalence, gate-level bench | pass | equivalence passes (6 of 6); the gate-level bench was still running | top_route_17, main-line run |
-| top static IR drop | <= 1.5% | still running | top_route_17, main-line run |
-| top LVS | clean | 13 of 13, the partition judged by its own run | top_route_17, main-line run |
-| top DRC | clean | still running | top_route_17, main-line run |
-| top power | | the power check passes; its figure was not read yet | top_route_17, main-line run |
+| flow against sign-off, per clock, check and corner | within 2% of the period | 30 of 30, 0 outside the bound | top_route_19, `make correlation` against the top_route_19 run |
+| top equivalence, gate-level bench | pass | equivalence 6 of 6 (top_route_19); gate-level bench 22 of 22 (top_route_18, the same netlist) | top_route_19 and top_route_18 runs |
+| top static IR drop | <= 1.5% | 0.10% VDD, 0.11% VSS | top_route_19, top_route_19 run |
+| top LVS | clean | 13 of 13, the partition judged by its own run | top_route_19, top_route_19 run (top_route_18 the same) |
+| top DRC | clean | still running on top_route_18 at the time of writing; not run on top_route_19 | top_route_18, top_route_18 run |
+| top power | | 122.4 mW (the partitions at 25.38 mW each from their own run) | top_route_18, figure checks with `--record`; the power check passes on top_route_19 |
 
-The misses are in bold. `doc/clock_pairs.rst` gives, from flat timing of top_route_17, the worst setup and hold
-slack and skew of every clock pair in both modes at both corners. Setup is met on every pair (worst +1.026 ns,
-clk_core to clk_q at slow, into the clk_q register `phase_clear`). Hold is met on every pair in both modes
-(worst +0.015 ns at fast, clk_q to clk_h into the scan input of a `u_psum_add` snapshot register).
+No own target is missed. `doc/clock_pairs.rst` gives, from flat timing of top_route_18, the worst setup and hold
+slack and skew of every clock pair in both modes at both corners. Setup is met on every pair (worst +1.043 ns,
+clk_core to clk_q at slow). Hold is met on every pair in both modes (worst +0.022 ns at fast in shift, clk_core
+to clk_core; +0.032 ns at fast in the functional mode, clk_h to clk_h).
 
 ## Using it
 
@@ -129,22 +146,21 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-Every miss of an own target stands in `signoff/pending` with its figure on top_route_17 (`runs/main_line_build.rst`,
-with the records of the closure before it from `runs/top_closure.rst` to `runs/c1_local_gates.rst`).
-Sign-off's open item is the top's clock slew at the typical corner (`drx_top:clocks` in `signoff/pending`).
+`signoff/pending` is empty: on top_route_19 with rx_route_8 every own target passes, and every sign-off check
+that has run on it passes (`runs/top_skew_trim.rst`, with the records of the closure before it from
+`runs/top_closure.rst` to `runs/main_line_build.rst`).
 
-- Sign-off of the top. On top_route_17 the clock slew at the typical corner misses at two registers on one
-  clock net (313.85 ps against 150 ps), which the last repair stage left unbuffered since every buffer on its
-  driver's net already drives 8 pins (`runs/main_line_build.rst`). The fix is a new buffer for such a leaf in
-  that stage, then the top's rebuild and full sign-off.
-- Clocks. The skew within clk_h (1.035 ns) and clk_q (0.939 ns) misses 0.8 ns at the top, and flat (1.079 and
-  0.939 ns). Each spread lies inside one unit: u_psum_add's snapshot registers sit behind three leaf trim delay
-  cells 1.0 ns after its input registers, and part of u_bank_writer's matrix write registers hang off the
-  partitions' clk_q branch 0.9 ns before the rest. The tree stage's leaf trim, which works on placement
-  estimates, has not been read against the routed figures yet. On top_route_16, built with the kit's Liberty
-  revision and views on a nominal extraction, the skews met (0.540 and 0.794 ns) while the insertion missed at
-  all three core clocks (5.389, 5.715, 5.616 ns); on top_route_17 the trees balance about 0.9 ns lower and the
-  insertion passes (4.497, 5.281, 4.982 ns).
+- One full sign-off of the layout that the flow builds. top_route_19 had `signoff run --only` of the checks that
+  the new route of two nets can move; its DRC (about 2 h 20 min at the top) and the rest of the full run were not
+  run. top_route_18, which differs from it in the wires of those two nets, had the full run, which fails only on that routing marker among the checks that had ended, its DRC still running.
+- A clean-checkout run. `make signoff` from a clean checkout of the commit that carries these records, which
+  would rebuild both levels in order (about 5 h 40 min), has not been run. top_route_18 was made from
+  top_route_17's routed stage, whose inputs and those of every stage before it are the same at ee912bd and at
+  7134fde; the partition's sign-off was run again in this tree (30 passed, the lock check included).
+- The skew trim on the routed top times new delay cells and removed buffers on the routed extraction without
+  their new wires, and trims into a 0.7 ns window; the stage's detailed route then moves the figures a little
+  (clk_h 0.540 ns read by the trim, 0.586 ns after that stage's route, 0.552 ns on the final top). The tree
+  stage's own leaf trim still works on placement estimates; the routed trim corrects it rather than replacing it.
 - The partition's constraints give clk_h and clk_q a 50% duty where the gated clocks are high 3 ns (review case
   G7): setup and hold are unchanged, since the design uses rising edges only, and the partition's pulse width
   checks see the longer phase.
@@ -161,10 +177,11 @@ Sign-off's open item is the top's clock slew at the typical corner (`drx_top:clo
   specification excludes.
 - Both levels are above their planned cell counts (23,976 against 18,000 and 38,976 against 14,500),
   inside the ceiling of 1.5 times the locked size.
-- `make clock-plan` was not run on top_route_17, so `doc/clock_plan_table.rst` stays that of top_route_16.
-  `make correlation`, `make integration-tables` and `make clock-pairs` were run on it.
+- `doc/clock_plan_table.rst`, `doc/clock_pairs.rst`, the known risks and the integration tables come from
+  top_route_18 (`make clock-plan`, `make clock-pairs`, `make integration-tables`), whose cells and clock tree
+  top_route_19 keeps; `runs/top_correlation.rst` comes from top_route_19.
 - The top's tree stage did not repeat exactly at its pinned eight threads on an earlier machine: from the same
-  inputs, the release build wrote a database other than top_route_13's. Both passed sign-off. top_route_17 has
+  inputs, the release build wrote a database other than top_route_13's. Both passed sign-off. top_route_18 has
   not been built twice.
 
 ## Release 1.0
@@ -184,7 +201,7 @@ on a machine with the tools above; the run takes about 5 h 10 min on 15 cores an
   both modes, the top reading only the partition's views;
 - `doc/integration.rst` (pin map, clocks and insertion, SYNC, resets, modes and chains, supplies and IR
   drop, keep-outs, estimates, open items), `doc/clock_pairs.rst`, and the known risks measured in the
-  specification, all from top_route_14 and rx_route_7 at 179dad1 (on the main line they come from top_route_17, the clock plan table from top_route_16);
+  specification, all from top_route_14 and rx_route_7 at 179dad1 (on the main line they come from top_route_18);
 - the records of the closure in `runs/` with `runs/runs.csv`, and `runs/release.rst` with the release runs.
 
 Verdicts: `drx_rx` SIGNOFF PASS (30 passed, and under `--release`); `drx_top` SIGNOFF PASS (31 passed,
