@@ -126,7 +126,21 @@ minutes. top_route_19 is top_route_18 with that stage (commit af6fee1).
 
 Every other check of the full run that had ended by 09:55 passes: lock, design, size, structure, equivalence,
 placement, crossings, grid, antenna, bench, parasitics, electrical, gate-level bench, slack, corners, coverage,
-power, constrained, exceptions, clocks, sdc, macros, mutants, IR drop, LVS and rtl. Its DRC was still running.
+power, constrained, exceptions, clocks, sdc, macros, mutants, IR drop, LVS and rtl. Its DRC was still running
+at 10:27, with two of its parts (extra0 and extra4) not ended. The parts that had ended hold ten markers:
+
+.. code-block:: text
+
+   back.lyrdb    1  TM1.b  edge pair at 2409.96 to 2411.18, 839.76 to 848.64 um (the routing check's marker)
+   extra5.lyrdb  9  M4.d   Min. Metal4 area (um2) = 0.144, e.g. polygon 778.46,399.27 to 778.66,399.84 um
+
+The TM1.b marker is the routing check's spacing marker, which the new stage clears on top_route_19 (its routing
+check passes; its DRC has not run). The nine M4.d markers are Metal4 shapes of 0.2 x 0.57 um in the top cell, not in
+the partition's GDS (own KLayout reading of the checked GDS), 2.4 um inside the partitions' south edges at the x of
+partition pins (for u_rx0 at ``coil_data[28]``, whose top route ends on Metal2 at the partition's edge in the
+top's DEF). Merged with the shapes beside them they measure 0.146 um2; top_route_19's GDS holds the same shapes.
+top_route_17's DRC had nine M4.d markers in that part too, eight at the same places. Where the shapes come from has not been read, so the item
+stands in ``signoff/pending`` as ``drx_top:drc``.
 
 Sign-off of top_route_19
 ------------------------
@@ -145,7 +159,7 @@ nets can move:
    faults, record
 
 So the spacing marker is gone and the routing rules pass; the one failing item was the pending row written for
-top_route_18's marker, which was then removed. A run of the routing check alone with the row removed was still running. Setup +0.136 ns (recovery) and hold
+top_route_18's marker, which was then removed. Run again alone with the row removed, the routing check passes (6 of 6 items). Setup +0.136 ns (recovery) and hold
 +0.022 ns (shift, fast) as on top_route_18, IR drop 0.10% (VDD) and 0.11% (VSS), LVS 13 of 13. ``make targets``
 passes on top_route_19 with the figures above (clk_h insertion 4.776 ns), and ``make correlation`` against this
 run reads 30 of 30 rows within the bound. Not run on top_route_19: DRC, the gate-level bench (its netlist is

@@ -30,15 +30,18 @@ at ee912bd and were not run again.
 - `drx_top`, top_route_18: the full `signoff run` (twelve jobs, from 08:26): every check that had ended by 09:55
   passes except routing, which found one TopMetal1 spacing marker between two covariance nets that the last
   repair's detailed route had not reported; clocks (the typical clock slew that top_route_17 missed), slack,
-  electrical, LVS, IR drop, power, gate-level bench, equivalence and mutants pass. Its DRC was still running.
+  electrical, LVS, IR drop, power, gate-level bench, equivalence and mutants pass. Its DRC was still running;
+  the parts of it that had ended hold that spacing marker (TM1.b) and nine Metal4 minimum-area markers (M4.d) on
+  small Metal4 shapes in the top cell just inside the partitions' south edges, whose source has not been read
+  (`drx_top:drc` in `signoff/pending`).
 - `drx_top`, top_route_19: `signoff run --only` of the checks that the new route of two nets can move
   (routing, antenna, parasitics, electrical, slack, corners, clocks, placement, structure, equivalence,
   crossings, LVS, power, IR drop): 13 passed, and routing failed only on the pending row that top_route_18's
   marker had put there (`nothing fails under the pending row drx_top:routing: remove the row`), with its rules
-  clean; a run of the routing check alone with the row removed was still running.
+  clean; run again alone with the row removed, routing passes (6 of 6).
 - On top_route_19 with rx_route_8, `make targets` (with `make flat-timing`) passes, and on top_route_18 `make
-  scan-sim` and `make xcheck` pass (the stage changes no cell, so the netlist is the same); `signoff/pending` is
-  empty.
+  scan-sim` and `make xcheck` pass (the stage changes no cell, so the netlist is the same). `signoff/pending`
+  holds one row, the M4.d markers.
 
 **So `drx_top` is not signed off by one full run yet**: top_route_19, the layout that the flow now builds, has not
 had its DRC and its gate-level bench, and `make signoff` from a clean checkout of this commit (about 5 h 40 min)
@@ -95,10 +98,10 @@ in `runs/runs.csv`, with their records in `runs/`; the release's figures are in 
 | top equivalence, gate-level bench | pass | equivalence 6 of 6 (top_route_19); gate-level bench 22 of 22 (top_route_18, the same netlist) | top_route_19 and top_route_18 runs |
 | top static IR drop | <= 1.5% | 0.10% VDD, 0.11% VSS | top_route_19, top_route_19 run |
 | top LVS | clean | 13 of 13, the partition judged by its own run | top_route_19, top_route_19 run (top_route_18 the same) |
-| top DRC | clean | still running on top_route_18 at the time of writing; not run on top_route_19 | top_route_18, top_route_18 run |
+| top DRC | clean | **on top_route_18, the parts that had ended hold 10 markers: TM1.b 1 (cleared on top_route_19 by the routing check stage) and M4.d 9**; two parts still running; not run on top_route_19 | top_route_18, top_route_18 run |
 | top power | | 122.4 mW (the partitions at 25.38 mW each from their own run) | top_route_18, figure checks with `--record`; the power check passes on top_route_19 |
 
-No own target is missed. `doc/clock_pairs.rst` gives, from flat timing of top_route_18, the worst setup and hold
+No own target is missed; the miss in bold is sign-off's. `doc/clock_pairs.rst` gives, from flat timing of top_route_18, the worst setup and hold
 slack and skew of every clock pair in both modes at both corners. Setup is met on every pair (worst +1.043 ns,
 clk_core to clk_q at slow). Hold is met on every pair in both modes (worst +0.022 ns at fast in shift, clk_core
 to clk_core; +0.032 ns at fast in the functional mode, clk_h to clk_h).
@@ -146,13 +149,18 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-`signoff/pending` is empty: on top_route_19 with rx_route_8 every own target passes, and every sign-off check
-that has run on it passes (`runs/top_skew_trim.rst`, with the records of the closure before it from
-`runs/top_closure.rst` to `runs/main_line_build.rst`).
+On top_route_19 with rx_route_8 every own target passes, and every sign-off check that has run on it passes
+(`runs/top_skew_trim.rst`, with the records of the closure before it from `runs/top_closure.rst` to
+`runs/main_line_build.rst`). `signoff/pending` holds one row:
 
+- `drx_top:drc`: nine Metal4 minimum-area markers (M4.d, 0.144 um2) in the part of top_route_18's DRC that had
+  ended, on Metal4 shapes of 0.2 x 0.57 um in the top cell 2.4 um inside the partitions' south edges at the x of
+  partition pins; merged with the shapes beside them they measure 0.146 um2, and top_route_19's GDS holds the
+  same shapes. Where they come from has not been read; top_route_17's DRC had nine M4.d markers too, eight at the same places.
 - One full sign-off of the layout that the flow builds. top_route_19 had `signoff run --only` of the checks that
   the new route of two nets can move; its DRC (about 2 h 20 min at the top) and the rest of the full run were not
-  run. top_route_18, which differs from it in the wires of those two nets, had the full run, which fails only on that routing marker among the checks that had ended, its DRC still running.
+  run. top_route_18, which differs from it in the wires of those two nets, had the full run: among the checks
+  that had ended it fails only on that routing marker, and its DRC was still running with the markers above.
 - A clean-checkout run. `make signoff` from a clean checkout of the commit that carries these records, which
   would rebuild both levels in order (about 5 h 40 min), has not been run. top_route_18 was made from
   top_route_17's routed stage, whose inputs and those of every stage before it are the same at ee912bd and at
