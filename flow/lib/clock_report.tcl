@@ -6,7 +6,12 @@ proc clock_sinks {} {
   foreach pin [get_pins -of_objects [get_cells -hier -filter "ref_name =~ RM_IHPSG13*"] -filter "direction == input"] {
     if {[regexp {/[AB]_CLK$} [get_full_name $pin]]} { lappend pins $pin }
   }
-  return [lsort -unique $pins]
+  # In name order: a pin's handle is its address, which changes from run to run, and the tree stage, which walks
+  # these pins to group leaves and place trim cells, wrote two different databases from one placement when they
+  # came in handle order.
+  set named {}
+  foreach pin $pins { dict set named [get_full_name $pin] $pin }
+  return [lmap name [lsort [dict keys $named]] { dict get $named $name }]
 }
 
 proc report_clock_tree {stage} {

@@ -35,8 +35,15 @@ proc eco_close {stage moved_nets} {
   }
 
   # Nets whose pins changed lose their wires and are routed again.
+  # In name order, not in the handles' (addresses) order, which changes from run to run.
   set rerouted 0
-  foreach inst [lsort -unique $changed] {
+  set by_name {}
+  foreach inst $changed { dict set by_name [$inst getName] $inst }
+  set changed [lmap name [lsort [dict keys $by_name]] { dict get $by_name $name }]
+  set by_name {}
+  foreach net $moved_nets { dict set by_name [$net getName] $net }
+  set moved_nets [lmap name [lsort [dict keys $by_name]] { dict get $by_name $name }]
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
@@ -47,13 +54,13 @@ proc eco_close {stage moved_nets} {
       }
     }
   }
-  foreach net [lsort -unique $moved_nets] {
+  foreach net $moved_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
   }
-  puts "$stage: [llength [lsort -unique $changed]] cells new, resized or moved, $rerouted nets to route again"
+  puts "$stage: [llength $changed] cells new, resized or moved, $rerouted nets to route again"
   global_route -end_incremental
   global_connect
 
