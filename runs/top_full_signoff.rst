@@ -16,7 +16,14 @@ af6fee1, from 11:06), with rx_route_8's sign-off report (``SIGNOFF PASS drx_rx: 
   16), antenna, parasitics, electrical (19 of 19), slack (42 of 42), corners (12 of 12), constrained, clocks (13
   of 13), exceptions, sdc, coverage, power, routing (6 of 6), macros, IR drop, gate-level bench (22 of 22), LVS
   (13 of 13), mutants, rtl (7 of 7).
-- DRC: the main deck's front-end and back-end parts, the well rules and five of the six extra-rule parts ended with nine markers, all M4.d, at top_route_18's nine places (below), and no other; the sixth extra-rule part, the latch-up rule LU.c, had run 4 h 30 min and had not ended when this was written, so the run has no verdict line.
+- DRC (18,653 s, its latch-up part LU.c the longest): ``FAIL drc 3 of 4 items passed``, and the one failed item is
+  ``pending/*: nothing fails under the pending row drx_top:drc: remove the row``. The decks' reports hold nine
+  markers, all M4.d, at top_route_18's nine places (below); sign-off places them inside the signed-off partition's
+  black box and does not count them, and no other rule has a marker.
+- Verdict line: ``SIGNOFF FAIL drx_top (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt,
+  faults``. Figures: setup +0.13602 ns, hold +0.022006 ns, power 122.37 mW, cell area 864,940 um2, wire 4.0601e6 um.
+
+The row was removed, so ``signoff/pending`` is empty; no run has read the empty list on this layout.
 
 Metal4 minimum-area markers (M4.d)
 ----------------------------------
@@ -32,21 +39,18 @@ under a Via3 and a Via4 at (777.6, 2.94), both in the partition's cell. The Meta
 overlaps the stub by 0.145 um; merged, the shape measures 0.1459 um2, above the limit. The same holds at all nine
 places. drx_rx's own sign-off, whose DRC reads the whole partition, passes M4.d (its extra rules: 0 markers).
 
-What the deck read. Sign-off's DRC of the top reads a layout of its own (``build/signoff/drx_top*/drc/checked.gds``),
-in which each signed-off drx_rx is a black box: its outline and, near its edge, the metal that the top's shapes
-come close to. In that file the stub stands alone, without the Metal4 of the via at its end and without
-the via cuts, so the deck measures 0.114 um2 and reports it. The layout that is built and handed off has no such
-shape. The fault is in what the check reads, not in the design, so it is listed as a 'tool:' row
-(``drx_top:drc:rule/M4.d`` in ``signoff/pending``).
+What the deck read, and what sign-off counts. Sign-off's DRC of the top reads a layout of its own
+(``build/signoff/drx_top*/drc/checked.gds``), in which each signed-off drx_rx is a black box: its outline and,
+near its edge, the metal that the top's shapes come close to. In that file the stub stands without the Metal4 of
+the via at its end, so the deck measures 0.114 um2 and reports it; sign-off then places the marker inside the
+partition's black box, where only the partition's own run judges, and does not count it. top_route_18's record had
+listed these markers as a miss of the top from the decks' reports alone, before its DRC had ended; the full run on
+top_route_19 shows that they do not count, and the pending row is removed.
 
-What stands in. ``make min-area`` (``scripts/min_area.py``) reads the rule's layer and limit from the kit's deck
-(``Metal4``, 50/0, 0.144 um2), merges Metal4 over the whole streamed top with every cell drawn in full (partitions,
-SRAMs, vias) and lists each polygon below the limit, with the deck's coherence (touching corners stay apart). On
-top_route_19: 69,374 merged Metal4 polygons, none below 0.144 um2 (13 s). Its two cases in ``tests/cases/``: the
-stub on its via (0.1459 um2) passes, and the stub alone (0.114 um2) fails, as ``make min-area-faults`` requires
-(run in CI). A first version left the kit's SRAM cells out, as sign-off does; it then read 272 Metal2 shapes at
-SRAM pins below 0.144 um2 (the top's via landings without the SRAM's pin metal, 0.1419 um2), the same kind of
-false marker, so the check draws every cell.
+While the run was going, this reading had been taken for a fault of the check, and a stand-in script for the kit's
+M4.d rule on the whole streamed top was written (it found none of the nine shapes below 0.144 um2 on top_route_19
+or top_route_20). Since sign-off does not count those markers, there is no fault to stand in for, and a copy of a
+sign-off rule is not kept: the script was removed before landing.
 
 Clean-checkout rebuild and the tree stage
 -----------------------------------------
@@ -89,10 +93,9 @@ crossing skew clk_core to clk_q, ns              0.234                        0.
 hold buffers                                     5.58%                        5.53%
 sign-off setup / hold slack, ns                  +0.136 / +0.022              +0.097 / +0.006
 sign-off clocks                                  13 of 13                     11 of 13
-make min-area (Metal4 polygons below 0.144 um2)  0 of 69,374                  0 of 69,427
 ===============================================  ===========================  ===========================
 
-``make targets`` (flat timing included), ``make min-area``, ``make scan-sim`` and ``make xcheck`` pass on top_route_20. ``signoff run --only`` of
+``make targets`` (flat timing included), ``make scan-sim`` and ``make xcheck`` pass on top_route_20. ``signoff run --only`` of
 routing, antenna, parasitics, electrical, slack, corners, clocks, crossings, placement, structure and equivalence
 (eight jobs): 10 passed, clocks failed::
 

@@ -66,10 +66,9 @@ background top_function run_signoff signoff/drx_top.toml --only lock,design,benc
 step model python3 tests/test_model.py
 step unit make unit
 
-# HAND-OFF LEF WRITER, TIMING COMPARISON AND MINIMUM-AREA CHECK, EACH ON ITS CASES
+# HAND-OFF LEF WRITER
 step handoff_check make handoff-check
 step correlation_faults make correlation-faults
-step min_area_faults make min-area-faults
 
 # PARTITION PLACEMENT
 step rx_place make ci-place

@@ -40,8 +40,6 @@ run signoff_top verdict signoff/drx_top.toml --out build/signoff/drx_top -j $thr
 run targets make targets
 run scan_sim make scan-sim
 run xcheck make xcheck
-# Stands in for sign-off's M4.d at the partitions' edges (signoff/pending, drx_top:drc)
-run min_area make min-area
 wait
 
 echo

@@ -25,16 +25,14 @@ rx_route_8) is the last top that has had a full sign-off run:
 - `drx_rx` (rx_route_8): `SIGNOFF PASS drx_rx: 30 passed` in this tree, the lock check included. On a clean clone
   of 9d9090b, `make handoff-drx_rx` rebuilt it byte for byte, and its sign-off there gave `SIGNOFF PASS drx_rx: 29
   passed` (the lock check has nothing to compare with outside this tree).
-- `drx_top`, top_route_19: the full `signoff run` (seven jobs, from 11:06 at 9d9090b): every check but DRC passes
-  (clocks 13 of 13, slack 42 of 42, electrical 19 of 19, LVS 13 of 13, IR drop, power, gate-level bench 22 of 22,
-  equivalence, mutants, routing 6 of 6). Its DRC's parts that ended hold nine markers, all M4.d, at top_route_18's
-  nine places, and no other; the latch-up part (LU.c) had run 4 h 30 min and not ended when this was written, so the
-  run has no verdict line.
-- Those nine markers are not in the layout: each lies on a partition's own Metal4 stub that ends on a via whose
-  Metal4 brings it to 0.1459 um2, and sign-off's DRC reads each signed-off partition as a black box that keeps the
-  stub but not that via's metal. The item is listed as a `tool:` row (`drx_top:drc:rule/M4.d` in
-  `signoff/pending`), and `make min-area`, the kit's M4.d rule on the streamed top with every cell drawn in full,
-  stands in: on top_route_19, 69,374 Metal4 polygons, none below 0.144 um2.
+- `drx_top`, top_route_19: the full `signoff run` (seven jobs, from 11:06 at 9d9090b, 5 h 11 min): `SIGNOFF FAIL
+  drx_top (not signed off): 30 passed; failed: drc`, and drc failed only on the pending row that the run read at its
+  start (`nothing fails under the pending row drx_top:drc: remove the row`); the row is removed, so
+  `signoff/pending` is empty. Its DRC found nine Metal4 minimum-area markers (M4.d) on the partitions' own Metal4
+  stubs, which sign-off places inside the signed-off partition's black box and does not count; drawn, each stub with
+  its via's Metal4 measures 0.1459 um2 against 0.144, and the partition's own DRC passes the rule. Every other check
+  passes: clocks 13 of 13, slack 42 of 42 (setup +0.136 ns, hold +0.022 ns), electrical 19 of 19, LVS 13 of 13, IR
+  drop, power 122.37 mW, gate-level bench 22 of 22, equivalence, mutants, routing 6 of 6, levels, record.
 - On top_route_19, `make targets` (with `make flat-timing`) passes, and `make scan-sim` and `make xcheck` pass on
   its netlist (`runs/top_skew_trim.rst`).
 - A clean clone of 9d9090b rebuilt the top's floorplan and placement byte for byte but not its tree stage, whose
@@ -42,16 +40,18 @@ rx_route_8) is the last top that has had a full sign-off run:
   tree stage and the global route from one placement write the same databases. top_route_20 is the top built so at
   b4355ee on the clean clone (from its tree stage, 12:04 to 15:35, eight threads): `make targets` with flat timing
   passes (skew clk_h 0.575 and clk_q 0.640 ns, flat 0.608 and 0.744 ns; insertion 4.470, 4.811, 4.826 ns; crossing
-  0.285 ns; hold buffers 5.53%), `make min-area`, `make scan-sim` and `make xcheck` pass, and `signoff run --only`
+  0.285 ns; hold buffers 5.53%), `make scan-sim` and `make xcheck` pass, and `signoff run --only`
   of routing, antenna, parasitics, electrical, slack, corners, clocks, crossings, placement, structure and
   equivalence passes ten and fails clocks: 153.77 ps of clock slew at the typical corner (limit 150 ps) at the two
   divider registers on the clock root's net, which also runs 1.4 and 1.8 mm to the test clock taps of the clk_ahb
   and clk_link muxes (top_route_19 has the same net and passed). Setup +0.097 ns, hold +0.006 ns there.
 
-**So `drx_top` is not signed off**: its verdict can be no better than OPEN while sign-off misreads the partitions'
-edges (the `tool:` row), top_route_20, the top that this commit builds, misses the clock slew at the typical corner
-at two pins, and `make signoff` from a clean checkout of this commit (about 6 h: the partition 20 min, the top's
-build 3 h 30 min, the top's sign-off over 4 h on this machine with its DRC's latch-up part) has not been run.
+**So `drx_top` is not signed off by a verdict line yet**: top_route_19's full run passes every check, its DRC
+included, but read the stale pending row, so its verdict is FAIL and not PASS; a run with the empty list has not
+been made (its DRC alone takes over 4 h here). top_route_20, the top that this commit builds, misses the clock slew
+at the typical corner at two pins, and `make signoff` from a clean checkout of this commit (about 8 h on this
+machine: the partition 20 min, the top's build 3 h 30 min, the top's sign-off over 4 h with its DRC's latch-up part)
+has not been run.
 
 ## Targets and results
 
@@ -59,8 +59,7 @@ Each figure names its layout and the run that gave it. "main-line run" is `make 
 ee912bd, which built rx_route_8 and top_route_17 and ran `signoff run` and the own scripts on them; the partition's
 figures come from it. "top_route_18 run" is the full `signoff run` on top_route_18 with rx_route_8 (twelve jobs),
 "top_route_19 run" the full `signoff run` on top_route_19 (seven jobs, `runs/top_full_signoff.rst`), and the own
-scripts (`make targets`, `make scan-sim`, `make xcheck`, `make min-area`) ran on the same builds, reading sign-off's
-extraction.
+scripts (`make targets`, `make scan-sim`, `make xcheck`) ran on the same builds, reading sign-off's extraction.
 Bench figures are those of the main-line run's sign-off. The top's coverage and mutant counts are those of the
 local CI run at 90fa935, whose bench adds the link flush check that catches the link reset synchronizer's
 mutant; the main-line run's bench, at ee912bd, caught 29 of 30 (coverage 98.8% and 98.3%). All runs are listed
@@ -105,7 +104,7 @@ in `runs/runs.csv`, with their records in `runs/`; the release's figures are in 
 | top equivalence, gate-level bench | pass | equivalence 6 of 6, gate-level bench 22 of 22 | top_route_19, top_route_19 run |
 | top static IR drop | <= 1.5% | 0.10% VDD, 0.11% VSS | top_route_19, top_route_19 run |
 | top LVS | clean | 13 of 13, the partition judged by its own run | top_route_19, top_route_19 run (top_route_18 the same) |
-| top DRC | clean | **9 markers, all M4.d, on partitions' Metal4 stubs that sign-off reads without their vias' metal (a `tool:` row)**; every other rule 0 markers; `make min-area` (the kit's M4.d rule with every cell drawn in full): 0 of 69,374 Metal4 polygons below 0.144 um2 | top_route_19, top_route_19 run and `make min-area` |
+| top DRC | clean | no counted marker: nine M4.d markers on the partitions' own Metal4 stubs lie inside the partition's black box and are not counted; **the check failed only on a stale pending row, now removed** | top_route_19, top_route_19 run |
 | top power | | 122.4 mW (the partitions at 25.38 mW each from their own run) | top_route_18, figure checks with `--record`; the power check passes on top_route_19 |
 
 No own target is missed; the miss in bold is sign-off's. `doc/clock_pairs.rst` gives, from flat timing of top_route_18, the worst setup and hold
@@ -121,7 +120,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs (`scripts/ci_test.sh`): model self-test, the top's unit benches (`make unit`), `signoff run --only lock,design,bench,mutants,coverage` on both levels, the hand-off LEF writer, the timing comparison and the minimum-area check on their cases, synthesis, floorplan and placement of `drx_rx`, the floorplan and scan check, and `signoff run --early` on both levels |
+| `make test` | the test command that CI runs (`scripts/ci_test.sh`): model self-test, the top's unit benches (`make unit`), `signoff run --only lock,design,bench,mutants,coverage` on both levels, the hand-off LEF writer and the timing comparison on their cases, synthesis, floorplan and placement of `drx_rx`, the floorplan and scan check, and `signoff run --early` on both levels |
 | `make unit` | the top's unit benches (`tests/unit/top/run.sh`): clock generator and reset sequence, link queue with a link reset swept over a vector's writes, bus slave, partial-sum adder, bank writer and the four-state check; nine BENCH lines, all must pass |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make rx-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
@@ -134,8 +133,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the own scripts (hours) |
 | `make targets`, `make flat-timing`, `make clock-pairs` | own scripts for insertion, skew, crossing skew, hold-buffer area, utilization, channels, flat timing across both levels, and the clock-pair table in `doc/clock_pairs.rst`, on the sign-off extraction that the flow's final stage writes for each level and corner |
 | `make scan-sim`, `make xcheck` | scan shift simulation through every chain of the final netlists, and the four-state Icarus run of the top |
-| `make min-area` | the kit's Metal4 minimum-area rule (M4.d, read from its deck) on the top's GDS with every cell drawn in full, which stands in for sign-off's reading of that rule at the partitions' edges |
-| `make targets-faults`, `make sim-faults`, `make rx-check-fault`, `make correlation-session-faults`, `make correlation-faults`, `make handoff-check`, `make min-area-faults` | each own check run on its bad input, where it must fail (the last three also run in CI) |
+| `make targets-faults`, `make sim-faults`, `make rx-check-fault`, `make correlation-session-faults`, `make correlation-faults`, `make handoff-check` | each own check run on its bad input, where it must fail (the last two also run in CI) |
 | `make rx-abstract` | the placed partition's views, for a top placement ahead of the partition's routing |
 | `make pictures` | the layout pictures in `runs/` |
 | `signoff run signoff/drx_top.toml --only design,bench` | the top-level bench on the RTL |
@@ -157,19 +155,14 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-On top_route_19 with rx_route_8 every own target passes, and its full sign-off run passes every check but DRC,
-whose nine markers are sign-off's misreading of the partitions' edges (`runs/top_full_signoff.rst`, with the
-records of the closure before it from `runs/top_closure.rst` to `runs/top_skew_trim.rst`). `signoff/pending` holds
-one row:
+On top_route_19 with rx_route_8 every own target passes, and its full sign-off run passes every check; drc failed
+only on the stale pending row, now removed (`runs/top_full_signoff.rst`, with the records of the closure before it
+from `runs/top_closure.rst` to `runs/top_skew_trim.rst`). `signoff/pending` is empty. Still open:
 
-- `drx_top:drc:rule/M4.d`, a `tool:` row: sign-off's DRC of the top reads each signed-off drx_rx as a black box
-  that keeps the metal near its edge, and there reads nine of the partition's Metal4 stubs (0.2 x 0.57 um, 2.4 um
-  inside its south edge at partition pins) without the Metal4 of the via at each stub's end: 0.114 um2 against the
-  kit's 0.144 um2. Drawn, each stub and its via's Metal4 measure 0.1459 um2, and the partition's own DRC passes the
-  rule. `make min-area` stands in for that rule (the kit's M4.d on the whole streamed top, every cell drawn) and
-  passes; `make signoff` runs it. The top's verdict stays OPEN, not PASS, while this row stands.
+- A verdict line on the layout that this commit builds. top_route_19's full run read a stale row, and top_route_20
+  misses the clock slew at the typical corner (below).
 - A clean-checkout run. `make signoff` from a clean checkout of the commit that carries these records takes about
-  six hours and has not been run. Since the tree stage now repeats from one placement, a clean-checkout build
+  eight hours here and has not been run. Since the tree stage now repeats from one placement, a clean-checkout build
   should give the same top as the build in the record, which is what `runs/top_full_signoff.rst` measures so far.
 - top_route_20, the top that the flow builds at b4355ee, misses sign-off's clock slew at the typical corner at
   the two divider registers of the clock root (153.77 ps against 150 ps): the root buffer's net reaches, beside
