@@ -139,8 +139,9 @@ check passes; its DRC has not run). The nine M4.d markers are Metal4 shapes of 0
 the partition's GDS (own KLayout reading of the checked GDS), 2.4 um inside the partitions' south edges at the x of
 partition pins (for u_rx0 at ``coil_data[28]``, whose top route ends on Metal2 at the partition's edge in the
 top's DEF). Merged with the shapes beside them they measure 0.146 um2; top_route_19's GDS holds the same shapes.
-top_route_17's DRC had nine M4.d markers in that part too, eight at the same places. Where the shapes come from has not been read, so the item
-stands in ``signoff/pending`` as ``drx_top:drc``.
+top_route_17's DRC had nine M4.d markers in that part too, eight at the same places. Where the shapes come from had not been read, so the item
+stood in ``signoff/pending`` as ``drx_top:drc``. Read later (``runs/top_full_signoff.rst``): the shapes are the partition's own
+Metal4 stubs, sign-off does not count them, and the row was removed.
 
 Sign-off of top_route_19
 ------------------------
