@@ -48,9 +48,9 @@ rx_route_8) is the last top that has had a full sign-off run:
 
 **So `drx_top` is not signed off by a verdict line yet**: top_route_19's full run passes every check, its DRC
 included, but read the stale pending row, so its verdict is FAIL and not PASS; a run with the empty list has not
-been made (its DRC alone takes over 4 h here). top_route_20, the top that this commit builds, misses the clock slew
+been made (its DRC alone took 5 h 11 min here). top_route_20, the top that this commit builds, misses the clock slew
 at the typical corner at two pins, and `make signoff` from a clean checkout of this commit (about 8 h on this
-machine: the partition 20 min, the top's build 3 h 30 min, the top's sign-off over 4 h with its DRC's latch-up part)
+machine: the partition 20 min, the top's build 3 h 30 min, the top's sign-off over 5 h with its DRC's latch-up part)
 has not been run.
 
 ## Targets and results
