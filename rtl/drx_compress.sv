@@ -3,6 +3,7 @@ module drx_compress (
   input  logic        clk_h,
   input  logic        clk_q,
   input  logic        rst_n,
+  input  logic        test_mode,    // read by the assertions only: in the test mode every clock is clk_core
   input  logic [6:0]  sample_cycle,
   input  logic        settled,
   input  logic [31:0] fir_word,
@@ -92,7 +93,7 @@ module drx_compress (
   always @(posedge clk_q) slow_toggle <= !slow_toggle;
   always @(posedge clk_h) slow_toggle_seen <= slow_toggle;
 
-  phase_on_slow_edge: assert property (@(posedge clk_h) disable iff (!rst_n || !reset_seen)
+  phase_on_slow_edge: assert property (@(posedge clk_h) disable iff (!rst_n || !reset_seen || test_mode)
     settled |-> (slow_toggle != slow_toggle_seen) == !sample_cycle[0]);
 `endif
 

@@ -49,13 +49,15 @@ module drx_covariance (
     end
   end
 
-  // The enable counts when the update would start, so a snapshot held back by the tracker is dropped if it falls.
+  // A snapshot that arrives with the covariance disabled and no update held never sets pending, so the bus sees no
+  // busy cycle for it. The enable counts again when the update would start, so a snapshot held back by the tracker
+  // is dropped if it falls.
   always_ff @(posedge clk_q or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
     end else if (start) begin
       pending <= 1'b0;
-    end else if (snap_toggle != toggle_seen && !clearing) begin
+    end else if (snap_toggle != toggle_seen && !clearing && (cov_enable || hold_update)) begin
       pending <= 1'b1;
     end else if (!cov_enable && !hold_update) begin
       pending <= 1'b0;

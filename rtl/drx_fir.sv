@@ -5,7 +5,7 @@ module drx_fir #(
 ) (
   input  logic        clk_h,
   input  logic        rst_n,
-  input  logic        clear,           // clk_q register, high for one clk_q cycle
+  input  logic        clear,           // clk_q register, high for one clk_q cycle or, after restarts close together, two
   input  logic [31:0] cic_word,
   input  logic [1:0]  cic_coil,
   input  logic [5:0]  cic_index,
@@ -48,15 +48,16 @@ module drx_fir #(
   endfunction
 
   // SAMPLE PHASE
-  // The clear is a clk_q register, so it is taken once on its rising edge,
-  // in the first clk_h cycle after the clk_q edge. Bit 0 of the sample
-  // cycle is then 0 in every clk_h cycle that starts on a clk_q edge.
+  // The clear is a clk_q register. It is taken on its rising edge, in the first clk_h cycle after the clk_q edge,
+  // and again in the first clk_h cycle of each further clk_q cycle in which it stays high, so that the sample
+  // cycle counts from the last restart as the NCO and the CIC do. Bit 0 of the sample cycle is 0 in every clk_h
+  // cycle that starts on a clk_q edge.
   logic       clear_seen;
   logic       clear_take;
   logic [4:0] sample_count;
   logic       slow_edge;
 
-  assign clear_take = clear && !clear_seen;
+  assign clear_take = clear && (!clear_seen || slow_edge);
   assign slow_edge = !sample_cycle[0];
 
   always_ff @(posedge clk_h or negedge rst_n) begin

@@ -54,13 +54,33 @@ module drx_psum_add (
   logic [95:0]  in_psum_im;
   logic [3:0]   in_psum_bank;
 
+  // A partition takes phase_clear into a clk_q register and its FIR restarts one clk_q cycle after this unit
+  // sees it, so the partitions can still send a coil word or partial sum of the old sample in the clk_h cycles
+  // that begin at S + 12 and S + 14. Both valids are masked while phase_clear is high and for two clk_h cycles
+  // after it, the captures at the clk_h edges S + 10 to S + 16.
+  logic clear_after;
+  logic clear_last;
+  logic old_epoch;
+
+  always_ff @(posedge clk_h or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_after <= 1'b0;
+      clear_last  <= 1'b0;
+    end else begin
+      clear_after <= phase_clear;
+      clear_last  <= clear_after;
+    end
+  end
+
+  assign old_epoch = phase_clear | clear_after | clear_last;
+
   always_ff @(posedge clk_h or negedge rst_n) begin
     if (!rst_n) begin
       in_coil_valid <= 1'b0;
       in_psum_valid <= 1'b0;
     end else begin
-      in_coil_valid <= coil_valid & ~phase_clear;
-      in_psum_valid <= psum_valid & ~phase_clear;
+      in_coil_valid <= coil_valid & ~old_epoch;
+      in_psum_valid <= psum_valid & ~old_epoch;
     end
   end
 

@@ -132,6 +132,7 @@ module drx_rx #(
     .clk_h        (clk_h),
     .clk_q        (clk_q),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .sample_cycle (sample_cycle),
     .settled      (settled),
     .fir_word     (fir_word),

@@ -96,8 +96,10 @@ module drx_top (
   );
 
   // PHASE CLEAR
-  // Balanced clk_q register in the pocket. It takes the clear at S + 8, so
-  // every clk_q register sees phase_clear high at S + 12 exactly.
+  // Balanced clk_q register in the pocket. It takes the clear at S + 8, so every clk_q register sees phase_clear
+  // high at S + 12. A restart 8 to 11 edges after the previous one stops the dividers before S + 12, and
+  // phase_clear then stays high for the clk_q cycle after the later restart's S + 8 as well: every unit that
+  // takes it counts from its last cycle.
   always_ff @(posedge clk_q or negedge core_rst_n) begin
     if (!core_rst_n) begin
       phase_clear <= 1'b0;
