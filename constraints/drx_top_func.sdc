@@ -79,7 +79,9 @@ set_false_path -from [get_ports {scan_in[*]}]
 # RESETS
 # rst_core_n enters through a two-register synchronizer on clk_core, so only a bound of one period is needed.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_core_n]
-# Asynchronous assertion: the release is synchronized in the receiving domain.
+# No asynchronous path: both edges of rst_core_n enter the first stage of that synchronizer, which has no asynchronous
+# clear, and its second stage resolves a value caught in the hold window, so hold is not timed. The core is cleared at
+# the sixth clk_core edge after the fall.
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_link_n clears the link reset synchronizer asynchronously; its release is retimed on clk_link.
 set_max_delay 16.0 -ignore_clock_latency -from [get_ports rst_link_n]

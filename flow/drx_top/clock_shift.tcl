@@ -28,6 +28,19 @@ proc add_delay {pins gap name} {
   estimate_parasitics -placement
 }
 
+# The link and bus muxes stand 1.4 and 1.8 mm from the clock root. Their test inputs take a buffer of their own
+# beside the root's driver, so that the root net, which also clocks the dividers, keeps no long branch and its
+# slew stays that of the root alone.
+foreach clock {clk_link clk_ahb} {
+  set input [get_pins u_clock_gen/u_${clock}_mux/u_cell/A1]
+  set net_name [get_full_name [get_nets -of_objects $input]]
+  lassign [[[[$block findNet $net_name] getFirstOutput] getInst] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins [list $input] \
+    -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - 8}]] \
+    -buffer_name test_clock_root_$clock -net_name test_clock_root_$clock
+  estimate_parasitics -placement
+}
+
 foreach clock {clk_h clk_q clk_link clk_ahb} {
   set target [expr {$common - [dict get $tap_depth $clock]}]
   set output [get_pins [expr {$clock in {clk_h clk_q} ? "u_clock_gen/u_${clock}_gate/u_cell/GCLK" : "u_clock_gen/u_${clock}_mux/u_cell/X"}]]
