@@ -137,7 +137,8 @@ a register, apart from the clocks, ``rst_n``, ``test_mode`` and ``scan_en``.
      - in
      - clk_q
      - south
-     - one clk_q cycle high after SYNC
+     - high for one clk_q cycle after SYNC, or for two after restarts 8 to
+       11 clk_core edges apart (section "SYNC")
    * - ``cfg_nco_step[31:0]``
      - in
      - clk_q
@@ -177,13 +178,15 @@ a register, apart from the clocks, ``rst_n``, ``test_mode`` and ``scan_en``.
 
 Per output sample a partition sends four coil words (``coil_index`` 0 to 3)
 in clk_h cycles 4 to 7 of the sample, and then eight partial sums
-(``psum_index`` 0 to 7) in cycles 14 + 8v, one clk_h cycle each. The data
-ports hold their values between valid cycles. All four partitions send in
-the same clk_h cycles, because their phase registers are cleared
-together. The coil words
-of a sample reach the top before its first partial sum, and the last partial
-sum of a sample comes at least 32 clk_h cycles before the first coil word of
-the next one. Neither is sent while the partition is settling.
+(``psum_index`` 0 to 7) in cycles 14 + 8v, one clk_h cycle each.
+``coil_data`` holds its value between valid cycles, and ``psum_re`` and
+``psum_im`` hold theirs once the partition has settled. ``coil_index``,
+``psum_index`` and ``psum_bank`` are meaningful only with their valid. All
+four partitions send in the same clk_h cycles, because their phase
+registers are cleared together. The coil words of a sample reach the top
+before its first partial sum, and the last partial sum of a sample comes at
+least 32 clk_h cycles before the first coil word of the next one. Neither
+is sent while the partition is settling.
 
 The matrix memory holds bank 0 at addresses 0 to 31 and bank 1 at 32 to 63.
 Address ``32 b + 4 v + c`` of partition ``k`` holds the coefficient of
@@ -192,8 +195,11 @@ physical coil ``4k + c`` in virtual coil ``v`` for bank ``b``, real part in
 is ignored. After ``mtx_swap`` the partition uses the other bank from the
 start of its next output sample, and ``mtx_bank`` changes in the clk_h cycle
 in which that sample starts. A sample starts four clk_h cycles before its
-first coil word. A pulse in the last clk_h cycle of a sample takes effect one
-sample later, and two pulses within one sample give one change. A matrix
+first coil word. While the partition settles, its samples start every 128
+clk_h cycles as they do once settled, the first at clk_core edge S + 260
+after a restart (section "SYNC"), and ``mtx_swap`` acts at the next sample
+start. A pulse in the last clk_h cycle of a sample takes effect one sample
+later, and two pulses within one sample give one change. A matrix
 write is checked against the bank in use in the clk_q cycle after it is
 taken.
 
@@ -222,7 +228,8 @@ Each output sample leaves as a vector of nine words, the header first.
    * - 0
      - [2]
      - drop flag, set when one or more vectors were lost since the
-       previous queued one
+       previous queued one. The first vector queued after ``rst_core_n``
+       carries it only if a vector was lost after the release
    * - 0
      - [1]
      - settling flag, set while no matrix computed by the tracker has been
@@ -303,7 +310,7 @@ through ``rst_ahb_n``.
      - RW
      - 0x10
      - [7:0] snapshots folded before the first step. Values below 16 act
-       as 16
+       as 16 and read back as written
    * - 0x018
      - ``NORM_FLOOR``
      - RW
@@ -367,8 +374,8 @@ through ``rst_ahb_n``.
      - default matrix
      - element j of tracked vector v, I in [31:16], Q in [15:0]
 
-Entry e of the covariance holds R(i, j) for i <= j with
-e = 16 i - i (i - 1) / 2 + (j - i).
+Bits that no field names read 0 and ignore writes. Entry e of the
+covariance holds R(i, j) for i <= j with e = 16 i - i (i - 1) / 2 + (j - i).
 
 Counters saturate at 0xFFFF_FFFF. ``MAX_UPDATE_CYCLES`` and
 ``MAX_STEP_CYCLES`` count both end cycles. A snapshot that arrives during the
@@ -390,8 +397,10 @@ Bus responses
 
    * - access
      - response
-   * - read or write of a register, word size, core out of reset
-     - OKAY after the handshake (about six clk_ahb cycles of wait)
+   * - read or write of a register, or read of ``R_RE``, ``R_IM`` or ``V``,
+       word size, core out of reset
+     - OKAY after the handshake, with 5 or 6 wait states for a register
+       read, 6 or 7 for a register write and 9 or 10 for a read of R or V
    * - write to a read-only register or window
      - ERROR, nothing changes
    * - offset not in the table, or ``ahb_hsize`` not 2
@@ -401,30 +410,41 @@ Bus responses
      - ERROR, the update or step goes on undisturbed
    * - ``V`` while a tracker step runs
      - ERROR
+   * - ``R_RE`` or ``R_IM`` during the write sweep of R after
+       ``rst_core_n``, or ``V`` while its default is loaded
+     - ERROR when the register file takes the access at one of the first
+       139 clk_q edges from S + 8 (section "SYNC") for R, or of the first
+       64 for V
    * - any access while ``rst_core_n`` holds the core in reset, or one whose
-       handshake that reset cuts
-     - ERROR
+       acknowledgement has not been taken into clk_ahb when that reset
+       clears the core
+     - ERROR. An access whose acknowledgement is taken into clk_ahb before
+       the core is cleared is answered OKAY
    * - an address phase taken while ``rst_ahb_n`` is asserted or in the
        cycles before its release reaches the slave
      - wait states until the release, then ERROR
 
-An ERROR takes the two cycles that AHB-Lite prescribes. A lone read takes
-six wait states, and back-to-back accesses about ten, because the handshake
-returns to idle between them. A write cut by ``rst_ahb_n`` still completes in
-the registers and is answered ERROR after the release. A read of ``V`` while
-the bank writer reads V waits until the bank writer is done. Because each
-access is handed to clk_q whole and the bus waits for it, two accesses
-never meet on one register, and the order on the bus is the order of
-effect. The
-covariance and the tracker own their memories while they run, so a bus read
-never waits on them and never disturbs them.
+An ERROR takes the two cycles that AHB-Lite prescribes. The wait states in
+the table hold at the rated clocks for an access on an idle bus. A window
+read costs three clk_q cycles more than a register access. Back-to-back
+accesses wait for the handshake to return to idle between them, so they
+take 9 to 11 wait states for registers and 13 to 15 for reads of R or V. A
+read or write cut by ``rst_ahb_n`` is answered ERROR after the release, and
+a write already handed to clk_q still completes in the registers. A read of
+``V`` while the bank writer reads V waits until the bank writer is done.
+Because each access is handed to clk_q whole and the bus waits for it, two
+accesses never meet on one register, and the order on the bus is the order
+of effect. The covariance and the tracker own their memories while they
+run, so a bus read never waits on them and never disturbs them.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer
-in its own domain. The lengths below are the minimum at which every clock,
-pipeline and handshake that the reset must clear is cleared.
+``rst_link_n`` and ``rst_ahb_n`` are asserted asynchronously, and
+``rst_core_n`` is taken into clk_core by a two-register synchronizer. Each
+reset is released through a synchronizer in its own domain. The lengths
+below are the minimum at which every clock, pipeline and handshake that the
+reset must clear is cleared.
 
 .. list-table::
    :header-rows: 1
@@ -434,11 +454,12 @@ pipeline and handshake that the reset must clear is cleared.
      - effect of this reset alone
    * - ``rst_core_n``
      - 32 clk_core cycles
-     - The assertion is taken into clk_core by a synchronizer, the dividers
-       run on until clk_h and clk_q are both low and stop there, and only
-       then are the datapaths, covariance, tracker and registers cleared.
-       The link side finishes the vector it has started and then shows an
-       empty queue. A bus access is answered with ERROR. On release the divided
+     - The dividers run on until clk_h and clk_q are both low and stop
+       there. The datapaths, covariance, tracker and registers are cleared
+       at the sixth clk_core edge after ``rst_core_n`` falls, so nothing is
+       cleared while clk_core is stopped. The link side finishes the
+       vectors that it has begun to read, the one on the link and at most
+       the next, and then shows an empty queue. On release the divided
        clocks restart as after SYNC, the FIR delay lines and R are cleared
        by write sweeps, and the default matrix is loaded into both banks.
    * - ``rst_link_n``
@@ -447,8 +468,7 @@ pipeline and handshake that the reset must clear is cleared.
        handshake, and vectors produced meanwhile are dropped and counted.
    * - ``rst_ahb_n``
      - 8 clk_ahb cycles
-     - The bus interface clears. A register write already handed to clk_q
-       completes in full, and the registers keep their values.
+     - The bus interface clears, and the registers keep their values.
 
 The queue pointers are never cleared asynchronously. After either reset,
 the write side stops queueing, the link side stops at a vector boundary,
@@ -471,13 +491,25 @@ SYNC
 
 Let S be the rising edge of ``clk_core`` at which the retiming register
 first captures 1 after ``sync_in`` was 0. The dividers stop with clk_h and
-clk_q low, and both rise again at edge S + 8, so no divided period is
+clk_q low, and only at the end of a clk_q period, so both clocks restart
+on a common edge. They rise again at edge S + 8, and no divided period is
 shorter than nominal. ``phase_clear`` is high for the first clk_q cycle
 after that. The release of ``rst_core_n`` acts in the same way, with S two
 clk_core edges after the edge that first captures the release.
+
+When restarts follow each other closely, the frames follow the later S. A
+restart 8 to 11 clk_core edges after the previous one keeps ``phase_clear``
+high for a second clk_q cycle, up to the later S + 12. SYNC has no effect
+while ``rst_core_n`` holds the core in reset, and a SYNC that is still high
+at the release does not count, because ``sync_in`` must be seen low first.
+The frames then follow the release's S.
 
 The ADC sample captured at clk_core edge S + 16 + 4f + c is coil c of frame
 f, and ``adc{k}_frame`` is 1 with c = 0. Frame 0 is the first frame mixed
 with NCO phase 0. At ``phase_clear`` every partition and the top restart
 settling. The sample count restarts at 0, and no coil word, partial sum or
-vector is sent until the filters hold only frames from frame 0 on.
+vector of the new frames is sent until the filters hold only frames from
+frame 0 on. A partition can still send coil words and partial sums of the
+samples before S up to the clk_h cycle that begins at S + 14. The top masks
+both valids at its captures on the clk_h edges S + 10 to S + 16, so it
+takes none of those sent from S + 8 on.

@@ -136,8 +136,9 @@ bits as a two's complement number.
 NCO
 ~~~
 
-The phase accumulator is 32 bits wide. Frame f is mixed with phase
-``p(f) = wrap(f * NCO_STEP)`` modulo 2^32, so frame 0 has phase 0.
+The phase accumulator is 32 bits wide. Frame f is mixed with phase p(f),
+where ``p(0) = 0`` and ``p(f) = wrap(p(f - 1) + NCO_STEP)`` modulo 2^32, so
+the phase stays continuous when the step changes.
 
 Cosine and sine come from a 16-iteration CORDIC on the top 18 bits of the
 phase. Let ``a = p >> 14``, quadrant ``q = a >> 16`` and ``r = a & 0xFFFF``.
@@ -304,8 +305,9 @@ R:
    c. If ``e = 0`` or ``e >> 32 < NORM_FLOOR``, the column is weak. Then q_v
       is the unit vector ``32767 * e_r``, where r comes from a restart
       counter that starts at 8 after reset and steps by one modulo 16 for
-      each weak column. The column written to the partitions is zero, and
-      ``WEAK_COLUMNS`` counts it.
+      each weak column. The first weak column after reset takes r = 8. The
+      column written to the partitions is zero, and ``WEAK_COLUMNS`` counts
+      it.
    d. Otherwise ``s = isqrt(e)`` (rounded down), ``b = bitlen(s)``,
       ``g = floor(2^(b + 14) / s)``, and
       ``q_v[j] = sat16((w[j] * g) >>> (b - 1))`` per part.

@@ -33,8 +33,8 @@ rx_route_8) is the last top that has had a full sign-off run:
   its via's Metal4 measures 0.1459 um2 against 0.144, and the partition's own DRC passes the rule. Every other check
   passes: clocks 13 of 13, slack 42 of 42 (setup +0.136 ns, hold +0.022 ns), electrical 19 of 19, LVS 13 of 13, IR
   drop, power 122.37 mW, gate-level bench 22 of 22, equivalence, mutants, routing 6 of 6, levels, record.
-- On top_route_19, `make targets` (with `make flat-timing`) passes, and `make scan-sim` and `make xcheck` pass on
-  its netlist (`runs/top_skew_trim.rst`).
+- On top_route_19, `make targets` (with `make flat-timing`) passes, `make scan-sim` passes on its netlist, and
+  `make xcheck`, which compiles the RTL, passes (`runs/top_skew_trim.rst`).
 - A clean clone of 9d9090b rebuilt the top's floorplan and placement byte for byte but not its tree stage, whose
   clock pins came in the order of their addresses. With the pins in name order (commit b4355ee), two runs of the
   tree stage and the global route from one placement write the same databases. top_route_20 is the top built so at
