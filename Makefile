@@ -297,6 +297,9 @@ handoff: handoff-drx_rx handoff-drx_top
 
 # The SPEF is written as extracted (typ) and scaled to the slow and fast corners; the LEF gains the antenna areas
 # of the cells behind each pin. $(2) names the LEFs of the cells and macros inside the level.
+# The committed SDCs need the sign-off installation's helper, so each mode is written again at each corner as
+# standard SDC, with the latency of every reference pin that at_mean_arrival chose folded into the port delays,
+# and read back in a plain sta before it is delivered.
 define handoff_recipe
 	mkdir -p build/$(1)/handoff
 	cd build/$(1) && LEVEL=$(1) CORNERS="slow typ fast" OUT_DIR=$(CURDIR)/build/$(1) $(OPENROAD) -log handoff.log \
@@ -306,21 +309,35 @@ define handoff_recipe
 	python3 flow/lib/lef_antenna.py build/$(1)/$(1)_final.lef build/$(1)/handoff/pin_loads.txt \
 	  build/$(1)/handoff/$(1).lef $(IHP)/lef/sg13g2_stdcell.lef $(2)
 	for corner in slow fast typ; do cp build/$(1)/$(1)_final_$$corner.lib build/$(1)/handoff/$(1)_$$corner.lib; done
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc build/$(1)/handoff/
+	rm -f build/$(1)/handoff/*.sdc
+	for corner in slow typ fast; do for mode in func shift; do \
+	  (cd build/$(1) && LEVEL=$(1) MODE=$$mode CORNERS=$$corner OUT_DIR=$(CURDIR)/build/$(1) $(OPENROAD) \
+	    -log handoff_sdc_$${mode}_$$corner.log $(FLOW_DIR)/lib/handoff_sdc.tcl) || exit 1; \
+	done; done
 	ls -l build/$(1)/handoff
 endef
 
 SRAM_LEF = $(foreach m,$(1),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
 
 handoff-drx_rx: $(RX)/final.gds $(addprefix $(RX)/drx_rx_final_,slow.lib fast.lib typ.lib) flow/lib/handoff.tcl \
-  flow/lib/lef_antenna.py
+  flow/lib/lef_antenna.py constraints/drx_rx_func.sdc constraints/drx_rx_shift.sdc flow/lib/handoff_sdc.tcl \
+  flow/lib/resolve_sdc.tcl flow/lib/handoff_sdc_check.tcl
 	$(call handoff_recipe,drx_rx,$(call SRAM_LEF,$(RX_SRAMS)))
 
 handoff-drx_top: handoff-drx_rx $(TOP)/final.gds $(addprefix $(TOP)/drx_top_final_,slow.lib fast.lib typ.lib) \
-  flow/lib/handoff.tcl flow/lib/lef_antenna.py
+  flow/lib/handoff.tcl flow/lib/lef_antenna.py constraints/drx_top_func.sdc constraints/drx_top_shift.sdc \
+  flow/lib/handoff_sdc.tcl flow/lib/resolve_sdc.tcl flow/lib/handoff_sdc_check.tcl
 	$(call handoff_recipe,drx_top,$(call SRAM_LEF,$(TOP_SRAMS)) $(RX)/handoff/drx_rx.lef)
 
 # The LEF antenna writer on a two-pin case, with the areas that the cell LEF gives, and on a load it cannot find.
+# The SDC writer on a two-flop case whose SDC uses at_mean_arrival: its file must load in a plain sta, which may
+# read no other file, and time every port as the case SDC does with the helper. The same reading must fail on the
+# case SDC itself and on a file that keeps a reference pin, and the writer must stop at a reference pin on a
+# generated clock, which a plain delay can't stand for.
+SDC_CASE_CHECK_ENV = LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  NETLIST=tests/cases/handoff_sdc_case.v DESIGN=handoff_sdc_case SPEF= SLACKS=build/handoff_check/handoff_sdc_case.slacks
+sdc_case_check = SDC=$(1) $(SDC_CASE_CHECK_ENV) sta -no_init -exit flow/lib/handoff_sdc_check.tcl
+
 handoff-check:
 	mkdir -p build/handoff_check
 	python3 flow/lib/lef_antenna.py tests/cases/lef_antenna_abstract.lef tests/cases/lef_antenna_loads.txt \
@@ -331,6 +348,18 @@ handoff-check:
 	! python3 flow/lib/lef_antenna.py tests/cases/lef_antenna_abstract.lef tests/faults/lef_antenna_unknown_cell.txt \
 	  build/handoff_check/bad.lef $(IHP)/lef/sg13g2_stdcell.lef > build/handoff_check/bad.log 2>&1
 	grep -q "FAIL.*sg13g2_no_such_cell" build/handoff_check/bad.log
+	cd build/handoff_check && SDC=$(CURDIR)/tests/cases/handoff_sdc_case.sdc $(OPENROAD) \
+	  $(CURDIR)/tests/cases/handoff_sdc_case.tcl > sdc_case.log 2>&1 || { cat sdc_case.log; false; }
+	$(call sdc_case_check,build/handoff_check/handoff_sdc_case.sdc) > build/handoff_check/sdc_good.log 2>&1 \
+	  || { cat build/handoff_check/sdc_good.log; false; }
+	grep -q "^PASS" build/handoff_check/sdc_good.log
+	! $(call sdc_case_check,tests/cases/handoff_sdc_case.sdc) > build/handoff_check/sdc_sources.log 2>&1
+	grep -q "FAIL.*sources /opt/signoff/sdc.tcl" build/handoff_check/sdc_sources.log
+	! $(call sdc_case_check,tests/faults/handoff_sdc_reference_pin.sdc) > build/handoff_check/sdc_reference.log 2>&1
+	grep -q "FAIL.*keeps the reference pin u_first/CLK" build/handoff_check/sdc_reference.log
+	! (cd build/handoff_check && SDC=$(CURDIR)/tests/faults/handoff_sdc_generated_clock.sdc $(OPENROAD) \
+	  $(CURDIR)/tests/cases/handoff_sdc_case.tcl) > build/handoff_check/sdc_generated.log 2>&1
+	grep -q "clk_div is a generated clock" build/handoff_check/sdc_generated.log
 	@echo "HANDOFF CHECK PASSED"
 
 top-check: $(TOP)/place.odb
