@@ -136,9 +136,15 @@ proc path_skews {paths} {
 }
 
 # CLOCK TARGETS
-# Insertion and skew per domain, and skew at the clk_core crossings, judged and printed. The clock root's own
-# registers (source_cells: the clock generator's and the core reset request's) are listed apart from their domain,
-# and so are the crossings that they launch. Returns the number of misses.
+# Insertion and skew per domain, and skew at the clk_core crossings, judged on every sink and every crossing path.
+# The clock root's own registers (source_cells: the clock generator's and the core reset request's) are also
+# listed by name, with the figures that the balanced trees give without them. Returns the number of misses.
+proc spread {times} {
+  set early [tcl::mathfunc::min {*}$times]
+  set late [tcl::mathfunc::max {*}$times]
+  return [list $early $late [expr {$late - $early}]]
+}
+
 proc clock_targets {index clocks source_cells prefix} {
   set insertion_limits {clk_core 5.1 clk_h 5.6 clk_q 5.6}
   set skew_limit 0.8
@@ -147,6 +153,7 @@ proc clock_targets {index clocks source_cells prefix} {
 
   puts "\nclock       sinks  earliest   latest     skew  (ns, late arrival from the port)"
   set figures {}
+  set tree_skews {}
   foreach clock $clocks {
     if {![dict exists $index arrival $clock]} {
       puts "FAIL ${prefix}_clock_$clock has no sinks"
@@ -154,31 +161,35 @@ proc clock_targets {index clocks source_cells prefix} {
       continue
     }
     set times {}
+    set tree {}
+    set root {}
     dict for {pin time} [dict get $index arrival $clock] {
+      lappend times $time
       if {[source_sink $pin $source_cells]} {
-        puts [format "  apart  %-50s %7.3f" $pin $time]
+        lappend root [list $pin $time]
       } else {
-        lappend times $time
+        lappend tree $time
       }
     }
-    set early [tcl::mathfunc::min {*}$times]
-    set late [tcl::mathfunc::max {*}$times]
+    lassign [spread $times] early late skew
     dict set figures $clock [list $early $late]
-    puts [format "%-10s %6d  %7.3f  %7.3f  %7.3f" $clock [llength $times] $early $late [expr {$late - $early}]]
+    puts [format "%-10s %6d  %7.3f  %7.3f  %7.3f" $clock [llength $times] $early $late $skew]
+    if {[llength $root] && [llength $tree]} {
+      lassign [spread $tree] tree_early tree_late tree_skew
+      dict set tree_skews $clock $tree_skew
+      puts [format "  without the %d root registers %6d  %7.3f  %7.3f  %7.3f" [llength $root] [llength $tree] \
+        $tree_early $tree_late $tree_skew]
+      foreach item [lsort -real -index 1 $root] { puts [format "    root  %-50s %7.3f" {*}$item] }
+    }
   }
 
   puts "\nlaunch     capture    pairs  skew min  skew max  worst pair"
   set crossing {}
+  set tree_crossing {}
+  set root_crossing 0
   foreach {launch capture} {clk_core clk_h clk_h clk_core clk_core clk_q clk_q clk_core} {
     if {$launch ni $clocks || $capture ni $clocks} continue
-    set rows {}
-    foreach row [crossing_skews $index $launch $capture] {
-      if {[source_sink [lindex $row 0] $source_cells]} {
-        puts [format "  apart  %-9s %-9s %s -> %s %7.3f" $launch $capture {*}$row]
-      } else {
-        lappend rows $row
-      }
-    }
+    set rows [crossing_skews $index $launch $capture]
     if {![llength $rows]} {
       puts [format "%-10s %-9s %6d" $launch $capture 0]
       continue
@@ -189,6 +200,14 @@ proc clock_targets {index clocks source_cells prefix} {
       [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] [lindex $worst 0] [lindex $worst 1]]
     set divided [expr {$launch eq "clk_core" ? $capture : $launch}]
     dict lappend crossing $divided {*}[lmap skew $skews {expr {abs($skew)}}]
+    foreach row $rows {
+      if {[source_sink [lindex $row 0] $source_cells] || [source_sink [lindex $row 1] $source_cells]} {
+        puts [format "    root  %s -> %s %7.3f" {*}$row]
+        set root_crossing 1
+      } else {
+        dict lappend tree_crossing $divided [expr {abs([lindex $row 2])}]
+      }
+    }
   }
 
   puts ""
@@ -213,6 +232,14 @@ proc clock_targets {index clocks source_cells prefix} {
     set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} { incr failures }
     puts [format "%s %s_%s %.3f ns (limit %.1f ns)" $verdict $prefix $key $value $limit]
+  }
+  dict for {clock skew} $tree_skews {
+    puts [format "INFO %s_skew_%s without the root registers %.3f ns" $prefix $clock $skew]
+  }
+  if {!$root_crossing} { set tree_crossing {} }
+  dict for {divided values} $tree_crossing {
+    puts [format "INFO %s_crossing_skew_%s without the root registers %.3f ns" $prefix $divided \
+      [tcl::mathfunc::max {*}$values]]
   }
   return $failures
 }

@@ -2,7 +2,8 @@ source [file dirname [info script]]/load_level.tcl
 source [file dirname [info script]]/clock_figures.tcl
 
 set clocks [setting CLOCKS]
-# The clock root registers (the clock generator's and the core reset request's) sit at the clk_core root by design.
+# The clock root registers (the clock generator's and the core reset request's) are counted in their domain and
+# also listed by name.
 set source_cells [setting SOURCE_CELLS {u_clock_gen/* u_reset_ctrl/u_core_request/* u_reset_ctrl/stop_age*}]
 
 set sinks [clock_sinks]
