@@ -121,3 +121,10 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# DECKS
+# The kit's extra rules are left out of the top's DRC, as sign-off's release leaves them out above 10,000 cells: on
+# the top they run for over five hours on one core (the latch-up rule LU.c the longest), longer than a build and its
+# sign-off can take together. The partition's DRC runs them.
+[decks]
+extra_rules = false
