@@ -17,7 +17,7 @@ TOP_RTL := $(filter-out $(RX_RTL),$(wildcard rtl/*.sv)) $(RX_RTL)
 SYNTH_TCL := flow/lib/synth.tcl flow/lib/abc_delay.script flow/lib/abc_area.script
 PR_TCL := flow/lib/kit.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/report.tcl
 
-.PHONY: test unit handoff-check ci-floorplan-check pictures top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-check handoff handoff-drx_rx handoff-drx_top signoff rx-synth rx-floorplan rx-place rx-abstract rx-check rx-check-fault \
+.PHONY: test unit rx-unit handoff-check ci-floorplan-check pictures top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-check handoff handoff-drx_rx handoff-drx_top signoff rx-synth rx-floorplan rx-place rx-abstract rx-check rx-check-fault \
   rx-cts rx-grt rx-route rx-final ci-place clean FORCE
 
 rx-synth: $(RX)/synth.v
@@ -152,6 +152,14 @@ unit:
 	@grep BENCH build/top/unit.log
 	@! grep -q "BENCH FAIL" build/top/unit.log
 	@test "$$(grep -c 'BENCH PASS' build/top/unit.log)" -eq 9 || { echo "FAIL: not every unit bench case passed"; exit 1; }
+
+# The partition's unit bench at CIC order 2, built with assertions: scan shift after functional samples, and one
+# SYNC and one reset case, with one result line for each.
+RX_UNIT_BUILD ?= build/rx_unit
+
+rx-unit:
+	@mkdir -p $(RX_UNIT_BUILD)
+	ORDERS=2 TESTS="shift sync:1 reset:3" ICARUS=0 BUILD=$(RX_UNIT_BUILD) sh tests/unit/rx/run_unit.sh
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb

@@ -78,6 +78,7 @@
       "+test=workload",
       "+test=deadcoil",
       "+test=sync",
+      "+test=covariance",
       "+test=overflow",
       "+test=ahb",
       "+test=rst_core",

@@ -78,3 +78,33 @@ Changes after the freeze
        With one feed and three gates (``runs/c1_local_gates.rst``) those misses clear at both corners in both
        modes. A gated clock is high for one clk_core high phase, so the two assertions, which read clk_q's
        level to find its edges, read a toggle instead; the partition's synthesized netlist is unchanged.
+   * - ``drx_fir`` takes the clear in the first clk_h cycle of every clk_q cycle in which it is high, not only
+       on its rising edge (commit 484562e)
+     - the top's bench, run ``+test=sync`` (its last part): a second SYNC, or a SYNC after the release of ``rst_core_n``,
+       8 to 11 clk_core edges after the first restart keeps ``phase_clear`` high for two clk_q cycles, since
+       the dividers stop again before S + 12 and the next clk_q edge takes the later restart's clear. The NCO
+       and CIC counted from the last cycle and the FIR from the first, so every sample after the restart was
+       wrong (on the RTL before the change, 32 data mismatches in vectors 0 to 3 at each of the eight cases,
+       the first word 0xfcdc0140 where the model gives 0x00cc02ce). The FIR now restarts in each
+       cycle, so all three count from the later S.
+   * - ``drx_psum_add`` masks ``coil_valid`` and ``psum_valid`` while ``phase_clear`` is high and for two clk_h
+       cycles after it (commit 484562e)
+     - the top's bench, run ``+test=covariance``: a partition takes ``phase_clear`` into clk_q and its FIR
+       restarts a clk_q cycle later, so coil words of the old sample still leave in the clk_h cycles that
+       begin at S + 12 and S + 14. They passed the adder's mask, which covered only the captures at S + 10
+       and S + 12, and were written into the snapshot buffer while the covariance update read it or while a
+       held snapshot waited (before the change, 92 or 93 of 272 R entries wrong at each divider phase, such as
+       R_RE[63] at 0x00000c72 where the model gives 0x00000cd1, and 191 of 272 with the update held behind
+       W = RV).
+   * - ``drx_covariance`` sets ``pending`` on a snapshot only while the covariance is enabled or the update is
+       held (commit 484562e)
+     - the top's bench, run ``+test=covariance``: with the covariance disabled, ``pending`` was high for one clk_q
+       cycle after each snapshot, so an R read in that cycle was answered ERROR and STATUS[2] read 1 (before the
+       change, R_RE[51] asked 1444 ns after the last frame of sample 368 answered ERROR, and STATUS read
+       0x00000016 44 ns later), where
+       the interface note refuses R only while an update runs or the tracker reads R.
+   * - ``drx_compress`` gains a ``test_mode`` input, read by ``phase_on_slow_edge`` only, which is off in the
+       test mode (commit 484562e)
+     - the partition's unit bench, case ``shift`` (``make rx-unit``): in scan shift every gate is open, so clk_h and clk_q are
+       clk_core and the assertion failed at once in every partition. The synthesized netlist is not changed by
+       this part.

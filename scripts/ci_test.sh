@@ -65,6 +65,7 @@ background top_function run_signoff signoff/drx_top.toml --only lock,design,benc
 # MODEL
 step model python3 tests/test_model.py
 step unit make unit
+step rx_unit make rx-unit
 
 # HAND-OFF LEF WRITER
 step handoff_check make handoff-check

@@ -1136,7 +1136,8 @@ module drx_tb;
   // comes two cycles early, one early, one late and on time across the four, which must give
   // the same frames. The last SYNC comes 11 clk_core edges after a multiple of 256 from the
   // previous S, also divider phase 3: its phase_clear then falls on coil words 0 and 1 of a
-  // sample while words 2 and 3 still arrive, and that cut sample must not make a snapshot.
+  // sample while words 2 and 3 still arrive, and that cut sample must not make a snapshot. The
+  // test ends with restarts close together.
   task automatic run_sync();
     longint      previous_s;
     int          resumed_k;
@@ -1188,6 +1189,220 @@ module drx_tb;
     if (r_compared < 272)
       fail($sformatf("only %0d R entries compared after the last SYNC", r_compared));
     wait_vector(100);
+    close_restarts();
+  endtask
+
+  // SYNC captured first at edge s_edge, with sync_in low at the edge before. A silenced ADC streams zeros
+  // from there on.
+  task automatic sync_at(input longint s_edge, input bit silence);
+    if (core_edge + 1 > s_edge)
+      fail($sformatf("SYNC due at edge %0d is already past", s_edge));
+    while (core_edge + 1 < s_edge) begin
+      @(posedge clk_core);
+      #1.0;
+    end
+    if (silence)
+      adc_live = 1'b0;
+    sync_in = 1'b1;
+    start_sequence(core_edge + 1, 1'b0);
+    repeat (2)
+      @(posedge clk_core);
+    #1.0;
+    sync_in = 1'b0;
+  endtask
+
+  // A second restart 8 to 11 clk_core edges after the previous one, with sync_in low for at least one edge in
+  // between. The ADC streams frames for the later S, and every vector from count 0 on must match. After the
+  // core reset the registers hold NCO_STEP at 0, so the ADC holds one constant level for each coil there.
+  task automatic close_restarts();
+    int errors_before;
+
+    for (int spacing = 8; spacing <= 11; spacing++) begin
+      errors_before = data_errors;
+      pulse_sync(1);
+      sync_at(origin_next - 16 + spacing, 1'b0);
+      wait_vector(3);
+      if (data_errors != errors_before)
+        fail($sformatf("SYNC %0d edges after a SYNC: %0d data mismatches in vectors 0 to 3", spacing,
+                       data_errors - errors_before));
+    end
+
+    dc_sample = '{14'd1200, -14'sd700, 14'd3100, -14'sd2500, 14'd90, -14'sd4100, 14'd2222, -14'sd1313,
+                  14'd4000, -14'sd60, 14'd1717, -14'sd3030, 14'd505, -14'sd909, 14'd2600, -14'sd1900};
+    dc_model();
+    adc_dc = 1'b1;
+    for (int spacing = 8; spacing <= 11; spacing++) begin
+      errors_before = data_errors;
+      core_reset_pulse(32);
+      sync_at(origin_next - 16 + spacing, 1'b0);
+      wait_vector(3);
+      if (data_errors != errors_before)
+        fail($sformatf("SYNC %0d edges after the core reset release: %0d data mismatches in vectors 0 to 3", spacing,
+                       data_errors - errors_before));
+    end
+    adc_dc = 1'b0;
+    $display("SYNC 8 to 11 edges after a SYNC and after the core reset release: vectors 0 to 3 checked each time");
+  endtask
+
+  // SNAPSHOT AND RESTART
+  // Undisturbed, coil word 0 of output sample j leaves the partitions in the clk_h cycle that begins at
+  // S + 4108 + 256 j. A SYNC at S + 4100 + 256 j + p, for divider phase p = 0 to 3, stops the divided clocks so
+  // that words 0 and 1 of sample j leave in the clk_h cycles that begin at the new S + 12 and S + 14.
+  localparam int WORD_ZERO_SYNC_EDGES = 4100;
+
+  function automatic longint word_zero_sync_edge(input int sample, input int phase);
+    return origin_next - 16 + WORD_ZERO_SYNC_EDGES + 256 * sample + phase;
+  endfunction
+
+  // Every entry of R read once and compared with the model after the given snapshot
+  task automatic compare_r(input int snapshot, input string what);
+    logic [31:0] count;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit          error;
+    bit          known;
+    string       name;
+    int          differ = 0;
+
+    reg_read(SNAPSHOT_COUNT, count);
+    if (count != snapshot)
+      fail($sformatf("%s: SNAPSHOT_COUNT is %0d, expected %0d", what, count, snapshot));
+    for (int part = 0; part < 2; part++)
+      for (int entry = 0; entry < 136; entry++) begin
+        name = $sformatf("R_%s[%0d]", part == 1 ? "IM" : "RE", entry);
+        bus_read((part == 1 ? R_IM_BASE : R_RE_BASE) + 4 * entry, value, error);
+        expected = model_r(snapshot, entry, part == 1, known);
+        if (error)
+          fail({what, ": ", name, " answered ERROR"});
+        else if (!known)
+          fail({what, ": ", name, " has no model value"});
+        else if (value !== expected) begin
+          differ++;
+          fail_data($sformatf("%s: %s is 0x%08x, model 0x%08x", what, name, value, expected));
+        end
+        r_compared++;
+      end
+    if (differ > 0)
+      fail($sformatf("%s: %0d of 272 R entries differ from the model after snapshot %0d", what, differ, snapshot));
+  endtask
+
+  task automatic wait_update_done();
+    logic [31:0] status;
+    int          polls = 0;
+
+    status = 32'h4;
+    while (status[2] && polls < 100) begin
+      reg_read(STATUS, status);
+      polls++;
+    end
+    if (status[2])
+      fail("covariance update still running after 100 STATUS reads");
+  endtask
+
+  // A SYNC puts the coil words of sample 17 at S + 12 and S + 14 while the update of snapshot sample 16 reads
+  // the buffer. The core reset before it clears R, so that R follows the model from the case's first snapshot.
+  task automatic sync_in_update(input int phase);
+    adc_live = 1'b0;
+    core_reset_pulse(32);
+    wait_core_ready();
+    program_case(32'h1);
+    adc_live = 1'b1;
+    pulse_sync(4);
+    sync_at(word_zero_sync_edge(17, phase), 1'b0);
+    reg_write(CONTROL, 32'h0);
+    wait_update_done();
+    compare_r(2, $sformatf("SYNC at phase %0d on the words of sample 17", phase));
+  endtask
+
+  // With the covariance off, R_RE and STATUS are read in turn from 0.6 to 1.8 us after the last frame of each
+  // snapshot sample. The start moves by 20 ns from one snapshot to the next, over more than one pair of reads
+  // (about 480 ns), so that reads of both kinds meet every clk_q cycle of the window. The tracker is on for the
+  // second half.
+  task automatic reads_while_disabled(input int snapshot);
+    longint      s_edge = origin_next - 16;
+    int          first = 0;
+    realtime     last_frame;
+    realtime     start;
+    realtime     asked;
+    int          entry = 0;
+    int          reads = 0;
+    int          refused = 0;
+    int          busy = 0;
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit          error;
+    bit          known;
+
+    while (core_edge_time + real'(s_edge + SETTLE_EDGES + 4096 * first - core_edge) * period_ns < $realtime + 1000.0)
+      first++;
+    for (int step = 0; step < 26; step++) begin
+      if (step == 13)
+        reg_write(CONTROL, 32'h2);
+      last_frame = core_edge_time + real'(s_edge + SETTLE_EDGES + 4096 * (first + step) - core_edge) * period_ns;
+      start = last_frame + 600.0 + 20.0 * real'(step);
+      if ($realtime > start)
+        fail($sformatf("reads near snapshot sample %0d start late", 16 * (first + step)));
+      else
+        #(start - $realtime);
+      while ($realtime < last_frame + 1800.0) begin
+        asked = $realtime;
+        bus_read(R_RE_BASE + 4 * entry, value, error);
+        expected = model_r(snapshot, entry, 1'b0, known);
+        reads++;
+        if (error) begin
+          refused++;
+          fail($sformatf("R_RE[%0d] asked %0.0f ns after the last frame of sample %0d answered ERROR", entry,
+                         asked - last_frame, 16 * (first + step)));
+        end else if (value !== expected)
+          fail_data($sformatf("R_RE[%0d] is 0x%08x with the covariance off, model 0x%08x", entry, value, expected));
+        entry = (entry + 1) % 136;
+        asked = $realtime;
+        reg_read(STATUS, value);
+        if (value[2]) begin
+          busy++;
+          fail($sformatf("STATUS asked %0.0f ns after the last frame of sample %0d is 0x%08x, covariance off",
+                         asked - last_frame, 16 * (first + step), value));
+        end
+      end
+    end
+    reg_expect(SNAPSHOT_COUNT, snapshot, "SNAPSHOT_COUNT with the covariance off");
+    $display("covariance off: %0d R_RE reads near 26 snapshot arrivals, %0d answered ERROR, %0d STATUS reads busy",
+             reads, refused, busy);
+  endtask
+
+  // The update of snapshot 17 waits behind W = RV of the step after snapshot 16, and a SYNC puts the words of
+  // sample 257 at S + 12 and S + 14 meanwhile. The new stream is silent, since under the tracked matrix the
+  // model has no vectors from count 0.
+  task automatic sync_behind_step(input int phase);
+    logic [31:0] count;
+    int          polls = 0;
+
+    adc_live = 1'b0;
+    core_reset_pulse(32);
+    wait_core_ready();
+    program_case(32'h3);
+    adc_live = 1'b1;
+    pulse_sync(4);
+    wait_vector(256);
+    sync_at(word_zero_sync_edge(257, phase), 1'b1);
+    count = 0;
+    while (count < 17 && polls < 200) begin
+      reg_read(SNAPSHOT_COUNT, count);
+      polls++;
+    end
+    reg_write(CONTROL, 32'h0);
+    wait_update_done();
+    compare_r(17, $sformatf("SYNC at phase %0d on the words of sample 257, update behind W = RV", phase));
+  endtask
+
+  task automatic run_covariance();
+    load_case(case_name);
+    release_resets();
+    for (int phase = 0; phase < 4; phase++)
+      sync_in_update(phase);
+    reads_while_disabled(2);
+    sync_behind_step(0);
+    $display("R compared after SYNCs in snapshot updates: %0d entries", r_compared);
   endtask
 
   task automatic run_overflow();
@@ -1802,11 +2017,11 @@ module drx_tb;
 
     $timeformat(-9, 1, " ns", 12);
     case (test_name)
-      "workload", "overflow", "sync": case_name = "workload";
+      "workload", "overflow", "sync", "covariance": case_name = "workload";
       "deadcoil": case_name = "deadcoil";
       default: case_name = "short";
     endcase
-    limit_us = (case_name == "short") ? 900.0 : 1500.0;
+    limit_us = (case_name == "short") ? 900.0 : (test_name == "covariance") ? 2500.0 : 1500.0;
     fork
       begin
         #(limit_us * 1000.0);
@@ -1818,6 +2033,7 @@ module drx_tb;
     case (test_name)
       "workload", "deadcoil": run_workload();
       "sync": run_sync();
+      "covariance": run_covariance();
       "overflow": run_overflow();
       "ahb": run_ahb();
       "rst_core": run_rst_core();

@@ -28,13 +28,15 @@ module drx_rx_tb;
   logic [31:0] mtx_wr_data = '0;
   logic        mtx_swap = 1'b0;
   logic        mtx_bank;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
   logic [1:0]  scan_out;
 
   drx_rx #(.CIC_ORDER(CIC_ORDER)) dut (
     .clk_core, .clk_h, .clk_q, .rst_n, .adc_data, .adc_frame, .phase_clear, .cfg_nco_step,
     .coil_valid, .coil_index, .coil_data, .psum_valid, .psum_index, .psum_re, .psum_im, .psum_bank,
     .mtx_wr_en, .mtx_wr_addr, .mtx_wr_data, .mtx_swap, .mtx_bank,
-    .test_mode(1'b0), .scan_en(1'b0), .scan_in(2'b00), .scan_out
+    .test_mode, .scan_en, .scan_in(2'b00), .scan_out
   );
 
   // CASE DATA
@@ -51,7 +53,8 @@ module drx_rx_tb;
   // CLOCKS
   // All three clocks change in one process at the same time step, as the
   // dividers at the clock root make them. The dividers stop with clk_h and
-  // clk_q low at a SYNC and rise again at S + 8.
+  // clk_q low at a SYNC and rise again at S + 8. In scan shift every gate
+  // is open, so clk_h and clk_q follow clk_core.
   int edge_count = 0;
   int sync_edge = -1;
   int restart_edge = -1;
@@ -60,6 +63,7 @@ module drx_rx_tb;
   int divider = 3;
   bit stop_requested = 1'b0;
   bit holding = 1'b1;
+  bit shift = 1'b0;
 
   initial begin
     forever begin
@@ -81,10 +85,14 @@ module drx_rx_tb;
         end
       end
       clk_core <= 1'b1;
-      clk_h <= (divider % 2 == 0);
-      clk_q <= (divider < 2);
+      clk_h <= shift || divider % 2 == 0;
+      clk_q <= shift || divider < 2;
       #3;
       clk_core <= 1'b0;
+      if (shift) begin
+        clk_h <= 1'b0;
+        clk_q <= 1'b0;
+      end
     end
   end
 
@@ -192,7 +200,7 @@ module drx_rx_tb;
     end
   endtask
 
-  always @(posedge clk_h) begin
+  always @(posedge clk_h) if (!shift) begin
     cycle++;
 
     if (rst_n && (^{coil_valid, coil_index, psum_valid, psum_index, psum_bank, mtx_bank, scan_out}) === 1'bx) begin
@@ -301,6 +309,12 @@ module drx_rx_tb;
     end
   endtask
 
+  // The shift test rests on the design's assertions, so it fails where they are not compiled.
+  bit assertions_on = 1'b0;
+`ifndef SYNTHESIS
+  assertions_compiled: assert property (@(posedge clk_core) 1'b1) assertions_on = 1'b1;
+`endif
+
   // TESTS
   initial begin
     int delay;
@@ -363,6 +377,18 @@ module drx_rx_tb;
       join
       // bank 0 in use again, both banks keep their words through the reset
       wait_samples(samples);
+    end else if (test == "shift") begin
+      // Functional samples first, then scan shift with rst_n held high: the design's assertions must hold there.
+      wait_samples(4);
+      @(negedge clk_core);
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      shift = 1'b1;
+      repeat (512) @(posedge clk_core);
+      if (!assertions_on) begin
+        fail("the assertions are not compiled");
+      end
+      $display("scan shift: 512 clk_core cycles with clk_h and clk_q on clk_core after %0d samples", sample);
     end
 
     repeat (8) @(posedge clk_h);

@@ -5,7 +5,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/rx}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 ORDERS=${ORDERS:-"2 3 4 2s"}
-TESTS=${TESTS:-"swap sync:1 sync:6 reset:0 reset:3 frame:2 frame:3 frame:5"}
+TESTS=${TESTS:-"swap sync:1 sync:6 reset:0 reset:3 frame:2 frame:3 frame:5 shift"}
 cd "$ROOT"
 RTL=${RTL:-rtl}
 
@@ -37,7 +37,7 @@ for run in $ORDERS; do
     echo "order $run $test delay $delay: $(grep checked "$log" | tail -1) -> ${result:-no result}"
     case "$result" in
       "BENCH PASS") ;;
-      *) status=1; grep "BENCH FAIL" "$log" | head -5 ;;
+      *) status=1; grep -E "BENCH FAIL|%Error" "$log" | head -5 ;;
     esac
   done
 done
