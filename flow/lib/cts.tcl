@@ -45,6 +45,53 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -repair_clock_nets -apply_ndr none
 detailed_placement
 
+# REGISTERS ON TRUNK NETS
+# The tree builder leaves a few registers on nets that drive other clock buffers. On rx_route_9 one such clk_h net
+# ran 0.9 mm from its buffer to two mixer registers, which read 175 ps of clock slew at typical against 150. A
+# register more than 300 um from its driver takes the output of the nearest buffer on the same net that drives
+# fewer than 8 pins.
+proc trunk_registers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set sink [sta::sta_to_db_pin $pin]
+    if {$sink eq "" || $sink eq "NULL" || [[[$sink getInst] getMaster] isBlock]} continue
+    set net [$sink getNet]
+    set driver ""
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend buffers $inst
+      }
+    }
+    if {$driver eq "" || ![llength $buffers]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    lassign [[$sink getInst] getLocation] sx sy
+    if {abs($sx - $dx) + abs($sy - $dy) <= 300 * $dbu} continue
+    set best ""
+    foreach buffer $buffers {
+      set output [[$buffer findITerm X] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] - 1 >= 8} continue
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $sx) + abs($by - $sy)}]
+      if {$best eq "" || $distance < $best_distance} { set best $buffer; set best_distance $distance }
+    }
+    if {$best eq ""} {
+      puts "trunk register [[$sink getInst] getName] on [$net getName]: every buffer there drives 8 pins, left"
+      continue
+    }
+    $sink disconnect
+    $sink connect [[$best findITerm X] getNet]
+    puts "trunk register [[$sink getInst] getName]: from [$net getName] to [$best getName]"
+    incr moved
+  }
+  puts "trunk registers: $moved moved"
+}
+trunk_registers
+
 # ROOT DELAY
 # Each tree is balanced on its own, but clocks that exchange data must also reach their registers together: the
 # deeper clk_q tree came 0.64 ns after clk_core at the frame hand-off. Buffers go at the roots of the earlier
