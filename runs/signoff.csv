@@ -3,18 +3,18 @@ drx_rx,bench_cov_update_cycles,139
 drx_rx,bench_lost_vectors,0
 drx_rx,bench_output_ksps,651.04
 drx_rx,bench_tracker_step_cycles,3240
-drx_rx,cell_area_um2,452243
+drx_rx,cell_area_um2,442839
 drx_rx,core_area_um2,1.15823e+06
 drx_rx,die_area_um2,1.16751e+06
 drx_rx,excepted_endpoints,0
 drx_rx,exceptions,4
-drx_rx,hold_slack_ns,0.066243
+drx_rx,hold_slack_ns,0.045112
 drx_rx,period_ns,6
-drx_rx,power_mw,25.2486
-drx_rx,setup_slack_ns,0.557646
-drx_rx,synth_cells,23976
+drx_rx,power_mw,25.1192
+drx_rx,setup_slack_ns,0.558871
+drx_rx,synth_cells,23713
 drx_rx,timed_endpoints,11194
-drx_rx,wire_length_um,1.05701e+06
+drx_rx,wire_length_um,1.03508e+06
 drx_top,bench_cov_update_cycles,139
 drx_top,bench_lost_vectors,0
 drx_top,bench_output_ksps,651.04

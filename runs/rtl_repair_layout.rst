@@ -1,0 +1,109 @@
+Layout of the repaired RTL
+==========================
+
+The four RTL repairs of 484562e (``runs/rtl_freeze.rst``) change the netlists of both levels, so both were laid out
+again from synthesis, at eight threads, in one build folder: rx_route_9 and top_route_21 with the flow of 2d0e2e4.
+The same flow also took three changes that the previous layouts had called for: the shift clock stage gives the
+test inputs of the clk_link and clk_ahb muxes a buffer of their own beside the clock root's driver, the hand-off
+step writes standard SDCs, and the top's DRC leaves out the kit's extra rules.
+
+Partition
+---------
+
+rx_route_9's full sign-off (four jobs, beside the top's build, with the committed bench):
+
+::
+
+   FAIL  clocks       14 of 16 items passed, 3517 s
+           fail slew/func/typ_1p20V_25C: 175.4 ps (at most 150), u_mixer/g_coil[2].product_i[4]$_DFF_P_/CLK; 2 of 2672 pins over
+           fail slew/shift/typ_1p20V_25C: 175.4 ps (at most 150), u_mixer/g_coil[2].product_i[4]$_DFF_P_/CLK; 2 of 2672 pins over
+   SIGNOFF FAIL drx_rx (not signed off): 28 passed; failed: clocks
+
+Every other check passed: slack 42 of 42 (setup +0.559 ns, hold +0.045 ns), electrical, DRC (main and extra
+rules), LVS 11 of 11, gate-level bench 22 of 22, equivalence, mutants, power 25.12 mW. The two registers hang on
+``clknet_5_31_0_clk_h_regs``, a clk_h net whose ``sg13g2_buf_16`` at (303, 539) um drives two leaf buffers and a
+dummy load and, 0.9 mm away at (468, 1079) and (481, 1260) um, the two mixer registers: 0.15 pF of wire. The tree
+builder leaves a few registers on such trunk nets. The partition's tree stage now moves a register that sits more
+than 300 um from the driver of a net that also drives clock buffers to the nearest of those buffers with fewer
+than 8 loads (commit 100bfee). On the same placement it moved nine registers, and rx_route_10 then gave:
+
+::
+
+   PASS  slack        42 of 42 items passed, 82 s
+   PASS  electrical   19 of 19 items passed, 82 s
+   PASS  clocks       16 of 16 items passed, 162 s
+   figures: period_ns=6 setup_slack_ns=0.5994 hold_slack_ns=0.038909
+
+Its other checks have not run. Its views differ from rx_route_9's in the last digits of the arcs, so the top must
+be built again on it.
+
+Top
+---
+
+top_route_21 (rx_route_9) built from synthesis in 2 h 40 min. The own clock script and flat timing, which now count
+the clock root's registers in their domain, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - all registers
+     - without the 16 root registers
+     - target
+   * - skew within clk_core, top
+     - 4.229 ns
+     - 0.000 ns (one register, ``core_reset_n``)
+     - 0.8 ns
+   * - skew within clk_core, flat
+     - 4.325 ns
+     - 0.191 ns
+     - 0.8 ns
+   * - skew at the clk_core to clk_q crossing
+     - 3.935 ns (``u_clock_gen/clear`` into ``phase_clear``)
+     - 0.248 ns
+     - 0.5 ns
+   * - insertion clk_core, clk_h, clk_q
+     - 4.496, 5.001, 4.786 ns
+     -
+     - 5.1, 5.6, 5.6 ns
+   * - skew clk_h, clk_q, clk_link, clk_ahb
+     - 0.471, 0.702, 0.116, 0.072 ns
+     -
+     - 0.8 ns
+
+The root registers arrive 0.267 to 0.395 ns after the clk_core pin. Hold buffers take 6.12% of the cell area and
+the widest channel is 20.64 um. Flat timing met setup and hold in func at slow and fast and in shift at slow.
+
+The typical clock slew at the divider registers, which top_route_20 had missed (153.77 ps), passes: sign-off's
+clocks check read 13 of 13 on top_route_21.
+
+What went wrong in the run
+--------------------------
+
+The top's ``signoff run`` started at 04:25. At 04:27 a ``make`` of the layout pictures in the same tree found the
+partition's tree stage changed (commit 100bfee, landed minutes before) and rebuilt the partition as rx_route_10
+(final database, netlist, slow and fast views, LEF from 04:34 to 04:36) and then the top's early stages, until it
+was stopped. The top's final database and GDS, and the partition's GDS and typical view, stayed. Sign-off's timing
+sessions of the top started from 04:33 to 04:42 and read the new views, and flat timing's shift run at fast read the
+new partition netlist, so neither is a record of top_route_21. The run still showed one miss of the top's own:
+
+::
+
+   FAIL  electrical   13 of 19 items passed, 1404 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst u_covariance/u_r_re/u_macro/A_MEN 0.6214 ns (at most 0.5952), u_covariance/u_r_im/u_macro/A_MEN 0.6211 ns (at most 0.5952)
+
+One ``sg13g2_buf_8`` at (2159, 388) um drives 0.31 pF of wire to the two R memories' A_MEN pins and a register. The
+last repair stage's input read 0.65 ns there, but that stage repaired only capacitance and clock pins, and the first
+routed repair's long-wire step puts a buffer beside the driver, which does nothing where the driver is already the
+strongest buffer. The last repair stage now gives SRAM inputs within 5% of their limit a buffer at the centre of
+their pins. Run on top_route_21's shift-mode stage, it inserted ``sram_input0`` at (2317.9, 658.5) um for both
+pins (0.649 ns before).
+
+Checks of that run that do not read the partition's views passed: LVS 13 of 13, mutants, structure, equivalence,
+bench 17 of 17, placement, antenna, routing, IR drop, grid, power.
+
+Next
+----
+
+Build the top on rx_route_10 with the new last repair stage, then a full sign-off of both levels in a tree that
+nothing else writes to.
