@@ -23,6 +23,22 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 eco_open
 
+# SRAM INPUTS
+# An SRAM input within 5% of its slew limit at slow (0.595 ns) takes a buffer of its own at the centre of the SRAM
+# pins of its net that are over. The routed repairs' long-wire step only puts a buffer beside the driver, which does
+# nothing where that is already the strongest buffer: on top_route_21 one sg13g2_buf_8 drove 0.31 pF of wire to the
+# A_MEN pins of both R memories, at 0.65 ns before this stage and 0.62 ns in sign-off. The slews are read before any
+# net changes.
+set sram_loads {}
+foreach pin [get_pins -of_objects [get_cells -hier -filter "ref_name =~ RM_IHPSG13*"] -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 0.565} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [sta::is_clock $pin]} continue
+  dict lappend sram_loads [get_full_name $net] $pin
+  puts [format "SRAM input %s: %.3f ns" [get_full_name $pin] $slew]
+}
+
 # CAPACITANCE
 # A driver within 5% of its capacitance limit takes the next drive strength of its cell, since the incremental
 # route that closes this stage can lengthen a neighbour's wire: on top_route_13a it took a covariance register's
@@ -128,7 +144,24 @@ foreach pin $lone_pins {
   puts "clock pin [get_full_name $pin]: a buffer beside it on [$net getName]"
   incr lone
 }
-puts "last repair: $lone lone clock pins buffered, $sized drivers sized up"
+set sram_buffers 0
+dict for {name pins} $sram_loads {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+  set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $pins -location [list $x $y] \
+    -buffer_name sram_input$sram_buffers -net_name sram_input$sram_buffers
+  puts [format "SRAM input net %s: sram_input%d at (%.1f, %.1f) drives %d SRAM pins" $name $sram_buffers $x $y \
+    [llength $pins]]
+  incr sram_buffers
+}
+puts "last repair: $lone lone clock pins buffered, $sized drivers sized up, $sram_buffers SRAM input buffers"
 
 # HOLD AT THE ADC INPUTS, SLOW
 # Flat timing, with the partitions' own netlists and extraction in place of their views, read slow hold from
