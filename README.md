@@ -9,108 +9,77 @@ compression matrix by power iteration with Gram-Schmidt, and rewrites the partit
 and writes the block over AHB-Lite. Five clocks (clk_core 166.7 MHz, clk_h and clk_q divided from it, clk_link
 and clk_ahb asynchronous), two modes (functional and scan shift), 13 SRAMs.
 
-![Routed top level, top_route_19: partitions (light), SRAMs (grey), top units by colour, buffers and delay cells (dark)](runs/drx_top_final.png)
+![Routed top level, top_route_21: partitions (light), SRAMs (grey), top units by colour, buffers and delay cells (dark)](runs/drx_top_final.png)
 
 **Release 1.0 is commit 179dad1** (section "Release 1.0" below). On a clean clone of that commit, `make signoff`
 gave `SIGNOFF PASS drx_rx: 30 passed` and `SIGNOFF PASS drx_top: 31 passed` (`runs/release.rst`).
 
-**The main line since then** drives each partition's three clock pins from three like clock gates on one clk_core
-feed, with clk_h and clk_q made by gates at the root too (review case C1, `runs/c1_local_gates.rst`), reads the
-cells' Liberty that sign-off reads (`runs/targets_liberty.rst`), writes the routed views on sign-off's extraction
-(`runs/views_extraction.rst`), trims the skew within clk_h and clk_q on the routed top, checks and mends the
-routed top with the router's own checker (`runs/top_skew_trim.rst`), and builds the top's clock trees in an order
-that no longer follows memory addresses (`runs/top_full_signoff.rst`). top_route_19 (commit af6fee1, with
-rx_route_8) is the last top that has had a full sign-off run:
+## Status
 
-- `drx_rx` (rx_route_8): `SIGNOFF PASS drx_rx: 30 passed` in this tree, the lock check included. On a clean clone
-  of 9d9090b, `make handoff-drx_rx` rebuilt it byte for byte, and its sign-off there gave `SIGNOFF PASS drx_rx: 29
-  passed` (the lock check has nothing to compare with outside this tree).
-- `drx_top`, top_route_19: the full `signoff run` (seven jobs, from 11:06 at 9d9090b, 5 h 11 min): `SIGNOFF FAIL
-  drx_top (not signed off): 30 passed; failed: drc`, and drc failed only on the pending row that the run read at its
-  start (`nothing fails under the pending row drx_top:drc: remove the row`); the row is removed, so
-  `signoff/pending` is empty. Its DRC found nine Metal4 minimum-area markers (M4.d) on the partitions' own Metal4
-  stubs, which sign-off places inside the signed-off partition's black box and does not count; drawn, each stub with
-  its via's Metal4 measures 0.1459 um2 against 0.144, and the partition's own DRC passes the rule. Every other check
-  passes: clocks 13 of 13, slack 42 of 42 (setup +0.136 ns, hold +0.022 ns), electrical 19 of 19, LVS 13 of 13, IR
-  drop, power 122.37 mW, gate-level bench 22 of 22, equivalence, mutants, routing 6 of 6, levels, record.
-- On top_route_19, `make targets` (with `make flat-timing`) passes, `make scan-sim` passes on its netlist, and
-  `make xcheck`, which compiles the RTL, passes (`runs/top_skew_trim.rst`).
-- A clean clone of 9d9090b rebuilt the top's floorplan and placement byte for byte but not its tree stage, whose
-  clock pins came in the order of their addresses. With the pins in name order (commit b4355ee), two runs of the
-  tree stage and the global route from one placement write the same databases. top_route_20 is the top built so at
-  b4355ee on the clean clone (from its tree stage, 12:04 to 15:35, eight threads): `make targets` with flat timing
-  passes (skew clk_h 0.575 and clk_q 0.640 ns, flat 0.608 and 0.744 ns; insertion 4.470, 4.811, 4.826 ns; crossing
-  0.285 ns; hold buffers 5.53%), `make scan-sim` and `make xcheck` pass, and `signoff run --only`
-  of routing, antenna, parasitics, electrical, slack, corners, clocks, crossings, placement, structure and
-  equivalence passes ten and fails clocks: 153.77 ps of clock slew at the typical corner (limit 150 ps) at the two
-  divider registers on the clock root's net, which also runs 1.4 and 1.8 mm to the test clock taps of the clk_ahb
-  and clk_link muxes (top_route_19 has the same net and passed). Setup +0.097 ns, hold +0.006 ns there.
+**Neither level of the current RTL is signed off.** The RTL has four repairs since the last signed-off layouts
+(`runs/rtl_freeze.rst`): the FIR restarts at every cycle of a `phase_clear` that restarts close together keep high
+for two clk_q cycles, the partial-sum adder masks the partitions' old-epoch words for two clk_h cycles after
+`phase_clear`, the covariance no longer refuses R for a snapshot that it does not take, and the partition's phase
+assertion is off in the test mode. Each has a bench run that failed before it. Both levels have been laid out again
+on this RTL (`runs/rtl_repair_layout.rst`):
 
-**So `drx_top` is not signed off by a verdict line yet**: top_route_19's full run passes every check, its DRC
-included, but read the stale pending row, so its verdict is FAIL and not PASS; a run with the empty list has not
-been made (its DRC alone took 5 h 11 min here). top_route_20, the top that this commit builds, misses the clock slew
-at the typical corner at two pins, and `make signoff` from a clean checkout of this commit (about 8 h on this
-machine: the partition 20 min, the top's build 3 h 30 min, the top's sign-off over 5 h with its DRC's latch-up part)
-has not been run.
+- `drx_rx`, rx_route_9 (flow of 2d0e2e4): full `signoff run` (four jobs) `SIGNOFF FAIL drx_rx (not signed off): 28
+  passed; failed: clocks`, the only miss 175.4 ps of clock slew at typical against 150 ps at two mixer registers
+  that the tree builder had left 0.9 mm down a clk_h trunk net. The partition's tree stage now moves such registers
+  to a leaf (commit 100bfee). rx_route_10, which this commit builds, passes sign-off's clocks, slack and electrical
+  checks (setup +0.599 ns, hold +0.039 ns); its other checks have not run on it.
+- `drx_top`, top_route_21 (flow of 2d0e2e4, on rx_route_9): own targets with the clock root's registers counted miss
+  the skew within clk_core (4.229 ns) and at the clk_core to clk_q crossing (3.935 ns), both listed below; every
+  other own target passes. Its `signoff run` is not a record: the partition in the same build folder was rebuilt as
+  rx_route_10 while the run was reading it, so its timing checks read another partition's views than the top was
+  built on. That run showed one miss of the top itself, the slew at the A_MEN pins of the covariance's two R
+  memories (0.621 ns against 0.595 ns at slow), which the last repair stage now mends with a buffer beside those
+  pins (commit 1c932c3). A top on rx_route_10 with that stage has not been built to the end.
+- So this commit's `make signoff` builds rx_route_10 and a top that no run has finished. On this machine the
+  partition takes about 20 minutes, the top's build about 3 h 30 min, and the top's sign-off, with the kit's extra
+  DRC rules left out at the top (below), about 1 h 30 min.
 
 ## Targets and results
 
-Each figure names its layout and the run that gave it. "main-line run" is `make signoff` on a clean clone of
-ee912bd, which built rx_route_8 and top_route_17 and ran `signoff run` and the own scripts on them; the partition's
-figures come from it. "top_route_18 run" is the full `signoff run` on top_route_18 with rx_route_8 (twelve jobs),
-"top_route_19 run" the full `signoff run` on top_route_19 (seven jobs, `runs/top_full_signoff.rst`), and the own
-scripts (`make targets`, `make scan-sim`, `make xcheck`) ran on the same builds, reading sign-off's extraction.
-Bench figures are those of the main-line run's sign-off. The top's coverage and mutant counts are those of the
-local CI run at 90fa935, whose bench adds the link flush check that catches the link reset synchronizer's
-mutant; the main-line run's bench, at ee912bd, caught 29 of 30 (coverage 98.8% and 98.3%). All runs are listed
-in `runs/runs.csv`, with their records in `runs/`; the release's figures are in `runs/release.rst`.
+Each figure names its layout and the run that gave it. Bench figures come from sign-off's bench on the RTL of
+2d0e2e4, coverage and mutant counts from the local CI run at 100bfee. "rx_route_9 run" is the full `signoff run`
+of rx_route_9 in this tree at 2d0e2e4. The own scripts (`make targets`, with `make flat-timing`) ran on
+top_route_21 with rx_route_9, reading the flow's sign-off extraction; of the four flat runs, func at slow and fast
+and shift at slow read rx_route_9, and shift at fast read the rebuilt partition and is not counted. All runs are
+listed in `runs/runs.csv`, with their records in `runs/`; the release's figures are in `runs/release.rst`.
 
 | target | specification | measured | layout, run |
 |---|---|---|---|
-| covariance update | <= 160 clk_q cycles | 139 | RTL, main-line run (bench `+test=workload`) |
-| tracker step | <= 4,096 clk_q cycles | 3,240 | RTL, main-line run (bench `+test=workload`) |
-| output rate | >= 651.0 kS/s | 651.04 | RTL, main-line run (bench `+test=workload`) |
-| lost vectors in the workload | 0 | 0 | RTL, main-line run (bench `+test=workload`) |
-| coverage, lines and branches | >= 90% | top 98.9% and 98.5%, partition 100% and 100% | RTL, CI at 90fa935 (top), main-line run (partition) |
-| mutants caught, top / partition | 85% of 30, 70% of 20 control | 30 and 18 / 28 and 17 | RTL, CI at 90fa935 (top), main-line run (partition) |
-| partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,976 | main-line run |
-| top cells, synthesis | about 14,500 (ceiling 43,500) | 38,976 | main-line run |
-| partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 448,897 um2, macros 145,755 um2 | rx_route_8 |
-| partition utilization | 52% | 51.3% | rx_route_8, own script |
-| partition setup, slow corner | >= 0 | +0.560 ns | rx_route_8, main-line run |
-| partition hold, fast corner | >= 0 | +0.077 ns | rx_route_8, main-line run |
-| partition insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.615, 1.612, 1.616 ns | rx_route_8, own clock script |
-| partition skew within a domain | <= 0.8 ns | 0.162, 0.207, 0.257 ns | rx_route_8, own clock script |
-| partition skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.130 ns | rx_route_8, own clock script |
-| partition hold buffers | < 10% of cell area | 2.24% | rx_route_8, own script |
-| partition static IR drop | <= 1.5% | 0.07% | rx_route_8, main-line run |
-| partition DRC and LVS | clean | 0 markers, LVS 11 of 11 | rx_route_8, main-line run |
-| partition power | | 25.38 mW | rx_route_8, main-line run |
-| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_19 |
-| top setup, slow corner | >= 0 | +0.136 ns (recovery, `core_reset_n` into `u_bank_writer/bank_seen[1]` on clk_h; worst register setup +0.792 ns flat, clk_core), both modes and all corners pass | top_route_19, top_route_19 run (top_route_18 the same) |
-| top hold | >= 0 | +0.022 ns (shift at fast), +0.032 ns functional (fast), both modes and all corners pass | top_route_19, top_route_19 run (top_route_18 the same) |
-| top slew, capacitance, fanout, clock slew | within the limits | pass (electrical 19 of 19, clocks 13 of 13; top_route_17 had missed the clock slew at the typical corner) | top_route_19, top_route_19 run |
-| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 4.497, 4.776, 4.765 ns | top_route_19, own clock script |
-| top skew within a domain | <= 0.8 ns | clk_h 0.552 ns, clk_q 0.599 ns, clk_link 0.084, clk_ahb 0.098 ns (top_route_17: 1.035 and 0.939 ns); the clock root's 16 registers listed apart | top_route_19, own clock script |
-| top skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.234 ns; the root's `clear` listed apart | top_route_19, own clock script |
-| flat timing across both levels | setup and hold met, clock targets met | setup and hold met in both modes at both corners (worst setup +0.792 ns, clk_core at slow; worst hold +0.022 ns, shift at fast); flat insertion 4.570, 4.775, 4.765 ns; flat skew 0.332, 0.575, 0.687 ns; crossing skew 0.234 ns | top_route_19, `make flat-timing` |
-| top hold buffers | < 10% of cell area | 5.58% | top_route_19, own script |
-| top channels | <= 30 um | 20.64 um | top_route_19, own script |
-| top router markers and antennas | 0 | 0 and 0 (top_route_18: one TopMetal1 spacing marker in sign-off's routing check, which the routing check stage clears) | top_route_19, top_route_19 run |
-| top crossings | every crossing listed and judged | pass | top_route_19, top_route_19 run |
-| scan shift through every chain | pass | 8 chains, 15,170 flops, zeros, ones and a random pattern | top_route_18 (the netlist of top_route_19) and rx_route_8, `make scan-sim` |
-| no unknown control output after reset, four-state | pass | pass | RTL, `make xcheck` |
-| flow against sign-off, per clock, check and corner | within 2% of the period | 30 of 30, 0 outside the bound | top_route_19, `make correlation` against the top_route_19 run |
-| top equivalence, gate-level bench | pass | equivalence 6 of 6, gate-level bench 22 of 22 | top_route_19, top_route_19 run |
-| top static IR drop | <= 1.5% | 0.10% VDD, 0.11% VSS | top_route_19, top_route_19 run |
-| top LVS | clean | 13 of 13, the partition judged by its own run | top_route_19, top_route_19 run (top_route_18 the same) |
-| top DRC | clean | no counted marker: nine M4.d markers on the partitions' own Metal4 stubs lie inside the partition's black box and are not counted; **the check failed only on a stale pending row, now removed** | top_route_19, top_route_19 run |
-| top power | | 122.4 mW (the partitions at 25.38 mW each from their own run) | top_route_18, figure checks with `--record`; the power check passes on top_route_19 |
+| covariance update | <= 160 clk_q cycles | 139 | RTL, bench `+test=workload` |
+| tracker step | <= 4,096 clk_q cycles | 3,240 | RTL, bench `+test=workload` |
+| output rate | >= 651.0 kS/s | 651.04 | RTL, bench `+test=workload` |
+| lost vectors in the workload | 0 | 0 | RTL, bench `+test=workload` |
+| coverage, lines and branches | >= 90% | top 98.9% and 98.5%, partition 100% and 100% | RTL, CI at 100bfee |
+| mutants caught, all / control | 85% / 70% | top 96.7% / 90.0%, partition 93.3% / 85.0% | RTL, CI at 100bfee |
+| partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,713 | rx_route_9 run |
+| top cells, synthesis | about 14,500 (ceiling 43,500) | 38,893 | synthesis at 2d0e2e4 |
+| partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 442,839 um2 | rx_route_9 |
+| partition utilization | 52% | 50.8% | rx_route_9, own script |
+| partition setup, slow corner | >= 0 | +0.559 ns (rx_route_10: +0.599 ns) | rx_route_9 run |
+| partition hold | >= 0 | +0.045 ns (rx_route_10: +0.039 ns) | rx_route_9 run |
+| partition clock slew | <= 150 ps at typical | **175.4 ps at two pins** (rx_route_10: pass) | rx_route_9 run, rx_route_10 sign-off `--only clocks` |
+| partition insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.689, 1.752, 1.688 ns | rx_route_9, own clock script |
+| partition skew within a domain | <= 0.8 ns | 0.100, 0.262, 0.284 ns | rx_route_9, own clock script |
+| partition skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.146 ns | rx_route_9, own clock script |
+| partition hold buffers | < 10% of cell area | 1.41% | rx_route_9, own script |
+| partition IR drop, DRC, LVS | <= 1.5%, clean | pass, 0 markers, LVS 11 of 11 | rx_route_9 run |
+| partition power | | 25.12 mW | rx_route_9 run |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_21 |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 4.496, 5.001, 4.786 ns | top_route_21, own clock script |
+| top skew within a domain | <= 0.8 ns | **clk_core 4.229 ns** (the 16 root registers at 0.267 to 0.395 ns, `core_reset_n` at 4.496 ns; flat with the partitions' registers **4.325 ns**), clk_h 0.471, clk_q 0.702, clk_link 0.116, clk_ahb 0.072 ns | top_route_21, own clock script and flat timing |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | **3.935 ns** at `u_clock_gen/clear` into `phase_clear`; 0.248 ns on the other pair | top_route_21, own clock script and flat timing |
+| flat timing across both levels | setup and hold met | met in func at slow and fast and in shift at slow (worst setup +0.099 ns, recovery in func at slow; worst hold +0.011 ns, clk_core in func at slow) | top_route_21 with rx_route_9, `make flat-timing` |
+| top hold buffers | < 10% of cell area | 6.12% | top_route_21, own script |
+| top channels | <= 30 um | 20.64 um | top_route_21, own script |
+| top sign-off | SIGNOFF PASS | not run on a consistent tree (above) | |
 
-No own target is missed; the miss in bold is sign-off's. `doc/clock_pairs.rst` gives, from flat timing of top_route_18, the worst setup and hold
-slack and skew of every clock pair in both modes at both corners. Setup is met on every pair (worst +1.043 ns,
-clk_core to clk_q at slow). Hold is met on every pair in both modes (worst +0.022 ns at fast in shift, clk_core
-to clk_core; +0.032 ns at fast in the functional mode, clk_h to clk_h).
+Bold figures miss their target. The two clk_core skew targets are missed by the clock plan itself, and
+`signoff/pending` lists them (section "Open items").
 
 ## Using it
 
@@ -120,7 +89,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs (`scripts/ci_test.sh`): model self-test, the top's unit benches (`make unit`), `signoff run --only lock,design,bench,mutants,coverage` on both levels, the hand-off LEF writer and the timing comparison on their cases, synthesis, floorplan and placement of `drx_rx`, the floorplan and scan check, and `signoff run --early` on both levels |
+| `make test` | the test command that CI runs (`scripts/ci_test.sh`): model self-test, the top's unit benches (`make unit`), the partition's unit bench with assertions (`make rx-unit`), `signoff run --only lock,design,bench,mutants,coverage` on both levels, the hand-off LEF and SDC writers and the timing comparison on their cases, synthesis, floorplan and placement of `drx_rx`, the floorplan and scan check, and `signoff run --early` on both levels |
+| `make rx-unit` | the partition's unit bench at CIC order 2, built with assertions: scan shift after functional samples, one SYNC and one reset case; `tests/unit/rx/run_unit.sh` runs every order and case |
 | `make unit` | the top's unit benches (`tests/unit/top/run.sh`): clock generator and reset sequence, link queue with a link reset swept over a vector's writes, bus slave, partial-sum adder, bank writer and the four-state check; nine BENCH lines, all must pass |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make rx-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
@@ -128,12 +98,12 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make top-eco` | the top's repair on its routed database, timed with the sign-off extraction one corner a session: clock leaves and long wires from the extracted slews, then slew, capacitance, setup and hold at slow, hold at fast, then the shift mode's test clock taps and hold; each routed again |
 | `make clock-plan` | the clock plan's arrival table (`doc/clock_plan_table.rst`) from the routed top at both corners |
 | `make known-risks`, `make integration-tables`, `make abstract-vs-flat` | the known risks' paths (`doc/known_risks.rst`), the generated tables of `doc/integration.rst`, and the partition views against flat timing |
-| `make handoff` | the hand-off views of both levels under `build/<level>/handoff`: GDS, LEF with each pin's antenna areas, Liberty per corner, netlist, SPEF as extracted and scaled to the slow and fast corners, and the SDC of both modes |
+| `make handoff` | the hand-off views of both levels under `build/<level>/handoff`: GDS, LEF with each pin's antenna areas, Liberty per corner, netlist, SPEF as extracted and scaled to the slow and fast corners, and the SDC of both modes at each corner as standard SDC, each read back alone in a plain `sta` |
 | `make correlation` | the routed top timed by the flow, one session a corner with the flow's sign-off extraction, against the last sign-off run: setup and hold per clock at slow, typ and fast, within 2% of the period, in `runs/top_correlation.rst` (RUN names the layout) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the own scripts (hours) |
 | `make targets`, `make flat-timing`, `make clock-pairs` | own scripts for insertion, skew, crossing skew, hold-buffer area, utilization, channels, flat timing across both levels, and the clock-pair table in `doc/clock_pairs.rst`, on the sign-off extraction that the flow's final stage writes for each level and corner |
 | `make scan-sim`, `make xcheck` | scan shift simulation through every chain of the final netlists, and the four-state Icarus run of the top |
-| `make targets-faults`, `make sim-faults`, `make rx-check-fault`, `make correlation-session-faults`, `make correlation-faults`, `make handoff-check` | each own check run on its bad input, where it must fail (the last two also run in CI) |
+| `make targets-faults`, `make sim-faults`, `make rx-check-fault`, `make correlation-session-faults`, `make correlation-faults`, `make handoff-check` | each own check run on its bad input, where it must fail (the last two also run in CI; `make handoff-check` also runs the LEF and SDC writers on their good cases) |
 | `make rx-abstract` | the placed partition's views, for a top placement ahead of the partition's routing |
 | `make pictures` | the layout pictures in `runs/` |
 | `signoff run signoff/drx_top.toml --only design,bench` | the top-level bench on the RTL |
@@ -145,7 +115,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `doc/` | the specification (with floorplan and timing budgets), the interface and the design review table |
 | `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates, clock muxes and synchronizers behind wrappers |
-| `tb/` | the self-checking top-level bench (eleven runs) |
+| `tb/` | the self-checking top-level bench (twelve runs) |
 | `tests/` | model self-test, unit benches per area, generated cases, fault inputs for the project's own checks |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Tcl flow library (`flow/lib`) and per-level setup, synthesis, floorplan, power grid and the top's clock stage |
@@ -155,47 +125,45 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-On top_route_19 with rx_route_8 every own target passes, and its full sign-off run passes every check; drc failed
-only on the stale pending row, now removed (`runs/top_full_signoff.rst`, with the records of the closure before it
-from `runs/top_closure.rst` to `runs/top_skew_trim.rst`). `signoff/pending` is empty. Still open:
+`signoff/pending` lists the own targets that top_route_21 misses, and no sign-off check. Still open:
 
-- A verdict line on the layout that this commit builds. top_route_19's full run read a stale row, and top_route_20
-  misses the clock slew at the typical corner (below).
-- A clean-checkout run. `make signoff` from a clean checkout of the commit that carries these records takes about
-  eight hours here and has not been run. Since the tree stage now repeats from one placement, a clean-checkout build
-  should give the same top as the build in the record, which is what `runs/top_full_signoff.rst` measures so far.
-- top_route_20, the top that the flow builds at b4355ee, misses sign-off's clock slew at the typical corner at
-  the two divider registers of the clock root (153.77 ps against 150 ps): the root buffer's net reaches, beside
-  them, the two test clock delay cells of the clk_ahb and clk_link muxes, 1.4 and 1.8 mm away. top_route_19 has
-  the same net and passed. The next step is a buffer of its own for those far taps in the
-  shift clock stage (`flow/drx_top/clock_shift.tcl`), then a rebuild of the top from its tree stage.
-- The skew trim on the routed top times new delay cells and removed buffers on the routed extraction without
-  their new wires, and trims into a 0.7 ns window; the stage's detailed route then moves the figures a little
-  (clk_h 0.540 ns read by the trim, 0.586 ns after that stage's route, 0.552 ns on the final top). The tree
-  stage's own leaf trim still works on placement estimates; the routed trim corrects it rather than replacing it.
+- A signed-off layout of the current RTL. rx_route_10 has passed sign-off's clocks, slack and electrical checks
+  only, and the top on it has not been built to the end; both then need a full `signoff run`, and the README's
+  figures from that run.
+- The skew within clk_core (4.229 ns at the top, 4.325 ns flat) and at the clk_core to clk_q crossing (3.935 ns)
+  against 0.8 and 0.5 ns. The clock plan puts the sixteen clock root registers (the dividers, the SYNC capture and
+  its delay, the release copy, the restart count, `clear`, the core reset request and its stop age) at the clk_core
+  root, 0.27 to 0.40 ns after the pin, ahead of the balanced trees at about 4.5 ns, so that every path into the
+  dividers starts and ends there (specification, section "Clock plan"). Without them the figures are 0.000 ns
+  (0.191 ns flat) and 0.248 ns. Meeting the targets would move the root registers onto the balanced tree, which
+  changes the clock plan: the SYNC input would then need a hold delay of about the common latency, and the
+  dividers' enables to the root gates would be timed across about 4 ns of skew. No such layout has been tried.
+- The top's DRC runs the kit's main rules only (`decks.extra_rules = false` in `signoff/drx_top.toml`), as
+  sign-off's release does for a level of over 10,000 cells, since the extra rules took 5 h 11 min on top_route_19,
+  where they passed. The partition's DRC runs them.
+- The bench's covariance run times its SYNC from a constant measured on this RTL (coil word 0 of sample j leaves
+  the partitions at S + 4108 + 256 j). If the partitions' latency changes, that part of the run no longer puts the
+  old sample's words at S + 12 and S + 14 and would pass without testing the mask. The sign-off bench allows no
+  hierarchical reference into the design, so the run cannot read that timing from the partitions' ports.
+- The sync run's comment says that its last SYNC, 11 clk_core edges after a multiple of 256 from the previous S,
+  cuts a sample between coil words 1 and 2. A probe of this RTL found those words untouched at that spacing, so
+  that part of the run may not cut a sample; it has not been reworked.
+- Three top mutants survive. Holding the tracker's `start` at 0 in the logic of its pair counter removes a clear of
+  a counter that is already 0 whenever the tracker is outside its product state. Leaving the bank writer's swap
+  pulse out of the reset changes only a register that the first clk_q edge after a reset reloads, before any clk_h
+  edge can read it. Holding `snap_filling` at 1 where `phase_clear` clears it changes nothing either: the adder now
+  masks every coil word from the clk_h edge S + 10 to S + 16, so no word of a cut sample reaches the buffer after
+  `phase_clear`, and the next snapshot sample's coil word 0 sets `snap_filling` again before its word 3 can read it.
 - The partition's constraints give clk_h and clk_q a 50% duty where the gated clocks are high 3 ns (review case
   G7): setup and hold are unchanged, since the design uses rising edges only, and the partition's pulse width
   checks see the longer phase.
-- The clock root's two paths into the balanced trees (`clear` into `phase_clear`, the release into
-  `core_reset_n`) and the enables of the divided clocks' gates carry a skew of about the common latency by
-  design. The own clock script lists them apart, as the plan does for the clock generator's registers (review
-  cases K1 and G2, a reading of the targets that stays open).
-- Two top mutants survive, and both are equivalent to the design under every input sequence that the
-  specification allows. Holding the tracker's `start` at 0 in the logic of its pair counter removes a clear of
-  a counter that is already 0 whenever the tracker is outside its product state. Leaving the bank writer's swap
-  pulse out of the reset changes only a register that the first clk_q edge after a reset reloads, before any
-  clk_h edge can read it, since the core reset stops and restarts clk_h and clk_q together. A difference needs
-  a core reset shorter than a clk_core cycle made through test_mode in functional operation, which the
-  specification excludes.
-- Both levels are above their planned cell counts (23,976 against 18,000 and 38,976 against 14,500),
-  inside the ceiling of 1.5 times the locked size.
+- The skew trim on the routed top times new delay cells and removed buffers on the routed extraction without
+  their new wires and trims into a 0.7 ns window, so the stage's detailed route moves the figures a little.
+- Both levels are above their planned cell counts (23,713 against 18,000 and 38,893 against 14,500), inside the
+  ceiling of 1.5 times the locked size.
 - `doc/clock_plan_table.rst`, `doc/clock_pairs.rst`, the known risks and the integration tables come from
-  top_route_18 (`make clock-plan`, `make clock-pairs`, `make integration-tables`), whose cells and clock tree
-  top_route_19 keeps; `runs/top_correlation.rst` comes from top_route_19.
-- The top's tree stage did not repeat at its pinned eight threads, on an earlier machine (the release build
-  against top_route_13) and on this one (a clean clone of 9d9090b against top_route_17): it walked the clock pins
-  in the order of their addresses. In name order (b4355ee), two runs of the tree stage and global route wrote the
-  same databases; the stages after global route have not been run twice since.
+  top_route_18 and rx_route_8 (`make clock-plan`, `make clock-pairs`, `make integration-tables`), and have not
+  been written again from a layout of the current RTL.
 
 ## Release 1.0
 
