@@ -77,8 +77,8 @@ First review
      - serious
      - The clock generator is the root-clocked part and sends a single
        clear into a balanced clk_q register. Reset registers are balanced.
-       Skew is reported per domain, with the generator apart, and per clock
-       pair.
+       Skew is reported per domain over every register, the generator's
+       included, and per clock pair.
      - skew script on the routed top, flat timing, ``sync``
    * - DR7
      - The tracker cycle count ignored single-port write-backs and operand
@@ -325,12 +325,12 @@ paths out of the root and the shift mode, and found no fault there.
        the release into ``core_reset_n``) have a skew of about L, against
        0.5 ns at a crossing and 0.8 ns within clk_core.
      - serious
-     - Open as a reading of the targets. The plan leaves the clock
-       generator's own registers out of the skew figures and lists them
-       apart, and has ``clear`` cross with a hold delay. The core reset
-       request joins them, since it sequences the divider stop. The clock
-       report lists both paths apart with their skew, and sign-off times
-       their setup and hold.
+     - Open, missed. The plan keeps the clock generator's own registers
+       and the core reset request, which sequences the divider stop, at the
+       root, and has ``clear`` cross with a hold delay. The own clock script
+       counts them: top_route_21 reads 4.229 ns within clk_core and 3.935 ns
+       at the clk_core to clk_q crossing, which ``signoff/pending`` lists.
+       Sign-off times both paths' setup and hold.
      - own clock script; sign-off setup and hold on the routed top
    * - K2
      - At L = 5.4 to 5.7 ns the clk_core insertion misses 5.1 ns, and the

@@ -564,9 +564,11 @@ synchronizer and stop age).
 
 The targets are 5.1 ns of insertion for clk_core and 5.6 ns for the divided
 clocks at the slow corner, 0.8 ns of skew within a domain, and 0.5 ns at
-each clk_core to divided-clock crossing. Skew within clk_core, and at the
-crossings, leaves out the clock root's registers, which the clock report
-lists apart, with the figures of the two paths that leave the root. The
+each clk_core to divided-clock crossing, counted over every register. The
+sixteen clock root registers arrive about L before the balanced trees, so
+this plan misses the skew within clk_core and at the clk_core to clk_q
+crossing (``clear`` into ``phase_clear``) by about L. The clock report
+gives both figures with and without them. The
 port registers of clk_core must arrive within 0.5 ns of the mean over the
 top's clk_core registers. Those are the sixteen root registers and
 ``core_reset_n`` at L, so the mean lies about L/17 after the root, and the
