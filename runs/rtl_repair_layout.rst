@@ -34,8 +34,12 @@ than 8 loads (commit 100bfee). On the same placement it moved nine registers, an
    PASS  clocks       16 of 16 items passed, 162 s
    figures: period_ns=6 setup_slack_ns=0.5994 hold_slack_ns=0.038909
 
-Its other checks have not run. Its views differ from rx_route_9's in the last digits of the arcs, so the top must
-be built again on it.
+Its full sign-off in that clone (four jobs, 05:16 to 06:27) then gave ``SIGNOFF PASS drx_rx: 29 passed; not
+applicable: lock, frozen, rebuilt, levels, faults`` (the lock check has nothing to compare with outside this tree):
+DRC with the extra rules, LVS 11 of 11, gate-level bench 22 of 22, power 25.13 mW. The own partition scripts read
+insertion 1.691, 1.745, 1.669 ns, skew 0.101, 0.266, 0.253 ns, crossing 0.137 ns, hold buffers 1.40% and
+utilization 50.8%. Its views differ from rx_route_9's in the last digits of the arcs, so the top must be built
+again on it.
 
 Top
 ---

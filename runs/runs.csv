@@ -152,6 +152,7 @@ top_cts_det,drx_top,cts,b4355ee,38967,,,,,,,,"two runs of the top's tree stage, 
 top_route_20,drx_top,route,b4355ee,38967,863970,,0.097,,0.006,0,not run,"top built from its tree stage on the clean clone at b4355ee (12:04 to 15:35, eight threads); the routing check stage rerouted one Metal2 min-width marker; make targets with flat timing pass (skew clk_h 0.575, clk_q 0.640 ns, flat 0.608, 0.744 ns; insertion 4.470, 4.811, 4.826 ns; crossing 0.285 ns; hold buffers 5.53%); make scan-sim and make xcheck pass; signoff run --only of eleven checks: 10 passed, clocks failed (typical clock slew 153.77 ps against 150 ps at the two divider registers on the clock root's net, which runs 1.4 and 1.8 mm to the test clock taps of the clk_ahb and clk_link muxes)"
 rx_route_9,drx_rx,route,2d0e2e4,23713,442839,50.8,0.559,,0.045,,0 markers,"the repaired RTL of 484562e from synthesis (eight threads, 01:27 to 01:43); own targets pass (insertion 1.689, 1.752, 1.688 ns; skew 0.100, 0.262, 0.284 ns; crossing 0.146 ns; hold buffers 1.41%)"
 signoff_rx_route_9,drx_rx,signoff,2d0e2e4,23713,442839,50.8,0.559,,0.045,,0 markers,"full signoff run with --record (four jobs, beside the top's build): SIGNOFF FAIL, 28 passed; failed: clocks (175.4 ps of clock slew at typical against 150 at two mixer registers 0.9 mm down the clk_h trunk net clknet_5_31_0_clk_h_regs); power 25.12 mW, LVS 11 of 11, DRC clean with the extra rules"
-rx_route_10,drx_rx,route,100bfee,23713,,,0.599,,0.039,,not run,"rx_route_9's placement with the tree stage's trunk-register step (nine registers moved to leaves), in a clone of 100bfee; signoff run --only clocks,slack,electrical: 3 passed (clocks 16 of 16)"
+rx_route_10,drx_rx,route,100bfee,23713,442790,50.8,0.599,,0.039,,0 markers,"rx_route_9's placement with the tree stage's trunk-register step (nine registers moved to leaves), in a clone of 100bfee; own targets pass (insertion 1.691, 1.745, 1.669 ns; skew 0.101, 0.266, 0.253 ns; crossing 0.137 ns; hold buffers 1.40%)"
+signoff_rx_route_10,drx_rx,signoff,100bfee,23713,442790,50.8,0.599,,0.039,,0 markers,"full signoff run in the clone (four jobs, 05:16 to 06:27): SIGNOFF PASS drx_rx, 29 passed (lock not applicable outside this tree); DRC with the extra rules, LVS 11 of 11, gate-level bench 22 of 22, power 25.13 mW"
 top_route_21,drx_top,route,2d0e2e4,38893,850890,,0.099,,0.035,0,0 markers,"the repaired RTL from synthesis on rx_route_9 (floorplan to final 01:46 to 04:18, eight threads); own clock script counting the root registers: skew clk_core 4.229 ns and crossing clk_q 3.935 ns missed (0.000 and 0.248 ns without them), insertion 4.496, 5.001, 4.786 ns, skew clk_h 0.471, clk_q 0.702 ns; hold buffers 6.12%; flat timing met in func at slow and fast and shift at slow"
 signoff_top_route_21,drx_top,signoff,2d0e2e4,38893,850890,,0.099,,0.035,,0 markers (main rules),"full signoff run (eight jobs, 04:25 to 05:14) not a record: a make of the pictures rebuilt the partition as rx_route_10 in the same tree from 04:27, and the timing sessions (04:33 to 04:42) read its views; SIGNOFF FAIL, 29 passed; failed: electrical (A_MEN slew of the two R memories 0.621 ns against 0.595 at slow), levels (rx_route_9's FAIL); LVS 13 of 13, DRC main rules clean, gate-level bench 24 of 24, clocks 13 of 13, power 120.7 mW"

@@ -16,7 +16,7 @@ gave `SIGNOFF PASS drx_rx: 30 passed` and `SIGNOFF PASS drx_top: 31 passed` (`ru
 
 ## Status
 
-**Neither level of the current RTL is signed off.** The RTL has four repairs since the last signed-off layouts
+**The partition of the current RTL is signed off; the top is not.** The RTL has four repairs since the last signed-off layouts
 (`runs/rtl_freeze.rst`): the FIR restarts at every cycle of a `phase_clear` that restarts close together keep high
 for two clk_q cycles, the partial-sum adder masks the partitions' old-epoch words for two clk_h cycles after
 `phase_clear`, the covariance no longer refuses R for a snapshot that it does not take, and the partition's phase
@@ -26,8 +26,9 @@ on this RTL (`runs/rtl_repair_layout.rst`):
 - `drx_rx`, rx_route_9 (flow of 2d0e2e4): full `signoff run` (four jobs) `SIGNOFF FAIL drx_rx (not signed off): 28
   passed; failed: clocks`, the only miss 175.4 ps of clock slew at typical against 150 ps at two mixer registers
   that the tree builder had left 0.9 mm down a clk_h trunk net. The partition's tree stage now moves such registers
-  to a leaf (commit 100bfee). rx_route_10, which this commit builds, passes sign-off's clocks, slack and electrical
-  checks (setup +0.599 ns, hold +0.039 ns); its other checks have not run on it.
+  to a leaf (commit 100bfee). rx_route_10, which this commit builds, built in a clone of 100bfee from
+  rx_route_9's placement: `SIGNOFF PASS drx_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`
+  (the lock check has nothing to compare with outside this tree; four jobs, 05:16 to 06:27).
 - `drx_top`, top_route_21 (flow of 2d0e2e4, on rx_route_9): own targets with the clock root's registers counted miss
   the skew within clk_core (4.229 ns) and at the clk_core to clk_q crossing (3.935 ns), both listed below; every
   other own target passes. Its `signoff run` is not a record: the partition in the same build folder was rebuilt as
@@ -35,15 +36,15 @@ on this RTL (`runs/rtl_repair_layout.rst`):
   built on. That run showed one miss of the top itself, the slew at the A_MEN pins of the covariance's two R
   memories (0.621 ns against 0.595 ns at slow), which the last repair stage now mends with a buffer beside those
   pins (commit 1c932c3). A top on rx_route_10 with that stage has not been built to the end.
-- So this commit's `make signoff` builds rx_route_10 and a top that no run has finished. On this machine the
+- So this commit's `make signoff` builds rx_route_10, which signs off, and a top on it that no run has finished. On this machine the
   partition takes about 20 minutes, the top's build about 3 h 30 min, and the top's sign-off, with the kit's extra
   DRC rules left out at the top (below), about 1 h 30 min.
 
 ## Targets and results
 
 Each figure names its layout and the run that gave it. Bench figures come from sign-off's bench on the RTL of
-2d0e2e4, coverage and mutant counts from the local CI run at 100bfee. "rx_route_9 run" is the full `signoff run`
-of rx_route_9 in this tree at 2d0e2e4. The own scripts (`make targets`, with `make flat-timing`) ran on
+2d0e2e4, coverage and mutant counts from the local CI run at 100bfee. "rx_route_10 run" is the full `signoff run`
+of rx_route_10 on the clean clone of 100bfee, where the own partition scripts also ran. The own top scripts (`make targets`, with `make flat-timing`) ran on
 top_route_21 with rx_route_9, reading the flow's sign-off extraction; of the four flat runs, func at slow and fast
 and shift at slow read rx_route_9, and shift at fast read the rebuilt partition and is not counted. All runs are
 listed in `runs/runs.csv`, with their records in `runs/`; the release's figures are in `runs/release.rst`.
@@ -56,19 +57,20 @@ listed in `runs/runs.csv`, with their records in `runs/`; the release's figures 
 | lost vectors in the workload | 0 | 0 | RTL, bench `+test=workload` |
 | coverage, lines and branches | >= 90% | top 98.9% and 98.5%, partition 100% and 100% | RTL, CI at 100bfee |
 | mutants caught, all / control | 85% / 70% | top 96.7% / 90.0%, partition 93.3% / 85.0% | RTL, CI at 100bfee |
-| partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,713 | rx_route_9 run |
+| partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,713 | rx_route_10 run |
 | top cells, synthesis | about 14,500 (ceiling 43,500) | 38,893 | synthesis at 2d0e2e4 |
-| partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 442,839 um2 | rx_route_9 |
-| partition utilization | 52% | 50.8% | rx_route_9, own script |
-| partition setup, slow corner | >= 0 | +0.559 ns (rx_route_10: +0.599 ns) | rx_route_9 run |
-| partition hold | >= 0 | +0.045 ns (rx_route_10: +0.039 ns) | rx_route_9 run |
-| partition clock slew | <= 150 ps at typical | **175.4 ps at two pins** (rx_route_10: pass) | rx_route_9 run, rx_route_10 sign-off `--only clocks` |
-| partition insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.689, 1.752, 1.688 ns | rx_route_9, own clock script |
-| partition skew within a domain | <= 0.8 ns | 0.100, 0.262, 0.284 ns | rx_route_9, own clock script |
-| partition skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.146 ns | rx_route_9, own clock script |
-| partition hold buffers | < 10% of cell area | 1.41% | rx_route_9, own script |
-| partition IR drop, DRC, LVS | <= 1.5%, clean | pass, 0 markers, LVS 11 of 11 | rx_route_9 run |
-| partition power | | 25.12 mW | rx_route_9 run |
+| partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 442,790 um2 | rx_route_10 |
+| partition utilization | 52% | 50.8% | rx_route_10, own script |
+| partition setup, slow corner | >= 0 | +0.599 ns | rx_route_10 run |
+| partition hold | >= 0 | +0.039 ns | rx_route_10 run |
+| partition clock slew | <= 150 ps at typical | pass (rx_route_9: **175.4 ps at two pins**) | rx_route_10 run |
+| partition insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.691, 1.745, 1.669 ns | rx_route_10, own clock script |
+| partition skew within a domain | <= 0.8 ns | 0.101, 0.266, 0.253 ns | rx_route_10, own clock script |
+| partition skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.137 ns | rx_route_10, own clock script |
+| partition hold buffers | < 10% of cell area | 1.40% | rx_route_10, own script |
+| partition IR drop, DRC, LVS | <= 1.5%, clean | pass, 0 markers with the extra rules, LVS 11 of 11 | rx_route_10 run |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | rx_route_10 run |
+| partition power | | 25.13 mW | rx_route_10 run |
 | top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_21 |
 | top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 4.496, 5.001, 4.786 ns | top_route_21, own clock script |
 | top skew within a domain | <= 0.8 ns | **clk_core 4.229 ns** (the 16 root registers at 0.267 to 0.395 ns, `core_reset_n` at 4.496 ns; flat with the partitions' registers **4.325 ns**), clk_h 0.471, clk_q 0.702, clk_link 0.116, clk_ahb 0.072 ns | top_route_21, own clock script and flat timing |
@@ -127,9 +129,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 `signoff/pending` lists the own targets that top_route_21 misses, and no sign-off check. Still open:
 
-- A signed-off layout of the current RTL. rx_route_10 has passed sign-off's clocks, slack and electrical checks
-  only, and the top on it has not been built to the end; both then need a full `signoff run`, and the README's
-  figures from that run.
+- A signed-off top of the current RTL. rx_route_10 signs off; the top on it needs a build to the end and a full
+  `signoff run` in a tree that nothing else writes to, and the README's figures from that run.
 - The skew within clk_core (4.229 ns at the top, 4.325 ns flat) and at the clk_core to clk_q crossing (3.935 ns)
   against 0.8 and 0.5 ns. The clock plan puts the sixteen clock root registers (the dividers, the SYNC capture and
   its delay, the release copy, the restart count, `clear`, the core reset request and its stop age) at the clk_core
