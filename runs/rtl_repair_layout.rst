@@ -111,3 +111,50 @@ Next
 
 Build the top on rx_route_10 with the new last repair stage, then a full sign-off of both levels in a tree that
 nothing else writes to.
+
+Top on rx_route_10
+------------------
+
+top_route_22 was built in the clone of rx_route_10 with the flow of 1c932c3 (floorplan 03:46 to views 06:41, eight
+threads, beside the other runs). Its last repair stage found no SRAM input near the limit. The own scripts read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_route_22
+     - top_route_21
+     - target
+   * - insertion clk_core, clk_h, clk_q
+     - 4.723, 5.156, 5.573 ns
+     - 4.496, 5.001, 4.786 ns
+     - 5.1, 5.6, 5.6 ns
+   * - skew clk_core, top and flat
+     - 4.457, 4.673 ns
+     - 4.229, 4.325 ns
+     - 0.8 ns
+   * - skew clk_q, top and flat
+     - 1.063, 1.161 ns
+     - 0.702 ns, not printed flat
+     - 0.8 ns
+   * - crossing clk_core to clk_q
+     - 4.736 ns
+     - 3.935 ns
+     - 0.5 ns
+   * - flat recovery, func at slow
+     - -0.232 ns (TNS -1.950 ns)
+     - +0.099 ns
+     - 0
+   * - flat removal, shift at fast
+     - -0.019 ns
+     - not counted (mixed partition)
+     - 0
+   * - hold buffers
+     - 6.61%
+     - 6.12%
+     - under 10%
+
+Within clk_q the covariance's R memories' clock pins arrive at 5.570 to 5.573 ns, 0.18 ns after the latest register
+(``u_bank_writer/mtx_wr_data`` at 5.393 ns), and ``u_regs/nco_step[9]`` at 4.509 ns, 0.2 ns before the next sink.
+The recovery and removal paths have not been read. Its ``signoff run`` (twelve jobs) started at 06:42 and had not
+ended when this record was written.

@@ -35,8 +35,13 @@ on this RTL (`runs/rtl_repair_layout.rst`):
   rx_route_10 while the run was reading it, so its timing checks read another partition's views than the top was
   built on. That run showed one miss of the top itself, the slew at the A_MEN pins of the covariance's two R
   memories (0.621 ns against 0.595 ns at slow), which the last repair stage now mends with a buffer beside those
-  pins (commit 1c932c3). A top on rx_route_10 with that stage has not been built to the end.
-- So this commit's `make signoff` builds rx_route_10, which signs off, and a top on it that no run has finished. On this machine the
+  pins (commit 1c932c3).
+- `drx_top`, top_route_22, the top that this commit builds (on rx_route_10, in the same clone, 03:46 to 06:41):
+  its own scripts miss, beside the two clk_core skew targets (4.457 and 4.736 ns), the skew within clk_q (1.063 ns,
+  flat 1.161 ns: the R memories' clock pins 0.18 ns after the latest register and one register 0.2 ns before the
+  rest), and flat timing reads recovery at -0.232 ns in func at slow and removal at -0.019 ns in shift at fast
+  (`signoff/pending`). Its `signoff run` was started at 06:42 and had not ended when this commit was made.
+- So this commit's `make signoff` builds rx_route_10, which signs off, and top_route_22, which does not yet. On this machine the
   partition takes about 20 minutes, the top's build about 3 h 30 min, and the top's sign-off, with the kit's extra
   DRC rules left out at the top (below), about 1 h 30 min.
 
@@ -44,9 +49,9 @@ on this RTL (`runs/rtl_repair_layout.rst`):
 
 Each figure names its layout and the run that gave it. Bench figures come from sign-off's bench on the RTL of
 2d0e2e4, coverage and mutant counts from the local CI run at 100bfee. "rx_route_10 run" is the full `signoff run`
-of rx_route_10 on the clean clone of 100bfee, where the own partition scripts also ran. The own top scripts (`make targets`, with `make flat-timing`) ran on
-top_route_21 with rx_route_9, reading the flow's sign-off extraction; of the four flat runs, func at slow and fast
-and shift at slow read rx_route_9, and shift at fast read the rebuilt partition and is not counted. All runs are
+of rx_route_10 in a clone of 100bfee, where the own partition scripts also ran. The own top scripts (`make
+targets`, with `make flat-timing`) ran on top_route_22 with rx_route_10 in that clone, reading the flow's sign-off
+extraction; top_route_21's figures are in `runs/rtl_repair_layout.rst`. All runs are
 listed in `runs/runs.csv`, with their records in `runs/`; the release's figures are in `runs/release.rst`.
 
 | target | specification | measured | layout, run |
@@ -71,17 +76,18 @@ listed in `runs/runs.csv`, with their records in `runs/`; the release's figures 
 | partition IR drop, DRC, LVS | <= 1.5%, clean | pass, 0 markers with the extra rules, LVS 11 of 11 | rx_route_10 run |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | rx_route_10 run |
 | partition power | | 25.13 mW | rx_route_10 run |
-| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_21 |
-| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 4.496, 5.001, 4.786 ns | top_route_21, own clock script |
-| top skew within a domain | <= 0.8 ns | **clk_core 4.229 ns** (the 16 root registers at 0.267 to 0.395 ns, `core_reset_n` at 4.496 ns; flat with the partitions' registers **4.325 ns**), clk_h 0.471, clk_q 0.702, clk_link 0.116, clk_ahb 0.072 ns | top_route_21, own clock script and flat timing |
-| top skew clk_core to clk_q at the crossing | <= 0.5 ns | **3.935 ns** at `u_clock_gen/clear` into `phase_clear`; 0.248 ns on the other pair | top_route_21, own clock script and flat timing |
-| flat timing across both levels | setup and hold met | met in func at slow and fast and in shift at slow (worst setup +0.099 ns, recovery in func at slow; worst hold +0.011 ns, clk_core in func at slow) | top_route_21 with rx_route_9, `make flat-timing` |
-| top hold buffers | < 10% of cell area | 6.12% | top_route_21, own script |
-| top channels | <= 30 um | 20.64 um | top_route_21, own script |
-| top sign-off | SIGNOFF PASS | not run on a consistent tree (above) | |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_22 |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 4.723, 5.156, 5.573 ns | top_route_22, own clock script |
+| top skew within a domain | <= 0.8 ns | **clk_core 4.457 ns** (the 16 root registers at 0.266 to 0.397 ns, `core_reset_n` at 4.723 ns; flat **4.673 ns**), clk_h 0.418, **clk_q 1.063 ns** (flat **1.161 ns**), clk_link 0.105, clk_ahb 0.098 ns | top_route_22, own clock script and flat timing |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | **4.736 ns** at `u_clock_gen/clear` into `phase_clear`; 0.017 ns on the other pair (flat 0.208 ns) | top_route_22, own clock script and flat timing |
+| flat timing across both levels | setup and hold met | **recovery -0.232 ns** (TNS -1.950 ns) in func at slow, **removal -0.019 ns** in shift at fast; every clock's setup and hold met in both modes at both corners (worst setup +0.091 ns, clk_q at slow; worst hold +0.030 ns) | top_route_22 with rx_route_10, `make flat-timing` |
+| top hold buffers | < 10% of cell area | 6.61% | top_route_22, own script |
+| top channels | <= 30 um | 20.64 um | top_route_22, own script |
+| top sign-off | SIGNOFF PASS | not finished (top_route_22's run started at 06:42); top_route_21's was not a record | |
 
-Bold figures miss their target. The two clk_core skew targets are missed by the clock plan itself, and
-`signoff/pending` lists them (section "Open items").
+Bold figures miss their target, and `signoff/pending` lists each. The two clk_core skew targets are missed by the
+clock plan itself (section "Open items"); top_route_21, on rx_route_9, met the skew within clk_q (0.702 ns) and
+flat timing in the modes and corners that it read (worst recovery +0.099 ns).
 
 ## Using it
 
@@ -127,16 +133,17 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-`signoff/pending` lists the own targets that top_route_21 misses, and no sign-off check. Still open:
+`signoff/pending` lists the own targets that top_route_22 misses, and no sign-off check. Still open:
 
-- A signed-off top of the current RTL. rx_route_10 signs off; the top on it needs a build to the end and a full
-  `signoff run` in a tree that nothing else writes to, and the README's figures from that run.
-- The skew within clk_core (4.229 ns at the top, 4.325 ns flat) and at the clk_core to clk_q crossing (3.935 ns)
-  against 0.8 and 0.5 ns. The clock plan puts the sixteen clock root registers (the dividers, the SYNC capture and
+- A signed-off top of the current RTL. rx_route_10 signs off; top_route_22 misses the skew within clk_q and flat
+  recovery and removal, whose paths have not been read yet, and its full `signoff run` has not ended. The next
+  run needs them mended, a full sign-off in a tree that nothing else writes to, and the README's figures from it.
+- The skew within clk_core (4.457 ns at the top, 4.673 ns flat on top_route_22) and at the clk_core to clk_q
+  crossing (4.736 ns) against 0.8 and 0.5 ns. The clock plan puts the sixteen clock root registers (the dividers, the SYNC capture and
   its delay, the release copy, the restart count, `clear`, the core reset request and its stop age) at the clk_core
   root, 0.27 to 0.40 ns after the pin, ahead of the balanced trees at about 4.5 ns, so that every path into the
   dividers starts and ends there (specification, section "Clock plan"). Without them the figures are 0.000 ns
-  (0.191 ns flat) and 0.248 ns. Meeting the targets would move the root registers onto the balanced tree, which
+  (0.299 ns flat) and 0.017 ns. Meeting the targets would move the root registers onto the balanced tree, which
   changes the clock plan: the SYNC input would then need a hold delay of about the common latency, and the
   dividers' enables to the root gates would be timed across about 4 ns of skew. No such layout has been tried.
 - The top's DRC runs the kit's main rules only (`decks.extra_rules = false` in `signoff/drx_top.toml`), as
