@@ -156,5 +156,13 @@ threads, beside the other runs). Its last repair stage found no SRAM input near 
 
 Within clk_q the covariance's R memories' clock pins arrive at 5.570 to 5.573 ns, 0.18 ns after the latest register
 (``u_bank_writer/mtx_wr_data`` at 5.393 ns), and ``u_regs/nco_step[9]`` at 4.509 ns, 0.2 ns before the next sink.
-The recovery and removal paths have not been read. Its ``signoff run`` (twelve jobs) started at 06:42 and had not
-ended when this record was written.
+Its ``signoff run`` (twelve jobs) started at 06:42 and had not ended when this record was written. By 07:04 it had
+passed 22 checks, electrical 19 of 19 and clocks 13 of 13 among them, and failed slack:
+
+::
+
+   FAIL  slack        41 of 42 items passed, 764 s
+           fail recovery/func/slow_1p08V_125C: -0.2324 ns (at least 0), u_reset_ctrl/core_reset_n$_DFF_P_/Q to u_covariance/s1_entry[0]$_DFF_PN0_/RESET_B; 18 of 993 endpoints miss, by 1.95 ns in all
+
+This is the flat run's recovery miss. The removal miss in shift at fast and the paths behind both have not been
+read.

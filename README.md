@@ -40,7 +40,11 @@ on this RTL (`runs/rtl_repair_layout.rst`):
   its own scripts miss, beside the two clk_core skew targets (4.457 and 4.736 ns), the skew within clk_q (1.063 ns,
   flat 1.161 ns: the R memories' clock pins 0.18 ns after the latest register and one register 0.2 ns before the
   rest), and flat timing reads recovery at -0.232 ns in func at slow and removal at -0.019 ns in shift at fast
-  (`signoff/pending`). Its `signoff run` was started at 06:42 and had not ended when this commit was made.
+  (`signoff/pending`). Its `signoff run` (twelve jobs, from 06:42) had not ended when this commit was made. By
+  07:04 it had passed 22 checks (among them electrical 19 of 19, clocks 13 of 13, routing, gate-level bench 24 of
+  24, equivalence, power) and failed slack, 41 of 42 items: recovery at slow -0.232 ns from
+  `u_reset_ctrl/core_reset_n` to `u_covariance/s1_entry[0]`, 18 of 993 endpoints. DRC, LVS, IR drop, mutants and
+  levels had not ended.
 - So this commit's `make signoff` builds rx_route_10, which signs off, and top_route_22, which does not yet. On this machine the
   partition takes about 20 minutes, the top's build about 3 h 30 min, and the top's sign-off, with the kit's extra
   DRC rules left out at the top (below), about 1 h 30 min.
@@ -83,7 +87,7 @@ listed in `runs/runs.csv`, with their records in `runs/`; the release's figures 
 | flat timing across both levels | setup and hold met | **recovery -0.232 ns** (TNS -1.950 ns) in func at slow, **removal -0.019 ns** in shift at fast; every clock's setup and hold met in both modes at both corners (worst setup +0.091 ns, clk_q at slow; worst hold +0.030 ns) | top_route_22 with rx_route_10, `make flat-timing` |
 | top hold buffers | < 10% of cell area | 6.61% | top_route_22, own script |
 | top channels | <= 30 um | 20.64 um | top_route_22, own script |
-| top sign-off | SIGNOFF PASS | not finished (top_route_22's run started at 06:42); top_route_21's was not a record | |
+| top sign-off | SIGNOFF PASS | not finished: 22 checks passed by 07:04, **slack failed** (recovery -0.232 ns at slow, 18 endpoints in the covariance behind `core_reset_n`) | top_route_22, its run from 06:42 |
 
 Bold figures miss their target, and `signoff/pending` lists each. The two clk_core skew targets are missed by the
 clock plan itself (section "Open items"); top_route_21, on rx_route_9, met the skew within clk_q (0.702 ns) and
