@@ -17,8 +17,8 @@ gave `SIGNOFF PASS drx_rx: 30 passed` and `SIGNOFF PASS drx_top: 31 passed` (`ru
 ## Status
 
 **The partition of the current RTL is signed off; the top is not.** The RTL has four repairs since the last signed-off layouts
-(`runs/rtl_freeze.rst`): the FIR restarts at every cycle of a `phase_clear` that restarts close together keep high
-for two clk_q cycles, the partial-sum adder masks the partitions' old-epoch words for two clk_h cycles after
+(`runs/rtl_freeze.rst`): the FIR restarts at every clk_q cycle of a `phase_clear` that two restarts close together keep
+high for two cycles, the partial-sum adder masks the partitions' old-epoch words for two clk_h cycles after
 `phase_clear`, the covariance no longer refuses R for a snapshot that it does not take, and the partition's phase
 assertion is off in the test mode. Each has a bench run that failed before it. Both levels have been laid out again
 on this RTL (`runs/rtl_repair_layout.rst`):
@@ -34,7 +34,7 @@ on this RTL (`runs/rtl_repair_layout.rst`):
   other own target passes. Its `signoff run` is not a record: the partition in the same build folder was rebuilt as
   rx_route_10 while the run was reading it, so its timing checks read another partition's views than the top was
   built on. That run showed one miss of the top itself, the slew at the A_MEN pins of the covariance's two R
-  memories (0.621 ns against 0.595 ns at slow), which the last repair stage now mends with a buffer beside those
+  memories (0.621 ns against 0.595 ns at slow), which the last repair stage now mends with a buffer at those
   pins (commit 1c932c3).
 - `drx_top`, top_route_22, the top that this commit builds (on rx_route_10, in the same clone, 03:46 to 06:41):
   its own scripts miss, beside the two clk_core skew targets (4.457 and 4.736 ns), the skew within clk_q (1.063 ns,
@@ -47,7 +47,7 @@ on this RTL (`runs/rtl_repair_layout.rst`):
   levels had not ended.
 - So this commit's `make signoff` builds rx_route_10, which signs off, and top_route_22, which does not yet. On this machine the
   partition takes about 20 minutes, the top's build about 3 h 30 min, and the top's sign-off, with the kit's extra
-  DRC rules left out at the top (below), about 1 h 30 min.
+  DRC rules left out at the top (below), about 50 minutes (top_route_21's run).
 
 ## Targets and results
 
