@@ -156,8 +156,9 @@ threads, beside the other runs). Its last repair stage found no SRAM input near 
 
 Within clk_q the covariance's R memories' clock pins arrive at 5.570 to 5.573 ns, 0.18 ns after the latest register
 (``u_bank_writer/mtx_wr_data`` at 5.393 ns), and ``u_regs/nco_step[9]`` at 4.509 ns, 0.2 ns before the next sink.
-Its ``signoff run`` (twelve jobs) started at 06:42 and had not ended when this record was written. By 07:04 it had
-passed 22 checks, electrical 19 of 19 and clocks 13 of 13 among them, and failed slack:
+Its full ``signoff run`` (twelve jobs, 06:42 to 07:14) gave ``SIGNOFF FAIL drx_top (not signed off): 28 passed;
+failed: slack, record``, with DRC (main rules), LVS 13 of 13, electrical 19 of 19, clocks 13 of 13, gate-level bench
+24 of 24, mutants and levels passing:
 
 ::
 

@@ -156,4 +156,5 @@ rx_route_10,drx_rx,route,100bfee,23713,442790,50.8,0.599,,0.039,,0 markers,"rx_r
 signoff_rx_route_10,drx_rx,signoff,100bfee,23713,442790,50.8,0.599,,0.039,,0 markers,"full signoff run in the clone (four jobs, 05:16 to 06:27): SIGNOFF PASS drx_rx, 29 passed (lock not applicable outside this tree); DRC with the extra rules, LVS 11 of 11, gate-level bench 22 of 22, power 25.13 mW"
 top_route_21,drx_top,route,2d0e2e4,38893,850890,,0.099,,0.035,0,0 markers,"the repaired RTL from synthesis on rx_route_9 (floorplan to final 01:46 to 04:18, eight threads); own clock script counting the root registers: skew clk_core 4.229 ns and crossing clk_q 3.935 ns missed (0.000 and 0.248 ns without them), insertion 4.496, 5.001, 4.786 ns, skew clk_h 0.471, clk_q 0.702 ns; hold buffers 6.12%; flat timing met in func at slow and fast and shift at slow"
 signoff_top_route_21,drx_top,signoff,2d0e2e4,38893,850890,,0.099,,0.035,,0 markers (main rules),"full signoff run (eight jobs, 04:25 to 05:14) not a record: a make of the pictures rebuilt the partition as rx_route_10 in the same tree from 04:27, and the timing sessions (04:33 to 04:42) read its views; SIGNOFF FAIL, 29 passed; failed: electrical (A_MEN slew of the two R memories 0.621 ns against 0.595 at slow), levels (rx_route_9's FAIL); LVS 13 of 13, DRC main rules clean, gate-level bench 24 of 24, clocks 13 of 13, power 120.7 mW"
-top_route_22,drx_top,route,1c932c3,38893,,,,,,0,,"the repaired RTL on rx_route_10 in the clone (floorplan 03:46 to views 06:41, eight threads); own scripts: skew clk_core 4.457 ns, clk_q 1.063 ns (flat 1.161), crossing 4.736 ns missed; insertion 4.723, 5.156, 5.573 ns; flat recovery -0.232 ns at slow and removal -0.019 ns in shift at fast; hold buffers 6.61%; sign-off run started 06:42, not ended at the commit"
+top_route_22,drx_top,route,1c932c3,38893,,,,,,0,,"the repaired RTL on rx_route_10 in the clone (floorplan 03:46 to views 06:41, eight threads); own scripts: skew clk_core 4.457 ns, clk_q 1.063 ns (flat 1.161), crossing 4.736 ns missed; insertion 4.723, 5.156, 5.573 ns; flat recovery -0.232 ns at slow and removal -0.019 ns in shift at fast; hold buffers 6.61%"
+signoff_top_route_22,drx_top,signoff,1c932c3,38893,,,-0.232,-1.950,,,0 markers (main rules),"full signoff run in the clone (twelve jobs, 06:42 to 07:14): SIGNOFF FAIL, 28 passed; failed: slack (recovery at slow -0.232 ns, core_reset_n into 18 covariance registers), record (that setup figure); DRC, LVS 13 of 13, electrical, clocks, gate-level bench 24 of 24, mutants, levels pass"

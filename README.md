@@ -40,11 +40,11 @@ on this RTL (`runs/rtl_repair_layout.rst`):
   its own scripts miss, beside the two clk_core skew targets (4.457 and 4.736 ns), the skew within clk_q (1.063 ns,
   flat 1.161 ns: the R memories' clock pins 0.18 ns after the latest register and one register 0.2 ns before the
   rest), and flat timing reads recovery at -0.232 ns in func at slow and removal at -0.019 ns in shift at fast
-  (`signoff/pending`). Its `signoff run` (twelve jobs, from 06:42) had not ended when this commit was made. By
-  07:04 it had passed 22 checks (among them electrical 19 of 19, clocks 13 of 13, routing, gate-level bench 24 of
-  24, equivalence, power) and failed slack, 41 of 42 items: recovery at slow -0.232 ns from
-  `u_reset_ctrl/core_reset_n` to `u_covariance/s1_entry[0]`, 18 of 993 endpoints. DRC, LVS, IR drop, mutants and
-  levels had not ended.
+  (`signoff/pending`). Its full `signoff run` (twelve jobs, 06:42 to 07:14, in the clone): `SIGNOFF FAIL drx_top
+  (not signed off): 28 passed; failed: slack, record`. Slack fails 41 of 42 items on recovery at slow, -0.232 ns
+  from `u_reset_ctrl/core_reset_n` to `u_covariance/s1_entry[0]`, 18 of 993 endpoints, and record on that setup
+  figure against the recorded one. Every other check passes: DRC (main rules), LVS 13 of 13, electrical 19 of 19,
+  clocks 13 of 13, gate-level bench 24 of 24, equivalence, mutants, routing, IR drop, power, levels.
 - So this commit's `make signoff` builds rx_route_10, which signs off, and top_route_22, which does not yet. On this machine the
   partition takes about 20 minutes, the top's build about 3 h 30 min, and the top's sign-off, with the kit's extra
   DRC rules left out at the top (below), about 50 minutes (top_route_21's run).
@@ -87,7 +87,7 @@ listed in `runs/runs.csv`, with their records in `runs/`; the release's figures 
 | flat timing across both levels | setup and hold met | **recovery -0.232 ns** (TNS -1.950 ns) in func at slow, **removal -0.019 ns** in shift at fast; every clock's setup and hold met in both modes at both corners (worst setup +0.091 ns, clk_q at slow; worst hold +0.030 ns) | top_route_22 with rx_route_10, `make flat-timing` |
 | top hold buffers | < 10% of cell area | 6.61% | top_route_22, own script |
 | top channels | <= 30 um | 20.64 um | top_route_22, own script |
-| top sign-off | SIGNOFF PASS | not finished: 22 checks passed by 07:04, **slack failed** (recovery -0.232 ns at slow, 18 endpoints in the covariance behind `core_reset_n`) | top_route_22, its run from 06:42 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 28 passed; slack (recovery -0.232 ns at slow, 18 endpoints in the covariance behind `core_reset_n`) and record failed | top_route_22, its full run |
 
 Bold figures miss their target, and `signoff/pending` lists each. The two clk_core skew targets are missed by the
 clock plan itself (section "Open items"); top_route_21, on rx_route_9, met the skew within clk_q (0.702 ns) and
@@ -140,7 +140,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 `signoff/pending` lists the own targets that top_route_22 misses, and no sign-off check. Still open:
 
 - A signed-off top of the current RTL. rx_route_10 signs off; top_route_22 misses the skew within clk_q and flat
-  recovery and removal, whose paths have not been read yet, and its full `signoff run` has not ended. The next
+  recovery and removal, whose paths have not been read yet, and its full `signoff run` fails on that recovery. The next
   run needs them mended, a full sign-off in a tree that nothing else writes to, and the README's figures from it.
 - The skew within clk_core (4.457 ns at the top, 4.673 ns flat on top_route_22) and at the clk_core to clk_q
   crossing (4.736 ns) against 0.8 and 0.5 ns. The clock plan puts the sixteen clock root registers (the dividers, the SYNC capture and
