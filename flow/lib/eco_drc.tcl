@@ -7,7 +7,8 @@
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 
-read_db $out/eco_last.odb
+# ROUTED names the routed stage that it checks.
+read_db $out/$::env(ROUTED).odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
