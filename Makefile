@@ -273,13 +273,24 @@ $(TOP)/eco_reset.odb: $(TOP)/eco_reset.sum
 	cd $(TOP) && LEVEL=drx_top STEP=recovery CORNERS=slow OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_reset_recovery.log $(FLOW_DIR)/drx_top/eco_reset.tcl
 	cd $(TOP) && LEVEL=drx_top STEP=repair CORNERS=fast OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_reset.log $(FLOW_DIR)/drx_top/eco_reset.tcl
 
+# The skew trim of the divided clocks: late SRAM clock pins and early registers are found at slow, the hold slack
+# they touch read in shift at fast, then the trim runs at fast in the functional mode (flow/drx_top/eco_skew.tcl).
+$(TOP)/eco_skew.sum: $(TOP)/eco_reset.odb constraints/drx_top_func.sdc constraints/drx_top_shift.sdc \
+  flow/drx_top/setup.tcl flow/drx_top/eco_skew.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl $(PR_TCL) FORCE
+	$(call digest)
+
+$(TOP)/eco_skew.odb: $(TOP)/eco_skew.sum
+	cd $(TOP) && LEVEL=drx_top STEP=find CORNERS=slow OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_skew_find.log $(FLOW_DIR)/drx_top/eco_skew.tcl
+	cd $(TOP) && LEVEL=drx_top STEP=shift CORNERS=fast OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_skew_shift.log $(FLOW_DIR)/drx_top/eco_skew.tcl
+	cd $(TOP) && LEVEL=drx_top STEP=repair CORNERS=fast OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_skew.log $(FLOW_DIR)/drx_top/eco_skew.tcl
+
 # The router's own checker over the whole die, as sign-off's routing check runs it, and a new route of the nets
 # that a marker names: the last stage's detailed route reported no violation where sign-off found one (top_route_18).
-$(TOP)/eco_drc.sum: $(TOP)/eco_reset.odb flow/drx_top/setup.tcl flow/lib/eco_drc.tcl $(PR_TCL) FORCE
+$(TOP)/eco_drc.sum: $(TOP)/eco_skew.odb flow/drx_top/setup.tcl flow/lib/eco_drc.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 $(TOP)/eco_drc.odb: $(TOP)/eco_drc.sum
-	cd $(TOP) && LEVEL=drx_top ROUTED=eco_reset OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_drc.log $(FLOW_DIR)/lib/eco_drc.tcl
+	cd $(TOP) && LEVEL=drx_top ROUTED=eco_skew OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_drc.log $(FLOW_DIR)/lib/eco_drc.tcl
 
 $(TOP)/final.sum: $(TOP)/eco_drc.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/finish.tcl \
   flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
