@@ -2,10 +2,11 @@
 # one corner and one mode a session (STEP):
 #   find    slow, func: for clk_h and clk_q, the latest register clock pin; each SRAM clock pin later than it with
 #           the tree's trim delay cells on its clock path; each register clock pin more than SKEW_WINDOW before it;
+#           the setup slack on the side that the trim cuts (a register's outputs, an SRAM's inputs);
 #   shift   fast, shift: the hold slack at the found registers' inputs and the SRAMs' outputs;
 #   repair  fast, func: the same slack in the functional mode; a trim cell before a late SRAM becomes a buffer, and an
 #           early register takes a delay cell at its clock pin, where the hold slack they cut keeps HOLD_MARGIN in
-#           both modes; the changed nets are routed again.
+#           both modes and the setup slack at slow keeps SETUP_MARGIN; the changed nets are routed again.
 #
 # On top_route_22 the own clock script read the skew within clk_q at 1.063 ns against the specification's 0.8: the
 # clock pins of the covariance's R memories arrived at 5.570 to 5.573 ns at slow behind three trim cells of the tree
@@ -17,9 +18,11 @@ source $::env(FLOW_DIR)/lib/extract.tcl
 source $::env(FLOW_DIR)/lib/eco_route.tcl
 
 set skew_clocks {clk_h clk_q}
-# The specification's skew target less 0.1 ns for routing and extraction
-set skew_window 0.70
+# The specification's skew target less 0.05 ns for routing and extraction: the reset repair's new route moved
+# top_route_22's latest clk_q register by 0.023 ns.
+set skew_window 0.75
 set hold_margin 0.10
+set setup_margin 0.10
 # A buffer's delay at slow in place of a trim cell, and the delay cells with their delays at fast and slow driving
 # one register pin (as in flow/drx_top/eco_reset.tcl).
 set buffer_slow 0.11
@@ -46,13 +49,13 @@ proc read_lines {path} {
   return $lines
 }
 
-# The worst hold slack over a cell's data inputs, or over its outputs for an SRAM
-proc hold_slack {inst_name side} {
+# The worst hold (min) or setup (max) slack over a cell's data inputs or its outputs
+proc hold_slack {inst_name side {check min}} {
   set worst ""
   set direction [expr {$side eq "in" ? "input" : "output"}]
   foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == $direction"] {
     if {[sta::is_clock $pin]} continue
-    set slack [get_property $pin slack_min]
+    set slack [get_property $pin slack_$check]
     if {$slack eq "" || $slack > 1e10} continue
     if {$worst eq "" || $slack < $worst} { set worst $slack }
   }
@@ -97,7 +100,7 @@ if {$step eq "find"} {
         }
         set pin $inputs
       }
-      puts $file [list sram $clock $name $excess $trims]
+      puts $file [list sram $clock $name $excess $trims [hold_slack [file dirname $name] in max]]
       puts [format "%s: SRAM clock pin %s at %.3f ns, %.3f ns after the latest register, trims %s" $clock $name $arrival \
         $excess $trims]
     }
@@ -105,7 +108,7 @@ if {$step eq "find"} {
     dict for {name arrival} $registers {
       set gap [expr {$latest - $skew_window - $arrival}]
       if {$gap <= 0} continue
-      puts $file [list register $clock $name $gap [expr {$latest - $arrival}]]
+      puts $file [list register $clock $name $gap [expr {$latest - $arrival}] [hold_slack [file dirname $name] out max]]
       puts [format "%s: register clock pin %s at %.3f ns, %.3f ns before the window" $clock $name $arrival $gap]
     }
   }
@@ -161,9 +164,11 @@ foreach line $found {
     # An earlier SRAM clock cuts the hold slack of the paths that its outputs start by about the gain at fast.
     set cut [expr {$fast_delay * (1.0 - $buffer_slow / $slow_delay)}]
     set func [hold_slack $inst_name out]
-    if {![keeps $name $func $cut] || ![keeps $name $shift $cut]} {
-      puts [format "SRAM clock pin %s: %s kept, output hold slack %s and %s ns in shift, %.3f ns cut" $name $trim $func \
-        $shift $cut]
+    set setup [lindex $line 5]
+    if {![keeps $name $func $cut] || ![keeps $name $shift $cut] || \
+        ($setup ne "" && $setup - ($slow_delay - $buffer_slow) < $::setup_margin)} {
+      puts [format "SRAM clock pin %s: %s kept, output hold slack %s and %s ns in shift, %.3f ns cut, input setup %s ns" \
+        $name $trim $func $shift $cut $setup]
       continue
     }
     set inst [$block findInst $trim]
@@ -185,9 +190,11 @@ foreach line $found {
       continue
     }
     set func [hold_slack $inst_name in]
-    if {![keeps $name $func $fast_delay] || ![keeps $name $shift $fast_delay]} {
-      puts [format "register clock pin %s: left, input hold slack %s and %s ns in shift, %.3f ns cut" $name $func $shift \
-        $fast_delay]
+    set setup [lindex $line 5]
+    if {![keeps $name $func $fast_delay] || ![keeps $name $shift $fast_delay] || \
+        ($setup ne "" && $setup - $slow_delay < $::setup_margin)} {
+      puts [format "register clock pin %s: left, input hold slack %s and %s ns in shift, %.3f ns cut, output setup %s ns" \
+        $name $func $shift $fast_delay $setup]
       continue
     }
     set pin [get_pins $name]
