@@ -533,6 +533,10 @@ synchronizer and stop age).
   step down to smaller delay cells, the tree builder's root delay buffers
   above late untrimmed sinks are removed, and leaves whose sinks arrive
   before the window take a delay cell at their input.
+- After the routed hold repairs, a last trim of clk_h and clk_q makes a
+  trim cell above an SRAM clock pin later than the latest register a
+  buffer, and gives a register more than 0.75 ns before the latest one a
+  delay cell at its clock pin, where hold and setup slack keep 0.1 ns.
 - Each partition has one clk_core feed from the root, a buffer every
   300 um, down the pocket's side and along the channel under the
   partitions, to its three gates, which stand in the channel under its
@@ -633,29 +637,33 @@ Known risks
 -----------
 
 We measure the two known risks of the plan on the routed layout of the main
-line (top_route_18 with rx_route_8), flat across both levels in the
+line (top_route_24 with rx_route_10), flat across both levels in the
 functional mode at each corner, on sign-off's extraction, with ``make
 known-risks``.
 
 - The gate delay of the divided clocks appears as skew on the crossings
   between clk_core and the divided clocks, since their gates stand at the
   root and at each partition's pins and their outputs are balanced to the
-  common latency. The worst fast-to-slow hold path is clk_h to clk_q
-  inside a partition (``u_mixer/product_i`` to the scan input of
-  ``u_mixer/mix_data``), +0.089 ns at fast with 0.104 ns of skew, and on
-  a data pin +0.106 ns at fast; at slow the worst is at the top, inside
-  ``u_bank_writer`` (``bank_seen`` to the scan input of ``target_bank``),
-  +0.285 ns with 0.300 ns of skew. The worst slow-to-fast setup
-  path is clk_q to clk_h inside a partition (``u_nco/cosine`` to
-  ``u_mixer/product_i``), +2.544 ns at slow with -0.229 ns of skew.
+  common latency. The worst fast-to-slow hold path is clk_core to clk_q
+  inside a partition (``u_adc_capture/older`` to the scan input of
+  ``u_mixer/frame``), +0.086 ns at fast with 0.111 ns of skew, and on a
+  data pin (``u_adc_capture/frame_core`` to ``frame_data``) +0.101 ns at
+  fast; clk_h to clk_q inside a partition reads +0.091 ns at fast with
+  0.087 ns of skew. At slow the worst is clk_h to clk_q inside a
+  partition (``u_mixer/product_i`` to the scan input of
+  ``u_mixer/mix_data``), +0.326 ns with 0.183 ns of skew. The worst
+  slow-to-fast setup path is clk_q to clk_core, from a partition's CIC
+  register to the scan input of ``u_reset_ctrl/core_reset_n``, +1.773 ns
+  at slow with -0.572 ns of skew; clk_q to clk_h inside a partition
+  (``u_nco/cosine`` to ``u_mixer/product_i``) reads +2.027 ns at slow.
 - The bank swap and the partial-sum add around the notch each have one
   clk_h cycle. The swap from ``u_bank_writer/mtx_swap`` to the far
-  partitions (3,523 um of top wire) has +7.612 ns of setup slack at slow,
-  and the partial sums into ``u_psum_add`` have +5.557 ns at worst
-  (u_rx1, 2,086 um). Hold on both is +0.616 ns or more at fast. The swap
-  path is near the release build's figures (+8.320 ns at slow, hold
-  +0.511 ns at fast); on top_route_16 it carried about 2 ns more delay at
-  fast, whose cause was not read.
+  partitions (4,118 um of top wire) has +5.972 ns of setup slack at slow
+  at worst (u_rx3), and the partial sums into ``u_psum_add`` have
+  +6.495 ns at worst (u_rx0, 2,117 um). Hold on both is +0.686 ns or more
+  at fast. The swap path's setup slack is below that of top_route_18
+  (+7.612 ns) and of the release build (+8.320 ns); the cause has not been
+  read.
 
 Every path, its clock arrivals and wire length are listed in the generated
 tables below.

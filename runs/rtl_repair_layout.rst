@@ -165,5 +165,110 @@ failed: slack, record``, with DRC (main rules), LVS 13 of 13, electrical 19 of 1
    FAIL  slack        41 of 42 items passed, 764 s
            fail recovery/func/slow_1p08V_125C: -0.2324 ns (at least 0), u_reset_ctrl/core_reset_n$_DFF_P_/Q to u_covariance/s1_entry[0]$_DFF_PN0_/RESET_B; 18 of 993 endpoints miss, by 1.95 ns in all
 
-This is the flat run's recovery miss. The removal miss in shift at fast and the paths behind both have not been
-read.
+This is the flat run's recovery miss.
+
+Reset paths and clk_q skew on the routed top
+--------------------------------------------
+
+The paths behind top_route_22's misses, read on its sign-off parasitics one corner a session:
+
+- Recovery at slow: every short path runs from ``u_reset_ctrl/core_reset_n`` through three or four delay cells of
+  0.6 to 0.9 ns each (``hold22889``, ``u_covariance/hold22890``, ``hold23997``, ``hold23163`` to
+  ``s1_entry[0]``), which the tree stage's hold repair put there. The same paths read removal at fast 1.30 to
+  1.46 ns over. That repair runs with both corners loaded, where the timer gives a divided clock the slow corner's
+  latency up to its gate at the fast corner too, so it bought removal slack that one corner at a time does not need.
+- Removal in shift at fast: ``rst_link_n`` into the link reset synchronizer read +0.095 ns on the views and
+  -0.019 ns flat. The port's delay counts from the register nearest the mean clk_core arrival, which flat timing
+  finds inside a partition, 0.114 ns earlier.
+- Skew within clk_q: the R memories' clock pins hang on one buffer behind three leaf trim cells (0.60, 0.31 and
+  0.29 ns at slow) and arrived 0.18 ns after the latest register; ``u_regs/nco_step[9]`` sits on a trunk net of
+  the register tree, 0.2 ns before the next register.
+
+Two routed repair stages follow the last electrical repair, each reading in sessions of one corner and one mode
+and then editing at fast in the functional mode (``flow/drx_top/eco_reset.tcl``, ``flow/drx_top/eco_skew.tcl``):
+
+- ``eco_reset`` makes the delay cell nearest each endpoint under 0.1 ns of recovery slack a ``sg13g2_buf_2``,
+  where hold and removal through it keep 0.1 ns at fast in both modes, and puts the smallest delay cell that brings
+  a shift removal under 0.15 ns to that margin at its pin. On top_route_22's last repair it chose eight delay cells
+  (about 0.50 to 0.64 ns gained each at slow, with 1.25 to 1.46 ns of hold slack through them at fast) and one
+  ``sg13g2_dlygate4sd2_1`` at each of the two synchronizer stages. The resizer's buffer removal stopped with
+  GRT-0703 on routes read back from the routed database, so the cells keep their nets and change their master.
+- ``eco_skew`` makes a trim cell above an SRAM clock pin later than the latest register a buffer, and gives a
+  register more than 0.75 ns before the latest one a delay cell at its clock pin, where hold and setup slack keep
+  0.1 ns. A first window of 0.70 ns took eight covariance registers 0.000 to 0.016 ns outside it, each for a
+  0.2 ns delay cell, after the reset stage's new route had moved the latest clk_q register by 0.023 ns; at 0.75 ns
+  the stage changed ``u_covariance/leaf_trim104721567`` (``sg13g2_dlygate4sd1_1``, 0.295 ns) to a buffer and
+  put one ``sg13g2_dlygate4sd1_1`` at ``nco_step[9]`` (input hold slack 0.259 ns at fast).
+
+top_route_23 is top_route_22 with the reset stage (flow of 47b70aa); its ``signoff run`` (six jobs) read slack 42 of
+42 and passed every check that ended (structure, equivalence, placement, antenna, grid, crossings, bench,
+electrical, parasitics, corners, coverage, routing, clocks, sdc, exceptions, power) before it was stopped in DRC to
+give its cores to the next run. top_route_24 adds the skew stage (flow of 60e8458), built in a clone of that commit
+from top_route_23's reset stage. Its own scripts (``make targets``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_route_24
+     - top_route_22
+     - target
+   * - insertion clk_core, clk_h, clk_q
+     - 4.722, 5.175, 5.414 ns
+     - 4.723, 5.156, 5.573 ns
+     - 5.1, 5.6, 5.6 ns
+   * - skew clk_h, clk_q at the top
+     - 0.437, 0.733 ns
+     - 0.418, 1.063 ns
+     - 0.8 ns
+   * - skew clk_h, clk_q flat
+     - 0.639, 1.004 ns
+     - 0.619, 1.161 ns
+     - 0.8 ns
+   * - skew clk_core, top and flat
+     - 4.457, 4.683 ns
+     - 4.457, 4.673 ns
+     - 0.8 ns
+   * - crossing clk_core to clk_q
+     - 4.754 ns
+     - 4.736 ns
+     - 0.5 ns
+   * - flat recovery, func at slow
+     - +0.169 ns
+     - -0.232 ns
+     - 0
+   * - flat removal, shift at fast
+     - +0.042 ns
+     - -0.019 ns
+     - 0
+   * - hold buffers
+     - 6.60%
+     - 6.61%
+     - under 10%
+
+Flat timing now meets setup and hold in every path group, both modes, both corners (worst setup +0.169 ns,
+asynchronous at slow; worst hold +0.032 ns, clk_q at fast and clk_core in shift at fast). The flat skew within
+clk_q stays over: the partitions' earliest clk_q registers arrive at 4.410 ns and the top's clk_q tree ends at
+5.414 ns, so the top alone meets the target and flat timing does not.
+
+Sign-off of rx_route_10 and top_route_24
+----------------------------------------
+
+Both levels ran ``signoff run --record`` in the clone of 60e8458 that built top_route_24, with nothing else
+writing to it: the top with eight jobs from 09:16 to 09:57, the partition with four jobs from 09:17 to 10:28. The
+top's levels check read rx_route_10's earlier PASS report, copied into the clone before the partition's new run
+(the same partition files). The figures went to ``runs/signoff.csv``.
+
+::
+
+   SIGNOFF PASS drx_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   SIGNOFF PASS drx_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check has nothing to compare with outside this tree, and a ``--record`` run writes the figures that the
+record check compares. Top: setup +0.169 ns (recovery, func at slow), hold +0.032 ns (fast), 121.47 mW, IR drop
+0.12%, DRC with the kit's main rules 0 markers, LVS 13 of 13, gate-level bench 24 of 24, clocks 13 of 13,
+electrical 19 of 19. Partition: setup +0.599 ns, hold +0.039 ns, 25.12 mW, IR drop 0.056%, DRC with the extra
+rules 0 markers, LVS 11 of 11, gate-level bench 22 of 22.
+
+The generated tables of the specification and the integration notes (clock plan, clock pairs, known risks, pin
+map and insertion) were written again from these two layouts in the same clone.

@@ -158,3 +158,8 @@ top_route_21,drx_top,route,2d0e2e4,38893,850890,,0.099,,0.035,0,0 markers,"the r
 signoff_top_route_21,drx_top,signoff,2d0e2e4,38893,850890,,0.099,,0.035,,0 markers (main rules),"full signoff run (eight jobs, 04:25 to 05:14) not a record: a make of the pictures rebuilt the partition as rx_route_10 in the same tree from 04:27, and the timing sessions (04:33 to 04:42) read its views; SIGNOFF FAIL, 29 passed; failed: electrical (A_MEN slew of the two R memories 0.621 ns against 0.595 at slow), levels (rx_route_9's FAIL); LVS 13 of 13, DRC main rules clean, gate-level bench 24 of 24, clocks 13 of 13, power 120.7 mW"
 top_route_22,drx_top,route,1c932c3,38893,,,,,,0,,"the repaired RTL on rx_route_10 in the clone (floorplan 03:46 to views 06:41, eight threads); own scripts: skew clk_core 4.457 ns, clk_q 1.063 ns (flat 1.161), crossing 4.736 ns missed; insertion 4.723, 5.156, 5.573 ns; flat recovery -0.232 ns at slow and removal -0.019 ns in shift at fast; hold buffers 6.61%"
 signoff_top_route_22,drx_top,signoff,1c932c3,38893,,,-0.232,-1.950,,,0 markers (main rules),"full signoff run in the clone (twelve jobs, 06:42 to 07:14): SIGNOFF FAIL, 28 passed; failed: slack (recovery at slow -0.232 ns, core_reset_n into 18 covariance registers), record (that setup figure); DRC, LVS 13 of 13, electrical, clocks, gate-level bench 24 of 24, mutants, levels pass"
+top_route_23,drx_top,eco,47b70aa,38893,,,,,,0,,"top_route_22 with the routed reset repair (eco_reset) in the clone of rx_route_10 (eco_reset 07:52 to 08:26, views by 08:50, eight threads): eight delay cells on the core reset's paths made sg13g2_buf_2 (about 0.50 to 0.64 ns gained each at slow), one sg13g2_dlygate4sd2_1 at each link reset synchronizer stage"
+signoff_top_route_23,drx_top,signoff,47b70aa,38893,,,,,,,,"signoff run (six jobs, about 08:51 to 09:19) stopped by hand in DRC to give its cores to top_route_24's run: slack 42 of 42, and structure, equiv, placement, antenna, grid, crossings, bench, electrical, parasitics, corners, coverage, routing, clocks, sdc, exceptions and power passed; DRC, LVS, IR, gatesim, mutants and levels have no verdict"
+top_route_24,drx_top,eco,60e8458,38893,868443,,0.169,0.000,0.032,0,0 markers,"top_route_23's reset stage with the skew trim (eco_skew) in a clone of 60e8458 (eco_skew 08:42 to views 09:12, eight threads): u_covariance/leaf_trim104721567 to a buffer, a delay cell at u_regs/nco_step[9]; own scripts: skew clk_q 0.733 ns (flat 1.004), clk_h 0.437 ns, insertion 4.722, 5.175, 5.414 ns; flat timing met in both modes at both corners (recovery +0.169 ns, removal in shift at fast +0.042 ns); hold buffers 6.60%; skew clk_core 4.457 ns and crossing 4.754 ns missed"
+signoff_top_route_24,drx_top,signoff,60e8458,38893,868443,,0.169,,0.032,,0 markers (main rules),"full signoff run --record in the clone (eight jobs, 09:16 to 09:57): SIGNOFF PASS drx_top, 29 passed (lock, frozen, rebuilt, faults, record not applicable); LVS 13 of 13, gate-level bench 24 of 24, clocks 13 of 13, electrical 19 of 19, IR drop 0.12%, power 121.47 mW; levels read rx_route_10's earlier PASS report"
+signoff_rx_route_10_b,drx_rx,signoff,60e8458,23713,442788,50.8,0.599,,0.039,,0 markers,"full signoff run --record in the clone of top_route_24 (four jobs, 09:17 to 10:28, beside the top's run): SIGNOFF PASS drx_rx, 28 passed (lock, frozen, rebuilt, levels, faults, record not applicable); DRC with the extra rules, LVS 11 of 11, gate-level bench 22 of 22, IR 0.056%, power 25.12 mW"

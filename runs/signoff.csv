@@ -3,32 +3,32 @@ drx_rx,bench_cov_update_cycles,139
 drx_rx,bench_lost_vectors,0
 drx_rx,bench_output_ksps,651.04
 drx_rx,bench_tracker_step_cycles,3240
-drx_rx,cell_area_um2,442839
+drx_rx,cell_area_um2,442788
 drx_rx,core_area_um2,1.15823e+06
 drx_rx,die_area_um2,1.16751e+06
 drx_rx,excepted_endpoints,0
 drx_rx,exceptions,4
-drx_rx,hold_slack_ns,0.045112
+drx_rx,hold_slack_ns,0.038909
 drx_rx,period_ns,6
-drx_rx,power_mw,25.1192
-drx_rx,setup_slack_ns,0.558871
+drx_rx,power_mw,25.125
+drx_rx,setup_slack_ns,0.599396
 drx_rx,synth_cells,23713
 drx_rx,timed_endpoints,11194
-drx_rx,wire_length_um,1.03508e+06
+drx_rx,wire_length_um,1.03555e+06
 drx_top,bench_cov_update_cycles,139
 drx_top,bench_lost_vectors,0
 drx_top,bench_output_ksps,651.04
 drx_top,bench_tracker_step_cycles,3240
-drx_top,cell_area_um2,864935
+drx_top,cell_area_um2,868443
 drx_top,core_area_um2,7.91704e+06
 drx_top,die_area_um2,7.95516e+06
 drx_top,excepted_endpoints,472
 drx_top,exceptions,22
-drx_top,hold_slack_ns,0.021905
+drx_top,hold_slack_ns,0.031607
 drx_top,max_delays_ns,54
 drx_top,period_ns,6
-drx_top,power_mw,122.366
-drx_top,setup_slack_ns,0.135801
-drx_top,synth_cells,38967
-drx_top,timed_endpoints,21547
-drx_top,wire_length_um,4.06008e+06
+drx_top,power_mw,121.473
+drx_top,setup_slack_ns,0.169099
+drx_top,synth_cells,38893
+drx_top,timed_endpoints,21517
+drx_top,wire_length_um,4.02414e+06
