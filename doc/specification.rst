@@ -662,8 +662,11 @@ known-risks``.
   at worst (u_rx3), and the partial sums into ``u_psum_add`` have
   +6.495 ns at worst (u_rx0, 2,117 um). Hold on both is +0.686 ns or more
   at fast. The swap path's setup slack is below that of top_route_18
-  (+7.612 ns) and of the release build (+8.320 ns); the cause has not been
-  read.
+  (+7.612 ns) and of the release build (+8.320 ns): on top_route_24 it
+  carries two hold delay cells of 0.67 and 0.87 ns at slow, while its hold
+  at fast reads +1.485 ns or more, the kind of excess that the tree
+  stage's hold repair with both corners loaded also left on the core
+  reset's paths.
 
 Every path, its clock arrivals and wire length are listed in the generated
 tables below.

@@ -180,7 +180,9 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 - `doc/clock_plan_table.rst`, `doc/clock_pairs.rst`, the known risks and the integration tables come from
   top_route_24 and rx_route_10 (`make clock-plan`, `make clock-pairs`, `make integration-tables`, in the clone of
   60e8458). The bank swap's setup slack there, +5.972 ns at slow to the far partitions, is 1.6 ns below
-  top_route_18's; the path has not been read.
+  top_route_18's: the path carries two hold delay cells of 0.67 and 0.87 ns at slow while its hold at fast reads
+  +1.485 ns or more, an excess of the same kind as on the core reset's paths, left in place since setup has
+  6 ns to spare.
 
 ## Release 1.0
 
