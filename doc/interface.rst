@@ -196,7 +196,7 @@ is ignored. After ``mtx_swap`` the partition uses the other bank from the
 start of its next output sample, and ``mtx_bank`` changes in the clk_h cycle
 in which that sample starts. A sample starts four clk_h cycles before its
 first coil word. While the partition settles, its samples start every 128
-clk_h cycles as they do once settled, the first at clk_core edge S + 260
+clk_h cycles as they do once settled, the first at clk_core edge S + 268
 after a restart (section "SYNC"), and ``mtx_swap`` acts at the next sample
 start. A pulse in the last clk_h cycle of a sample takes effect one sample
 later, and two pulses within one sample give one change. A matrix
@@ -400,7 +400,7 @@ Bus responses
    * - read or write of a register, or read of ``R_RE``, ``R_IM`` or ``V``,
        word size, core out of reset
      - OKAY after the handshake, with 5 or 6 wait states for a register
-       read, 6 or 7 for a register write and 9 or 10 for a read of R or V
+       read, 6 or 7 for a register write and 8 to 10 for a read of R or V
    * - write to a read-only register or window
      - ERROR, nothing changes
    * - offset not in the table, or ``ahb_hsize`` not 2
@@ -428,7 +428,7 @@ An ERROR takes the two cycles that AHB-Lite prescribes. The wait states in
 the table hold at the rated clocks for an access on an idle bus. A window
 read costs three clk_q cycles more than a register access. Back-to-back
 accesses wait for the handshake to return to idle between them, so they
-take 9 to 11 wait states for registers and 13 to 15 for reads of R or V. A
+take 9 to 11 wait states for registers and 12 to 15 for reads of R or V. A
 read or write cut by ``rst_ahb_n`` is answered ERROR after the release, and
 a write already handed to clk_q still completes in the registers. A read of
 ``V`` while the bank writer reads V waits until the bank writer is done.
