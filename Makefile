@@ -284,13 +284,32 @@ $(TOP)/eco_skew.odb: $(TOP)/eco_skew.sum
 	cd $(TOP) && LEVEL=drx_top STEP=shift CORNERS=fast OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_skew_shift.log $(FLOW_DIR)/drx_top/eco_skew.tcl
 	cd $(TOP) && LEVEL=drx_top STEP=repair CORNERS=fast OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_skew.log $(FLOW_DIR)/drx_top/eco_skew.tcl
 
+# The balance of the partitions' clock pins: the trimmed top's extraction and netlist at slow, its flat clock
+# arrivals with the routed partition's netlist and extraction, the hold slack at the partitions' inputs at fast in
+# both modes, then the repair at slow (flow/drx_top/eco_balance.tcl).
+BALANCE_FLAT := scripts/targets/load_flat.tcl scripts/targets/clock_figures.tcl scripts/targets/common.tcl
+$(TOP)/eco_balance.sum: $(TOP)/eco_skew.odb $(RX)/final.v $(RX)/final_slow.spef constraints/drx_top_func.sdc \
+  constraints/drx_top_shift.sdc flow/drx_top/setup.tcl flow/drx_top/eco_balance.tcl flow/drx_top/eco_balance_flat.tcl \
+  $(BALANCE_FLAT) flow/lib/eco_route.tcl flow/lib/extract.tcl $(PR_TCL) FORCE
+	$(call digest)
+
+$(TOP)/eco_balance.odb: $(TOP)/eco_balance.sum
+	cd $(TOP) && LEVEL=drx_top STEP=find CORNERS=slow OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_balance_find.log $(FLOW_DIR)/drx_top/eco_balance.tcl
+	THREADS=$(THREADS) TARGETS_SCRIPTS=$(CURDIR)/scripts/targets DESIGN=drx_top NETLIST=$(TOP)/eco_balance_find.v \
+	  SPEF=$(TOP)/eco_balance_find_slow.spef BLOCKS="$(foreach k,0 1 2 3,u_rx$(k) $(RX)/final.v $(RX)/final_slow.spef)" \
+	  MODE=func CORNER=slow SDC=constraints/drx_top_func.sdc FIGURES_OUT=$(TOP)/eco_balance_flat.txt \
+	  sta -no_init -exit flow/drx_top/eco_balance_flat.tcl > $(TOP)/eco_balance_flat.log 2>&1 || (tail $(TOP)/eco_balance_flat.log; false)
+	cd $(TOP) && LEVEL=drx_top STEP=hold MODE=func CORNERS=fast OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_balance_hold_func.log $(FLOW_DIR)/drx_top/eco_balance.tcl
+	cd $(TOP) && LEVEL=drx_top STEP=hold MODE=shift CORNERS=fast OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_balance_hold_shift.log $(FLOW_DIR)/drx_top/eco_balance.tcl
+	cd $(TOP) && LEVEL=drx_top STEP=repair CORNERS=slow OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_balance.log $(FLOW_DIR)/drx_top/eco_balance.tcl
+
 # The router's own checker over the whole die, as sign-off's routing check runs it, and a new route of the nets
 # that a marker names: the last stage's detailed route reported no violation where sign-off found one (top_route_18).
-$(TOP)/eco_drc.sum: $(TOP)/eco_skew.odb flow/drx_top/setup.tcl flow/lib/eco_drc.tcl $(PR_TCL) FORCE
+$(TOP)/eco_drc.sum: $(TOP)/eco_balance.odb flow/drx_top/setup.tcl flow/lib/eco_drc.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 $(TOP)/eco_drc.odb: $(TOP)/eco_drc.sum
-	cd $(TOP) && LEVEL=drx_top ROUTED=eco_skew OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_drc.log $(FLOW_DIR)/lib/eco_drc.tcl
+	cd $(TOP) && LEVEL=drx_top ROUTED=eco_balance OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_drc.log $(FLOW_DIR)/lib/eco_drc.tcl
 
 $(TOP)/final.sum: $(TOP)/eco_drc.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/finish.tcl \
   flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
