@@ -85,8 +85,8 @@
       "+test=rst_link",
       "+test=rst_ahb",
       "+test=rst_all +seed=1",
-      "+test=rst_all +seed=2",
-      "+test=early"
+      "+test=early",
+      "+test=scan_return"
     ]
   },
   "spec": "doc/specification.rst",

@@ -116,10 +116,12 @@ module drx_adc_capture (
   // edge after a load cycle. The toggle, not the clock's level, tells a clk_q edge whatever the clock's duty. In the
   // test mode clk_q is clk_core, so the check holds in the functional mode only.
 `ifndef SYNTHESIS
-  // A gate-level run starts from random register states, which hold until
-  // the first reset, so the check waits for one.
+  // A gate-level run starts from random register states, and a scan shift
+  // leaves the phase registers out of step with the divided clocks. Both
+  // hold until a reset, so the check waits for the first reset and for a
+  // reset after the test mode (one already asserted when it ends counts).
   logic reset_seen = 1'b0;
-  always @(negedge rst_n) reset_seen <= 1'b1;
+  always @(negedge rst_n or test_mode) reset_seen <= !test_mode && !rst_n;
 
   frame_off_slow_edge: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen || test_mode)
     frame_load |=> slow_toggle == $past(slow_toggle));

@@ -81,10 +81,12 @@ module drx_compress (
   // Even sample cycles start on clk_q edges, so mtx_bank changes on one and
   // the clk_q write filter sees each value for whole clk_q cycles.
 `ifndef SYNTHESIS
-  // A gate-level run starts from random register states, which hold until
-  // the first reset, so the check waits for one.
+  // A gate-level run starts from random register states, and a scan shift
+  // leaves the phase registers out of step with the divided clocks. Both
+  // hold until a reset, so the check waits for the first reset and for a
+  // reset after the test mode (one already asserted when it ends counts).
   logic reset_seen = 1'b0;
-  always @(negedge rst_n) reset_seen <= 1'b1;
+  always @(negedge rst_n or test_mode) reset_seen <= !test_mode && !rst_n;
 
   // A clk_q toggle and its copy at each clk_h edge differ at the clk_h edges between two clk_q edges, which
   // tells the clk_q edges whatever the clocks' duty.

@@ -108,3 +108,13 @@ Changes after the freeze
      - the partition's unit bench, case ``shift`` (``make rx-unit``): in scan shift every gate is open, so clk_h and clk_q are
        clk_core and the assertion failed at once in every partition. The synthesized netlist is not changed by
        this part.
+   * - the partition's assertions ``phase_on_slow_edge`` and ``frame_off_slow_edge`` wait for the reset that
+       follows the test mode as well as for the first reset: ``reset_seen`` falls when ``test_mode`` rises and is
+       set again when ``rst_n`` next falls in the functional mode, or when ``test_mode`` falls while ``rst_n`` is
+       low
+     - the top's bench, run ``+test=scan_return``: after output sample 21, 2,000 clk_core cycles of scan shift
+       and the return to the functional mode, ``phase_on_slow_edge`` failed in ``u_rx0`` at the first clk_h edge
+       after ``test_mode`` fell, 2 ns later and well before the core reset could reach the partitions
+       (``rst_core_n`` fell 74.1 ns after ``test_mode``). The check compared the phase registers as the shift had
+       left them. With only the compression's check changed, ``frame_off_slow_edge`` failed in the same run one
+       clk_core cycle later. The synthesized netlists of both levels are the same before and after the change.

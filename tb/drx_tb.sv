@@ -379,6 +379,7 @@ module drx_tb;
   bit          last_held = 1'b0;
   logic [31:0] last_held_data;
 
+  bit          link_ignored = 1'b0;       // scan shift and its return, up to the link reset
   bit          sequence_pending = 1'b0;
   bit          epoch_pending = 1'b0;
   bit          gap_allowed = 1'b0;
@@ -526,8 +527,8 @@ module drx_tb;
       valid = link_valid;
       ready = link_ready;
       data = link_data;
-      if (!rst_link_n) begin
-        if (valid && $realtime > 300.0)
+      if (!rst_link_n || link_ignored) begin
+        if (valid && $realtime > 300.0 && !link_ignored)
           fail("link_valid is 1 during the link reset");
         word_index = 0;
         last_held = 1'b0;
@@ -538,7 +539,7 @@ module drx_tb;
         last_held_data = data;
       end
       @(posedge clk_link);
-      if (rst_link_n && valid && ready) begin
+      if (rst_link_n && !link_ignored && valid && ready) begin
         vector_words[word_index] = data;
         word_index++;
         if (word_index == 9) begin
@@ -2005,6 +2006,86 @@ module drx_tb;
     wait_vector(last_case_k);
   endtask
 
+  // Scan shift after functional samples, then the return to the functional mode of the integration notes, section
+  // "Modes": both pins fall in a clk_core low phase, and within 80 ns the three resets are asserted in a random
+  // order and held for their minimum lengths. The state that the shift leaves must not trip the design's own
+  // assertions in the functional cycles before the core reset clears it.
+  task automatic run_scan_return();
+    int  start_k = 16 + random_below(8);
+    real offsets [3];
+
+    load_case(case_name);
+    bring_up(32'h1);
+    ready_mode = 1;
+    wait_vector(start_k);
+
+    // The shift is whole clk_q periods and ends in the clk_core low phase before a clk_q edge, so that the first
+    // clk_h edge after it is a clk_q edge and meets the phase that the shift left.
+    adc_live = 1'b0;
+    link_ignored = 1'b1;
+    do
+      @(negedge clk_core);
+    while ((core_edge - (origin_next - 16)) % 4 != 3);
+    #1.0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (2000) begin
+      @(posedge clk_core);
+      #1.0;
+      scan_in = 8'(random_below(256));
+    end
+
+    // return to the functional mode
+    foreach (offsets[i])
+      offsets[i] = real'(random_below(801)) / 10.0;
+    @(negedge clk_core);
+    #1.0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    fork
+      begin
+        #(offsets[0]);
+        rst_core_n = 1'b0;
+        repeat (32)
+          @(posedge clk_core);
+        #1.0;
+        rst_core_n = 1'b1;
+        start_sequence(core_edge + 3, 1'b1);
+      end
+      begin
+        #(offsets[1]);
+        rst_link_n = 1'b0;
+        link_ignored = 1'b0;
+        repeat (16)
+          @(posedge clk_link);
+        #1.0;
+        rst_link_n = 1'b1;
+        gap_allowed = 1'b1;
+      end
+      begin
+        #(offsets[2]);
+        rst_ahb_n = 1'b0;
+        repeat (8)
+          @(posedge clk_ahb);
+        #1.0;
+        rst_ahb_n = 1'b1;
+      end
+    join
+    $display("scan shift after vector %0d, core, link and bus resets %0.1f, %0.1f and %0.1f ns after its end",
+             start_k, offsets[0], offsets[1], offsets[2]);
+
+    // functional again
+    ready_mode = 0;
+    wait_core_ready();
+    check_reset_values();
+    wait_vector(1);
+    program_case(32'h1);
+    adc_live = 1'b1;
+    pulse_sync(3);
+    ready_mode = 1;
+    wait_vector(last_case_k);
+  endtask
+
   // MAIN
   // The resets fall just after time 0, so that every asynchronous reset sees an edge.
   initial begin
@@ -2041,6 +2122,7 @@ module drx_tb;
       "rst_ahb": run_rst_ahb();
       "rst_all": run_rst_all();
       "early": run_early();
+      "scan_return": run_scan_return();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -16,12 +16,15 @@ gave `SIGNOFF PASS drx_rx: 30 passed` and `SIGNOFF PASS drx_top: 31 passed` (`ru
 
 ## Status
 
-**Both levels of the current RTL are signed off.** The RTL has four repairs since release 1.0's layouts
-(`runs/rtl_freeze.rst`): the FIR restarts at every clk_q cycle of a `phase_clear` that two restarts close together keep
-high for two cycles, the partial-sum adder masks the partitions' old-epoch words for two clk_h cycles after
-`phase_clear`, the covariance no longer refuses R for a snapshot that it does not take, and the partition's phase
-assertion is off in the test mode. Each has a bench run that failed before it. Both levels were laid out again on
-this RTL (`runs/rtl_repair_layout.rst`), and the layouts that this commit builds are rx_route_10 and top_route_24:
+**Both levels of the current RTL are signed off.** The RTL has five repairs since release 1.0's layouts
+(`runs/rtl_freeze.rst`): the FIR restarts at every clk_q cycle of a `phase_clear` that two restarts close together
+keep high for two cycles, the partial-sum adder masks the partitions' old-epoch words for two clk_h cycles after
+`phase_clear`, the covariance no longer refuses R for a snapshot that it does not take, the partition's phase
+assertion is off in the test mode, and both of the partition's assertions wait for the reset that follows the test
+mode. Each has a bench run that failed before it. The last repair changes simulation code only, and the synthesis
+netlists of both levels are the same with it. The sign-off runs below do not include the bench's `scan_return` run,
+which has passed on the RTL only. Both levels were laid out again on this RTL (`runs/rtl_repair_layout.rst`), and
+the layouts that this commit builds are rx_route_10 and top_route_24:
 
 - `drx_rx`, rx_route_10: full `signoff run --record` (four jobs, 09:17 to 10:28) in a clone of 60e8458, beside
   top_route_24's run: `SIGNOFF PASS drx_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults,
@@ -162,6 +165,8 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 - The sync run's comment says that its last SYNC, 11 clk_core edges after a multiple of 256 from the previous S,
   cuts a sample between coil words 1 and 2. A probe of this RTL found those words untouched at that spacing, so
   that part of the run may not cut a sample; it has not been reworked.
+- The top's bench runs `rst_all` with one seed, since sign-off takes twelve runs at most and `scan_return` has the
+  place of the second seed. The partition's bench runs both seeds.
 - Three top mutants survive. Holding the tracker's `start` at 0 in the logic of its pair counter removes a clear of
   a counter that is already 0 whenever the tracker is outside its product state. Leaving the bank writer's swap
   pulse out of the reset changes only a register that the first clk_q edge after a reset reloads, before any clk_h
