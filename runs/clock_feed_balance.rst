@@ -1,0 +1,160 @@
+Balance of the partitions' clock feeds
+======================================
+
+top_route_24 met the skew within clk_q at the top alone (0.733 ns) and missed it in flat timing, 1.004 ns against
+the specification's 0.8 ns. top_route_19, the layout before the RTL repair, read 0.687 ns on the same measurement.
+This record covers the routed stage that mends it (``flow/drx_top/eco_balance.tcl``) and top_route_25, the layout
+that it gives.
+
+Cause
+-----
+
+Flat timing of top_route_24 with rx_route_10 (func at slow, the sign-off extraction of both levels) read the clk_q
+sinks as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - clk_q pin
+     - earliest
+     - latest
+   * - top
+     -
+     - 4.682 ns
+     - 5.414 ns
+   * - u_rx0
+     - 3.189 ns
+     - 4.470 ns
+     - 4.723 ns
+   * - u_rx1
+     - 3.123 ns
+     - 4.410 ns
+     - 4.663 ns
+   * - u_rx2
+     - 3.234 ns
+     - 4.528 ns
+     - 4.781 ns
+   * - u_rx3
+     - 3.318 ns
+     - 4.599 ns
+     - 4.852 ns
+
+The top's tree reaches the four partitions about 0.2 ns apart, u_rx1 first and u_rx3 last, and the same holds for
+clk_core and clk_h. The top's latest sinks are nine bank writer registers beside u_rx3 (5.409 to 5.414 ns, behind
+1 mm of clock wire) and the R memories' clock pins (5.400 to 5.403 ns). In the top, each partition's clk_core,
+clk_h and clk_q gates hang on one clk_core feed, which the tree stage's balance chain of delay cells and buffers
+serves alone. A change in that chain moves the partition's three clocks alike and leaves its crossings as they are.
+
+The stage
+---------
+
+``eco_balance`` runs after ``eco_skew``, one corner and one mode a session. It extracts the trimmed top and
+writes its netlist at slow, reads the flat clock arrivals with the routed partition in ``sta``, reads the hold
+slack at each partition's inputs at fast in both modes, and then changes masters in each partition's feed chain
+at slow: a ``sg13g2_dlygate4sd1_1`` may become a ``sg13g2_dlygate4sd2_1``, a ``sg13g2_buf_2`` a ``sg13g2_buf_1`` or
+a ``sg13g2_dlygate4sd1_1``. Of all combinations it takes the one nearest the middle of the range that brings the
+partition's earliest clk_q register within 0.75 ns of the top's latest clk_q sink while its latest registers keep
+0.03 ns under the insertion limits (clk_core 5.1 ns). The changed cells' nets are routed again.
+
+Two earlier forms were tried on the same database and dropped:
+
+- A new cell ahead of each clock pin's driver. With the extraction read before the change, the three clocks of one
+  partition read up to 0.09 ns apart for one master, since the timer left the gates' delays as they were; with the
+  placement estimate made again after each change, a ``sg13g2_dlygate4sd1_1`` read 0.200 to 0.206 ns. Once
+  legalized, up to 80 um from the drivers, and routed, it delayed u_rx0's clk_core, clk_h and clk_q by 0.45, 0.51
+  and 0.39 ns. Flat timing then read clk_core insertion at 5.262 ns, hold within clk_core at -0.190 ns at slow and
+  hold from clk_q to clk_h at -0.002 ns at fast.
+- Reading the trial at all three pins. The timer keeps the latency of the generated clocks clk_h and clk_q at the
+  partition gates when a cell upstream changes, so only the clk_core pin, whose gate defines no clock, moved. The
+  stage reads the change there.
+
+On top_route_24's trimmed database the stage changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - earliest clk_q needed
+     - changes
+     - delay at slow
+   * - u_rx0
+     - +0.194 to +0.261 ns
+     - ``clock_balance1320533`` to ``dlygate4sd2_1``, ``clock_balance1520535`` to ``buf_1``,
+       ``clock_balance1420534`` to ``dlygate4sd1_1``
+     - +0.237 ns
+   * - u_rx1
+     - +0.254 to +0.331 ns
+     - ``clock_balance2220542`` and ``clock_balance2020540`` to ``dlygate4sd1_1``
+     - +0.282 ns
+   * - u_rx2
+     - +0.136 to +0.236 ns
+     - ``clock_balance2620546`` to ``dlygate4sd2_1``, ``clock_balance2920549`` and ``clock_balance2820548``
+       to ``buf_1``
+     - +0.186 ns
+   * - u_rx3
+     - +0.065 to +0.122 ns
+     - ``clock_balance3520555`` and ``clock_balance3420554`` to ``buf_1``
+     - +0.095 ns
+
+top_route_25
+------------
+
+top_route_25 is top_route_24's skew stage with the balance, built with the flow of c40f898 at eight threads: the
+stage's extraction, flat and hold steps 11:40 to 11:47, its repair and route 13:14 to 13:37, the router's check,
+the final stage and the views to 13:49. Its own scripts (``make targets``, with flat timing) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_route_25
+     - top_route_24
+     - target
+   * - insertion clk_core, clk_h, clk_q at the top
+     - 4.723, 5.169, 5.421 ns
+     - 4.722, 5.175, 5.414 ns
+     - 5.1, 5.6, 5.6 ns
+   * - insertion clk_core, flat
+     - 5.051 ns
+     - 4.948 ns
+     - 5.1 ns
+   * - skew clk_h, clk_q at the top
+     - 0.426, 0.694 ns
+     - 0.437, 0.733 ns
+     - 0.8 ns
+   * - skew clk_h, clk_q flat
+     - 0.426, 0.735 ns
+     - 0.639, 1.004 ns
+     - 0.8 ns
+   * - skew clk_core, top and flat
+     - 4.457, 4.785 ns (flat without the root registers 0.328 ns)
+     - 4.457, 4.683 ns (0.310 ns)
+     - 0.8 ns
+   * - crossing clk_core to clk_q
+     - 4.749 ns (flat without the root registers 0.212 ns)
+     - 4.754 ns (0.212 ns)
+     - 0.5 ns
+   * - flat setup, worst
+     - +0.142 ns (recovery in func at slow)
+     - +0.169 ns
+     - 0
+   * - flat hold, worst
+     - +0.017 ns (clk_core in func at slow)
+     - +0.032 ns
+     - 0
+   * - flat removal, shift at fast
+     - +0.103 ns
+     - +0.042 ns
+     - 0
+   * - hold buffers
+     - 6.60%
+     - 6.60%
+     - under 10%
+
+The flat skew within clk_q now runs from the partitions' earliest clk_q register (4.686 ns) to the top's latest
+sink (5.421 ns). The clock root registers' miss within clk_core grows by the delay added ahead of u_rx0 and u_rx3,
+whose clk_core registers are now the latest. The partitions' input hold at fast, which the stage checks, kept
+0.1 ns; the hold slack that the added delay cuts elsewhere reads, in flat timing, +0.017 ns at u_rx0's ADC inputs
+at slow and +0.019 ns at the enable of u_rx2's clk_q gate at fast, the worst of each corner. The stage does not
+check the gates' enables.
