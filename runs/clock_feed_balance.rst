@@ -158,3 +158,22 @@ whose clk_core registers are now the latest. The partitions' input hold at fast,
 0.1 ns; the hold slack that the added delay cuts elsewhere reads, in flat timing, +0.017 ns at u_rx0's ADC inputs
 at slow and +0.019 ns at the enable of u_rx2's clk_q gate at fast, the worst of each corner. The stage does not
 check the gates' enables.
+
+Sign-off
+--------
+
+Both levels ran ``signoff run --record`` in the clone that built top_route_25, brought to e9b9ebe (the assertion
+repair and the bench run ``scan_return``, whose synthesis netlists are the same as before). The partition
+(rx_route_10, four jobs, 14:15 to 15:09) gave ``SIGNOFF PASS drx_rx: 28 passed``, with gate-level bench 24 of 24.
+The top's first run, beside it (eight jobs, 14:15 to 14:55), passed 28 checks and failed levels, which read
+rx_route_10's report from before the assertion repair. Run again on the new report (eight jobs, 15:11 to 15:46):
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          13 of 13 items passed
+   PASS  levels       1 of 1 items passed
+   figures: power_mw=121.47 period_ns=6 setup_slack_ns=0.14227 hold_slack_ns=0.019127
+   SIGNOFF PASS drx_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record

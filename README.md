@@ -9,7 +9,7 @@ compression matrix by power iteration with Gram-Schmidt, and rewrites the partit
 and writes the block over AHB-Lite. Five clocks (clk_core 166.7 MHz, clk_h and clk_q divided from it, clk_link
 and clk_ahb asynchronous), two modes (functional and scan shift), 13 SRAMs.
 
-![Routed top level, top_route_24: partitions (light), SRAMs (grey), top units by colour, buffers and delay cells (dark)](runs/drx_top_final.png)
+![Routed top level, top_route_25: partitions (light), SRAMs (grey), top units by colour, buffers and delay cells (dark)](runs/drx_top_final.png)
 
 **Release 1.0 is commit 179dad1** (section "Release 1.0" below). On a clean clone of that commit, `make signoff`
 gave `SIGNOFF PASS drx_rx: 30 passed` and `SIGNOFF PASS drx_top: 31 passed` (`runs/release.rst`).
@@ -20,37 +20,39 @@ gave `SIGNOFF PASS drx_rx: 30 passed` and `SIGNOFF PASS drx_top: 31 passed` (`ru
 (`runs/rtl_freeze.rst`): the FIR restarts at every clk_q cycle of a `phase_clear` that two restarts close together
 keep high for two cycles, the partial-sum adder masks the partitions' old-epoch words for two clk_h cycles after
 `phase_clear`, the covariance no longer refuses R for a snapshot that it does not take, the partition's phase
-assertion is off in the test mode, and both of the partition's assertions wait for the reset that follows the test
-mode. Each has a bench run that failed before it. The last repair changes simulation code only, and the synthesis
-netlists of both levels are the same with it. The sign-off runs below do not include the bench's `scan_return` run,
-which has passed on the RTL only. Both levels were laid out again on this RTL (`runs/rtl_repair_layout.rst`), and
-the layouts that this commit builds are rx_route_10 and top_route_24:
+assertion is off in the test mode, and both of the partition's assertions wait for a reset after the test mode.
+Each has a bench run that failed before it. The last repair changes simulation code only, and the synthesis
+netlists of both levels are the same with it. Both levels were laid out again on this RTL
+(`runs/rtl_repair_layout.rst`, `runs/clock_feed_balance.rst`), and the layouts that this commit builds are
+rx_route_10 and top_route_25:
 
-- `drx_rx`, rx_route_10: full `signoff run --record` (four jobs, 09:17 to 10:28) in a clone of 60e8458, beside
-  top_route_24's run: `SIGNOFF PASS drx_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults,
-  record`. Setup +0.599 ns, hold +0.039 ns, 25.12 mW; DRC with the kit's extra rules, LVS 11 of 11, gate-level
-  bench 22 of 22.
-- `drx_top`, top_route_24 (rx_route_10, flow of 60e8458), full `signoff run --record` (eight jobs, 09:16 to 09:57, in
-  that clone): `SIGNOFF PASS drx_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record` (the lock
-  check has nothing to compare with outside this tree, and a `--record` run writes the figures that record
-  compares). Setup +0.169 ns, hold +0.032 ns, 121.47 mW; DRC with the kit's main rules, LVS 13 of 13, gate-level
-  bench 24 of 24, electrical 19 of 19, clocks 13 of 13. Its levels check read rx_route_10's earlier PASS report
-  (the same partition files), copied into the clone ahead of the partition's new run.
-- top_route_24 is top_route_22 with two routed repair stages after the last electrical repair: `eco_reset` takes
+- `drx_rx`, rx_route_10: full `signoff run --record` (four jobs, 14:15 to 15:09) in a clone of e9b9ebe, beside
+  top_route_25's first run: `SIGNOFF PASS drx_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. Setup +0.599 ns, hold +0.039 ns, 25.12 mW; DRC with the kit's extra
+  rules, LVS 11 of 11, gate-level bench 24 of 24.
+- `drx_top`, top_route_25 (rx_route_10, flow of c40f898), full `signoff run --record` (eight jobs, 15:11 to 15:46, in
+  that clone, after the partition's run): `SIGNOFF PASS drx_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record` (the lock check has nothing to compare with outside this
+  tree, and a `--record` run writes the figures that record compares). Setup +0.142 ns, hold +0.019 ns,
+  121.47 mW; DRC with the kit's main rules, LVS 13 of 13, gate-level bench 24 of 24, electrical 19 of 19, clocks
+  13 of 13. Its first run, beside the partition's, passed 28 checks and failed only levels, which read
+  rx_route_10's report from before the assertion repair.
+- top_route_25 is top_route_22 with three routed repair stages after the last electrical repair: `eco_reset` takes
   back the delay cells that the tree stage's two-corner hold repair put on the core reset's paths (top_route_22's
   recovery of -0.232 ns at slow) and delays `rst_link_n` at the link reset synchronizer (flat removal in shift of
-  -0.019 ns), and `eco_skew` brings the R memories' clock pins and one early register into the clk_q skew target
-  (top_route_22: 1.063 ns). The own scripts now miss only the skew targets listed below.
-- On this machine the partition takes about 20 minutes, the top's build about 4 h, and the top's sign-off, with
-  the kit's extra DRC rules left out at the top (below), about 40 minutes.
+  -0.019 ns), `eco_skew` brings the R memories' clock pins and one early register into the clk_q skew target
+  (top_route_22: 1.063 ns), and `eco_balance` delays the partitions' clock feeds by 0.095 to 0.282 ns so that the
+  flat skew within clk_q meets it too (top_route_24: 1.004 ns, now 0.735 ns). The own scripts now miss only the
+  clock plan's root-register skew targets listed below. Every routed repair of this layout is a stage of `make`,
+  and the tree holds no other ECO or metal-change script.
+- On this machine the partition takes about 20 minutes, the top's build about 4 h 30 min, and the top's sign-off,
+  with the kit's extra DRC rules left out at the top (below), about 40 minutes.
 
 ## Targets and results
 
 Each figure names its layout and the run that gave it. Bench, coverage and mutant figures come from sign-off's
-bench, coverage and mutant checks in top_route_24's run. "rx_route_10 run" is the full `signoff run` of rx_route_10
-in a clone of 60e8458, "top_route_24 run" that of top_route_24 in the same clone. The own scripts (`make targets`,
-with `make flat-timing`) ran on both levels there, reading the flow's sign-off extraction; top_route_21's and
-top_route_22's figures are in `runs/rtl_repair_layout.rst`. All runs are listed in `runs/runs.csv`, with their
+bench, coverage and mutant checks in top_route_25's run. "rx_route_10 run" is the full `signoff run` of rx_route_10
+in a clone of e9b9ebe, "top_route_25 run" that of top_route_25 in the same clone. The own scripts (`make targets`,
+with `make flat-timing`) ran on both levels there, reading the flow's sign-off extraction; top_route_21's,
+top_route_22's and top_route_24's figures are in `runs/rtl_repair_layout.rst` and `runs/clock_feed_balance.rst`. All runs are listed in `runs/runs.csv`, with their
 records in `runs/`; the release's figures are in `runs/release.rst`.
 
 | target | specification | measured | layout, run |
@@ -59,10 +61,10 @@ records in `runs/`; the release's figures are in `runs/release.rst`.
 | tracker step | <= 4,096 clk_q cycles | 3,240 | RTL, bench `+test=workload` |
 | output rate | >= 651.0 kS/s | 651.04 | RTL, bench `+test=workload` |
 | lost vectors in the workload | 0 | 0 | RTL, bench `+test=workload` |
-| coverage, lines and branches | >= 90% | top 98.9% and 98.5%, partition 100% and 100% | RTL, top_route_24 and rx_route_10 runs |
-| mutants caught, all / control | 85% / 70% | top 96.7% / 90.0%, partition 93.3% / 85.0% | RTL, top_route_24 and rx_route_10 runs |
+| coverage, lines and branches | >= 90% | top 98.9% and 98.5%, partition 100% and 100% | RTL, top_route_25 and rx_route_10 runs |
+| mutants caught, all / control | 85% / 70% | top 96.7% / 90.0%, partition 93.3% / 85.0% | RTL, top_route_25 and rx_route_10 runs |
 | partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,713 | rx_route_10 run |
-| top cells, synthesis | about 14,500 (ceiling 43,500) | 38,893 | top_route_24 run |
+| top cells, synthesis | about 14,500 (ceiling 43,500) | 38,893 | top_route_25 run |
 | partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 442,788 um2 | rx_route_10 run |
 | partition utilization | 52% | 50.8% | rx_route_10, own script |
 | partition setup, slow corner | >= 0 | +0.599 ns | rx_route_10 run |
@@ -75,22 +77,21 @@ records in `runs/`; the release's figures are in `runs/release.rst`.
 | partition IR drop, DRC, LVS | <= 1.5%, clean | 0.056%, 0 markers with the extra rules, LVS 11 of 11 | rx_route_10 run |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | rx_route_10 run |
 | partition power | | 25.12 mW | rx_route_10 run |
-| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_24 |
-| top setup, slow corner | >= 0 | +0.169 ns | top_route_24 run |
-| top hold | >= 0 | +0.032 ns | top_route_24 run |
-| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 4.722, 5.175, 5.414 ns | top_route_24, own clock script |
-| top skew within a domain | <= 0.8 ns | **clk_core 4.457 ns** (the 16 root registers at 0.265 to 0.396 ns, `core_reset_n` at 4.722 ns; flat **4.683 ns**), clk_h 0.437 (flat 0.639), clk_q 0.733 (flat **1.004 ns**), clk_link 0.105, clk_ahb 0.098 ns | top_route_24, own clock script and flat timing |
-| top skew clk_core to clk_q at the crossing | <= 0.5 ns | **4.754 ns** at `u_clock_gen/clear` into `phase_clear`; -0.006 ns on the other pair (flat 0.212 ns) | top_route_24, own clock script and flat timing |
-| flat timing across both levels | setup and hold met | met in every path group, both modes, both corners: worst setup +0.169 ns (recovery in func at slow), worst hold +0.032 ns (clk_q in func and clk_core in shift, at fast), removal in shift at fast +0.042 ns | top_route_24 with rx_route_10, `make flat-timing` |
-| top hold buffers | < 10% of cell area | 6.60% | top_route_24, own script |
-| top channels | <= 30 um | 20.64 um | top_route_24, own script |
-| top IR drop, DRC, LVS | <= 1.5%, clean | 0.12% (1.39 mV), 0 markers with the main rules, LVS 13 of 13 | top_route_24 run |
-| top power | | 121.47 mW | top_route_24 run |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | top_route_24 run |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_25 |
+| top setup, slow corner | >= 0 | +0.142 ns | top_route_25 run |
+| top hold | >= 0 | +0.019 ns | top_route_25 run |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 4.723, 5.169, 5.421 ns (flat 5.051, 5.169, 5.421 ns) | top_route_25, own clock script and flat timing |
+| top skew within a domain | <= 0.8 ns | **clk_core 4.457 ns** (the 16 root registers at 0.266 to 0.397 ns, `core_reset_n` at 4.723 ns; flat **4.785 ns**), clk_h 0.426 (flat 0.426), clk_q 0.694 (flat 0.735), clk_link 0.105, clk_ahb 0.097 ns | top_route_25, own clock script and flat timing |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | **4.749 ns** at `u_clock_gen/clear` into `phase_clear`; 0.042 ns on the other pair (flat 0.212 ns) | top_route_25, own clock script and flat timing |
+| flat timing across both levels | setup and hold met | met in every path group, both modes, both corners: worst setup +0.142 ns (recovery in func at slow), worst hold +0.017 ns (clk_core in func at slow), removal in shift at fast +0.103 ns | top_route_25 with rx_route_10, `make flat-timing` |
+| top hold buffers | < 10% of cell area | 6.60% | top_route_25, own script |
+| top channels | <= 30 um | 20.64 um | top_route_25, own script |
+| top IR drop, DRC, LVS | <= 1.5%, clean | 0.12% (1.38 mV), 0 markers with the main rules, LVS 13 of 13 | top_route_25 run |
+| top power | | 121.47 mW | top_route_25 run |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | top_route_25 run |
 
 Bold figures miss their target, and `signoff/pending` lists each. The clk_core skew targets are missed by the
-clock plan itself, and the flat skew within clk_q by the partitions' early clk_q registers against the top's tree
-(section "Open items").
+clock plan itself (section "Open items").
 
 ## Using it
 
@@ -106,7 +107,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make rx-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make rx-final`, `make top-final` | a level through clock trees, routing, fill and GDS (the top reads the routed partition's views) |
-| `make top-eco` | the top's repair on its routed database, timed with the sign-off extraction one corner a session: clock leaves and long wires from the extracted slews, then slew, capacitance, setup and hold at slow, hold at fast, then the shift mode's test clock taps and hold, the last electrical misses, the asynchronous reset paths (`eco_reset`: recovery at slow, removal in shift at fast) and the skew trim of clk_h and clk_q (`eco_skew`); each routed again, then the router's own check |
+| `make top-eco` | the top's repair on its routed database, timed with the sign-off extraction one corner a session: clock leaves and long wires from the extracted slews, then slew, capacitance, setup and hold at slow, hold at fast, then the shift mode's test clock taps and hold, the last electrical misses, the asynchronous reset paths (`eco_reset`: recovery at slow, removal in shift at fast), the skew trim of clk_h and clk_q (`eco_skew`) and the balance of the partitions' clock feeds against flat timing (`eco_balance`); each routed again, then the router's own check |
 | `make clock-plan` | the clock plan's arrival table (`doc/clock_plan_table.rst`) from the routed top at both corners |
 | `make known-risks`, `make integration-tables`, `make abstract-vs-flat` | the known risks' paths (`doc/known_risks.rst`), the generated tables of `doc/integration.rst`, and the partition views against flat timing |
 | `make handoff` | the hand-off views of both levels under `build/<level>/handoff`: GDS, LEF with each pin's antenna areas, Liberty per corner, netlist, SPEF as extracted and scaled to the slow and fast corners, and the SDC of both modes at each corner as standard SDC, each read back alone in a plain `sta` |
@@ -136,20 +137,16 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-`signoff/pending` lists the own targets that top_route_24 misses, and no sign-off check. Still open:
+`signoff/pending` lists the own targets that top_route_25 misses, and no sign-off check. Still open:
 
-- The skew within clk_core (4.457 ns at the top, 4.683 ns flat on top_route_24) and at the clk_core to clk_q
-  crossing (4.754 ns) against 0.8 and 0.5 ns. The clock plan puts the sixteen clock root registers (the dividers, the SYNC capture and
+- The skew within clk_core (4.457 ns at the top, 4.785 ns flat on top_route_25) and at the clk_core to clk_q
+  crossing (4.749 ns) against 0.8 and 0.5 ns. The clock plan puts the sixteen clock root registers (the dividers, the SYNC capture and
   its delay, the release copy, the restart count, `clear`, the core reset request and its stop age) at the clk_core
   root, 0.27 to 0.40 ns after the pin, ahead of the balanced trees at about 4.5 ns, so that every path into the
   dividers starts and ends there (specification, section "Clock plan"). Without them the figures are 0.000 ns
-  (0.310 ns flat) and -0.006 ns. Meeting the targets would move the root registers onto the balanced tree, which
+  (0.328 ns flat) and 0.042 ns. Meeting the targets would move the root registers onto the balanced tree, which
   changes the clock plan: the SYNC input would then need a hold delay of about the common latency, and the
   dividers' enables to the root gates would be timed across about 4 ns of skew. No such layout has been tried.
-- The skew within clk_q in flat timing, 1.004 ns against 0.8 ns (0.733 ns at the top alone): the partitions'
-  clk_q pins arrive at 3.12 to 3.32 ns and their earliest clk_q registers at 4.410 ns, while the top's clk_q tree
-  ends at 5.414 ns. Meeting it would take the partitions' clk_q pins about 0.2 ns later against their clk_core and
-  clk_h pins, to which the partitions' own crossings are balanced, or the top's clk_q tree earlier. Not tried.
 - The top's tree stage repairs hold with both corners loaded (`flow/drx_top/clock.tcl`), where the timer gives
   the divided clocks the slow corner's latency up to their gates at the fast corner too. On top_route_22 that put
   0.6 to 0.9 ns delay cells on the core reset's paths into clk_q registers, which the routed `eco_reset` stage now
@@ -177,17 +174,21 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
   G7): setup and hold are unchanged, since the design uses rising edges only, and the partition's pulse width
   checks see the longer phase.
 - The skew trims on the routed top time new delay cells and removed buffers on the routed extraction without
-  their new wires, and trim into a 0.7 ns window (first routed repair) and a 0.75 ns window (`eco_skew`), so each
-  stage's detailed route moves the figures a little: on top_route_24 the reset stage's route moved the latest clk_q
-  register by 0.023 ns.
+  their new wires, and trim into a 0.7 ns window (first routed repair) and a 0.75 ns window (`eco_skew`,
+  `eco_balance`), so each stage's detailed route moves the figures a little: `eco_balance`'s route moved the top's
+  latest clk_q sink from 5.414 to 5.421 ns, and the flat skew within clk_q came out at 0.735 ns.
+- `eco_balance` delays the partitions' clock feeds by 0.095 to 0.282 ns at slow. That takes the flat clk_core
+  insertion to 5.051 ns against 5.1, and the worst hold slack in flat timing to +0.017 ns at slow (u_rx0's ADC
+  inputs, against the interface's minimum input delay of 0.6 ns) and +0.019 ns at fast (the enable of u_rx2's
+  clk_q gate). The stage checks hold at the partitions' inputs but not at the gates' enables.
 - Both levels are above their planned cell counts (23,713 against 18,000 and 38,893 against 14,500), inside the
   ceiling of 1.5 times the locked size.
 - `doc/clock_plan_table.rst`, `doc/clock_pairs.rst`, the known risks and the integration tables come from
-  top_route_24 and rx_route_10 (`make clock-plan`, `make clock-pairs`, `make integration-tables`, in the clone of
-  60e8458). The bank swap's setup slack there, +5.972 ns at slow to the far partitions, is 1.6 ns below
-  top_route_18's: the path carries two hold delay cells of 0.67 and 0.87 ns at slow while its hold at fast reads
-  +1.485 ns or more, an excess of the same kind as on the core reset's paths, left in place since setup has
-  6 ns to spare.
+  top_route_25 and rx_route_10 (`make clock-plan`, `make clock-pairs`, `make integration-tables`, in a clone of
+  e9b9ebe). The bank swap's setup slack there, +6.075 ns at slow to the far partitions, is 1.5 ns below
+  top_route_18's: the path carries the two hold delay cells that top_route_24 read at 0.67 and 0.87 ns at slow
+  while its hold at fast reads +1.365 ns or more, an excess of the same kind as on the core reset's paths, left in
+  place since setup has 6 ns to spare.
 
 ## Release 1.0
 
