@@ -165,7 +165,7 @@ Sign-off
 Both levels ran ``signoff run --record`` in the clone that built top_route_25, brought to e9b9ebe (the assertion
 repair and the bench run ``scan_return``, whose synthesis netlists are the same as before). The partition
 (rx_route_10, four jobs, 14:15 to 15:09) gave ``SIGNOFF PASS drx_rx: 28 passed``, with gate-level bench 24 of 24.
-The top's first run, beside it (eight jobs, 14:15 to 14:55), passed 28 checks and failed levels, which read
+The top's first run, beside it (eight jobs, 14:15 to 14:50), passed 28 checks and failed levels, which read
 rx_route_10's report from before the assertion repair. Run again on the new report (eight jobs, 15:11 to 15:46):
 
 ::
