@@ -284,9 +284,10 @@ $(TOP)/eco_skew.odb: $(TOP)/eco_skew.sum
 	cd $(TOP) && LEVEL=drx_top STEP=shift CORNERS=fast OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_skew_shift.log $(FLOW_DIR)/drx_top/eco_skew.tcl
 	cd $(TOP) && LEVEL=drx_top STEP=repair CORNERS=fast OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_skew.log $(FLOW_DIR)/drx_top/eco_skew.tcl
 
-# The balance of the partitions' clock pins: the trimmed top's extraction and netlist at slow, its flat clock
-# arrivals with the routed partition's netlist and extraction, the hold slack at the partitions' inputs at fast in
-# both modes, then the repair at slow (flow/drx_top/eco_balance.tcl).
+# The balance of the flat clock arrivals: the trimmed top's extraction and netlist at slow, its flat clock arrivals
+# with the routed partition's netlist and extraction, the hold slack at the partitions' pins and the top's registers
+# at fast in both modes, then the repair of the top's late clk_q sinks and the partitions' clock feeds at slow
+# (flow/drx_top/eco_balance.tcl).
 BALANCE_FLAT := scripts/targets/load_flat.tcl scripts/targets/clock_figures.tcl scripts/targets/common.tcl
 $(TOP)/eco_balance.sum: $(TOP)/eco_skew.odb $(RX)/final.v $(RX)/final_slow.spef constraints/drx_top_func.sdc \
   constraints/drx_top_shift.sdc flow/drx_top/setup.tcl flow/drx_top/eco_balance.tcl flow/drx_top/eco_balance_flat.tcl \
