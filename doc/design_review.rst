@@ -328,7 +328,7 @@ paths out of the root and the shift mode, and found no fault there.
      - Open, missed. The plan keeps the clock generator's own registers
        and the core reset request, which sequences the divider stop, at the
        root, and has ``clear`` cross with a hold delay. The own clock script
-       counts them: top_route_25 reads 4.457 ns within clk_core and 4.749 ns
+       counts them: top_route_26 reads 4.455 ns within clk_core and 4.674 ns
        at the clk_core to clk_q crossing, which ``signoff/pending`` lists.
        Sign-off times both paths' setup and hold.
      - own clock script; sign-off setup and hold on the routed top

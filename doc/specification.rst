@@ -637,7 +637,7 @@ Known risks
 -----------
 
 We measure the two known risks of the plan on the routed layout of the main
-line (top_route_25 with rx_route_10), flat across both levels in the
+line (top_route_26 with rx_route_10), flat across both levels in the
 functional mode at each corner, on sign-off's extraction, with ``make
 known-risks``.
 
@@ -646,25 +646,25 @@ known-risks``.
   root and at each partition's pins and their outputs are balanced to the
   common latency. The worst fast-to-slow hold path is clk_core to clk_q
   inside a partition (``u_adc_capture/older`` to the scan input of
-  ``u_mixer/frame``), +0.087 ns at fast with 0.111 ns of skew, and on a
-  data pin (``u_adc_capture/frame_core`` to ``frame_data``) +0.102 ns at
-  fast; clk_h to clk_q inside a partition reads +0.089 ns at fast with
-  0.088 ns of skew. At slow the worst is clk_h to clk_q inside a
+  ``u_mixer/frame``), +0.088 ns at fast with 0.110 ns of skew, and on a
+  data pin (``u_adc_capture/frame_core`` to ``frame_data``) +0.103 ns at
+  fast; clk_h to clk_q inside a partition reads +0.091 ns at fast with
+  0.086 ns of skew. At slow the worst is clk_h to clk_q inside a
   partition (``u_mixer/product_i`` to the scan input of
-  ``u_mixer/mix_data``), +0.322 ns with 0.187 ns of skew. The worst
+  ``u_mixer/mix_data``), +0.328 ns with 0.181 ns of skew. The worst
   slow-to-fast setup path is clk_q to clk_core, from a partition's CIC
-  register to the scan input of ``u_reset_ctrl/core_reset_n``, +1.703 ns
-  at slow with -0.658 ns of skew; clk_q to clk_h inside a partition
-  (``u_nco/cosine`` to ``u_mixer/product_i``) reads +2.023 ns at slow.
+  register to the scan input of ``u_reset_ctrl/core_reset_n``, +1.836 ns
+  at slow with -0.530 ns of skew; clk_q to clk_h inside a partition
+  (``u_nco/cosine`` to ``u_mixer/product_i``) reads +2.029 ns at slow.
 - The bank swap and the partial-sum add around the notch each have one
   clk_h cycle. The swap from ``u_bank_writer/mtx_swap`` to the far
-  partitions (4,141 um of top wire) has +6.075 ns of setup slack at slow
+  partitions (4,116 um of top wire) has +5.913 ns of setup slack at slow
   at worst (u_rx3), and the partial sums into ``u_psum_add`` have
-  +6.272 ns at worst (u_rx0, 2,103 um). Hold on both is +0.791 ns or more
+  +6.415 ns at worst (u_rx0, 1,990 um). Hold on both is +0.741 ns or more
   at fast. The swap path's setup slack is below that of top_route_18
-  (+7.612 ns) and of the release build (+8.320 ns): on top_route_25 it
+  (+7.612 ns) and of the release build (+8.320 ns): on top_route_26 it
   carries the two hold delay cells that top_route_24 read at 0.67 and
-  0.87 ns at slow, while its hold at fast reads +1.365 ns or more, the
+  0.87 ns at slow, while its hold at fast reads +1.431 ns or more, the
   kind of excess that the tree stage's hold repair with both corners
   loaded also left on the core reset's paths.
 

@@ -166,3 +166,6 @@ signoff_rx_route_10_b,drx_rx,signoff,60e8458,23713,442788,50.8,0.599,,0.039,,0 m
 top_route_25,drx_top,eco,c40f898,38893,868483,,0.142,0.000,0.019,0,0 markers,"top_route_24's skew stage with the balance of the partitions' clock feeds (eco_balance) in a clone of bfeaa83 with the flow of c40f898 (eco_balance's repair and route 13:14 to 13:37, views 13:49, eight threads): feed chains delayed u_rx0 +0.237, u_rx1 +0.282, u_rx2 +0.186, u_rx3 +0.095 ns at slow; own scripts: flat skew clk_q 0.735 ns (was 1.004), clk_h 0.426, top alone 0.694 and 0.426 ns, insertion 4.723, 5.169, 5.421 ns (flat clk_core 5.051); flat timing met in every group (worst setup +0.142 ns, hold +0.017 ns at slow on u_rx0's ADC inputs, +0.019 ns at fast on u_rx2's clk_q gate enable); misses the root-register skew targets only (runs/clock_feed_balance.rst)"
 signoff_rx_route_10_c,drx_rx,signoff,e9b9ebe,23713,442788,50.8,0.599,,0.039,,0 markers,"full signoff run --record in the clone of top_route_25 (four jobs, 14:15 to 15:09, beside top_route_25's first run), on the RTL with the assertion repair and the bench run scan_return: SIGNOFF PASS drx_rx, 28 passed (lock, frozen, rebuilt, levels, faults, record not applicable); DRC with the extra rules, LVS 11 of 11, gate-level bench 24 of 24, power 25.12 mW"
 signoff_top_route_25,drx_top,signoff,e9b9ebe,38893,868483,,0.142,,0.019,,0 markers (main rules),"full signoff run --record in the clone (eight jobs, 15:11 to 15:46, after the partition's run): SIGNOFF PASS drx_top, 29 passed (lock, frozen, rebuilt, faults, record not applicable); LVS 13 of 13, gate-level bench 24 of 24, clocks 13 of 13, electrical 19 of 19, IR drop 0.12%, power 121.47 mW. A first run beside the partition's (eight jobs, 14:15 to 14:50) passed 28 checks and failed levels only, since the partition's report predated the assertion repair"
+top_route_26,drx_top,eco,203c8d5,38893,868404,,0.134,0.000,0.024,0,0 markers,"top_route_24's skew stage with the second form of eco_balance in a clone of b97651c with the flow of 203c8d5 (hold steps, repair and route 18:50 to 19:04, views 19:08, eight threads): the top's late clk_q sinks taken earlier (leaf_trim99421514 out of the bank writer's clock path with its other branches kept at or before their arrival, the R memories' and u_vectors_high's trim cells to buf_2) and the partitions' feeds moved u_rx0 +0.083, u_rx1 +0.151, u_rx3 -0.053 ns under the latest flat clk_core sink before the stage; own scripts: flat skew clk_core 4.654 ns (0.199 without the root registers; top_route_25 4.785, top_route_24 4.683), clk_q 0.750, clk_h 0.547, top alone 0.557 and 0.441 ns, crossing 4.674 ns, insertion 4.722, 5.175, 5.278 ns (flat clk_core 4.920); flat timing met in every group (worst setup +0.134 ns, hold +0.034 ns at fast); misses the root-register skew targets only (runs/clock_feed_balance.rst). Two earlier routes of the same form were dropped: a new net named like its cell, and a branch 0.037 ns later that took the crossing skew to 4.829 ns"
+signoff_rx_route_10_d,drx_rx,signoff,b97651c,23713,442788,50.8,0.599,,0.039,,0 markers,"full signoff run --record in the clone that built top_route_26 (four jobs, 16:52 to 17:42): SIGNOFF PASS drx_rx, 28 passed (lock, frozen, rebuilt, levels, faults, record not applicable); DRC with the extra rules, LVS 11 of 11, gate-level bench 24 of 24, power 25.12 mW"
+signoff_top_route_26,drx_top,signoff,203c8d5,38893,868404,,0.134,,0.024,,0 markers (main rules),"full signoff run --record in the clone (eight jobs, 19:16 to 19:46, after the partition's run, flow of 203c8d5): SIGNOFF PASS drx_top, 29 passed (lock, frozen, rebuilt, faults, record not applicable); LVS 13 of 13, gate-level bench 24 of 24, clocks 13 of 13, electrical 19 of 19, IR drop 0.11%, power 121.46 mW"

@@ -31,9 +31,9 @@
 # On top_route_24 flat timing read the skew within clk_q at 1.004 ns against the specification's 0.8: the partitions'
 # earliest clk_q registers at 4.410 (u_rx1) to 4.599 ns (u_rx3), the top's latest sinks at 5.40 to 5.414 ns (the R
 # memories, and bank writer registers beside u_rx3 at the end of 1 mm of clock wire behind three trim buffers).
-# Each partition's clk_core registers end 0.339 ns after its earliest clk_q register, and u_rx3's at 4.948 ns were
-# the latest flat clk_core sinks, so no feed delay alone brought every partition into the window without moving the
-# latest clk_core sink later.
+# Each partition's clk_core registers end 0.31 to 0.35 ns after its earliest clk_q register, and u_rx3's at
+# 4.948 ns were the latest flat clk_core sinks, so no feed delay alone brought every partition into the window
+# without moving the latest clk_core sink later.
 source $::env(FLOW_DIR)/drx_top/setup.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/extract.tcl

@@ -9,7 +9,7 @@ compression matrix by power iteration with Gram-Schmidt, and rewrites the partit
 and writes the block over AHB-Lite. Five clocks (clk_core 166.7 MHz, clk_h and clk_q divided from it, clk_link
 and clk_ahb asynchronous), two modes (functional and scan shift), 13 SRAMs.
 
-![Routed top level, top_route_25: partitions (light), SRAMs (grey), top units by colour, buffers and delay cells (dark)](runs/drx_top_final.png)
+![Routed top level, top_route_26: partitions (light), SRAMs (grey), top units by colour, buffers and delay cells (dark)](runs/drx_top_final.png)
 
 **Release 1.0 is commit 179dad1** (section "Release 1.0" below). On a clean clone of that commit, `make signoff`
 gave `SIGNOFF PASS drx_rx: 30 passed` and `SIGNOFF PASS drx_top: 31 passed` (`runs/release.rst`).
@@ -24,36 +24,41 @@ assertion is off in the test mode, and both of the partition's assertions wait f
 Each has a bench run that failed before it. The last repair changes simulation code only, and the synthesis
 netlists of both levels are the same with it. Both levels were laid out again on this RTL
 (`runs/rtl_repair_layout.rst`, `runs/clock_feed_balance.rst`), and the layouts that this commit builds are
-rx_route_10 and top_route_25:
+rx_route_10 and top_route_26:
 
-- `drx_rx`, rx_route_10: full `signoff run --record` (four jobs, 14:15 to 15:09) in a clone of e9b9ebe, beside
-  top_route_25's first run: `SIGNOFF PASS drx_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. Setup +0.599 ns, hold +0.039 ns, 25.12 mW; DRC with the kit's extra
+- `drx_rx`, rx_route_10: full `signoff run --record` (four jobs, 16:52 to 17:42) in a clone of b97651c, the clone
+  that built top_route_26: `SIGNOFF PASS drx_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. Setup +0.599 ns, hold +0.039 ns, 25.12 mW; DRC with the kit's extra
   rules, LVS 11 of 11, gate-level bench 24 of 24.
-- `drx_top`, top_route_25 (rx_route_10, flow of c40f898), full `signoff run --record` (eight jobs, 15:11 to 15:46, in
+- `drx_top`, top_route_26 (rx_route_10, flow of 203c8d5), full `signoff run --record` (eight jobs, 19:16 to 19:46, in
   that clone, after the partition's run): `SIGNOFF PASS drx_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record` (the lock check has nothing to compare with outside this
-  tree, and a `--record` run writes the figures that record compares). Setup +0.142 ns, hold +0.019 ns,
-  121.47 mW; DRC with the kit's main rules, LVS 13 of 13, gate-level bench 24 of 24, electrical 19 of 19, clocks
-  13 of 13. Its first run, beside the partition's, passed 28 checks and failed only levels, which read
-  rx_route_10's report from before the assertion repair.
-- top_route_25 is top_route_22 with three routed repair stages after the last electrical repair: `eco_reset` takes
+  tree, and a `--record` run writes the figures that record compares). Setup +0.134 ns, hold +0.024 ns,
+  121.46 mW; DRC with the kit's main rules, LVS 13 of 13, gate-level bench 24 of 24, electrical 19 of 19, clocks
+  13 of 13.
+- top_route_26 is top_route_22 with three routed repair stages after the last electrical repair: `eco_reset` takes
   back the delay cells that the tree stage's two-corner hold repair put on the core reset's paths (top_route_22's
   recovery of -0.232 ns at slow) and delays `rst_link_n` at the link reset synchronizer (flat removal in shift of
   -0.019 ns), `eco_skew` brings the R memories' clock pins and one early register into the clk_q skew target
-  (top_route_22: 1.063 ns), and `eco_balance` delays the partitions' clock feeds by 0.095 to 0.282 ns so that the
-  flat skew within clk_q meets it too (top_route_24: 1.004 ns, now 0.735 ns). The own scripts now miss only the
-  clock plan's root-register skew targets listed below. Every routed repair of this layout is a stage of `make`,
-  and the tree holds no other ECO or metal-change script.
+  (top_route_22: 1.063 ns), and `eco_balance` brings flat timing into it too (top_route_24: 1.004 ns, now
+  0.750 ns) without moving the latest flat clk_core sink later: it takes the top's latest clk_q sinks from 5.414 to
+  5.278 ns (a trim buffer out of the bank writer's clock path, with the branches below it kept at or before their
+  arrival, and faster trim cells ahead of the R memories and a tracker SRAM), then moves the partitions' clock
+  feeds by -0.053 to +0.151 ns. The flat skew within clk_core is 4.654 ns (top_route_24: 4.683, top_route_25: 4.785).
+  The own scripts miss only the clock plan's root-register skew targets listed below. Every routed repair of this
+  layout is a stage of `make`. The stage's first form, which gave top_route_25 and delayed the partitions' feeds
+  only, stays outside the build and CI as `flow/retired/eco_balance_feeds.tcl`; it runs as the `eco_balance` stage
+  at commit c40f898.
 - On this machine the partition takes about 20 minutes, the top's build about 4 h 30 min, and the top's sign-off,
   with the kit's extra DRC rules left out at the top (below), about 40 minutes.
 
 ## Targets and results
 
 Each figure names its layout and the run that gave it. Bench, coverage and mutant figures come from sign-off's
-bench, coverage and mutant checks in top_route_25's run. "rx_route_10 run" is the full `signoff run` of rx_route_10
-in a clone of e9b9ebe, "top_route_25 run" that of top_route_25 in the same clone. The own scripts (`make targets`,
+bench, coverage and mutant checks in top_route_26's run. "rx_route_10 run" is the full `signoff run` of rx_route_10
+in a clone of b97651c, "top_route_26 run" that of top_route_26 in the same clone. The own scripts (`make targets`,
 with `make flat-timing`) ran on both levels there, reading the flow's sign-off extraction; top_route_21's,
-top_route_22's and top_route_24's figures are in `runs/rtl_repair_layout.rst` and `runs/clock_feed_balance.rst`. All runs are listed in `runs/runs.csv`, with their
-records in `runs/`; the release's figures are in `runs/release.rst`.
+top_route_22's, top_route_24's and top_route_25's figures are in `runs/rtl_repair_layout.rst` and
+`runs/clock_feed_balance.rst`. All runs are listed in `runs/runs.csv`, with their records in `runs/`; the release's
+figures are in `runs/release.rst`.
 
 | target | specification | measured | layout, run |
 |---|---|---|---|
@@ -61,10 +66,10 @@ records in `runs/`; the release's figures are in `runs/release.rst`.
 | tracker step | <= 4,096 clk_q cycles | 3,240 | RTL, bench `+test=workload` |
 | output rate | >= 651.0 kS/s | 651.04 | RTL, bench `+test=workload` |
 | lost vectors in the workload | 0 | 0 | RTL, bench `+test=workload` |
-| coverage, lines and branches | >= 90% | top 98.9% and 98.5%, partition 100% and 100% | RTL, top_route_25 and rx_route_10 runs |
-| mutants caught, all / control | 85% / 70% | top 96.7% / 90.0%, partition 93.3% / 85.0% | RTL, top_route_25 and rx_route_10 runs |
+| coverage, lines and branches | >= 90% | top 98.9% and 98.5%, partition 100% and 100% | RTL, top_route_26 and rx_route_10 runs |
+| mutants caught, all / control | 85% / 70% | top 96.7% / 90.0%, partition 93.3% / 85.0% | RTL, top_route_26 and rx_route_10 runs |
 | partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,713 | rx_route_10 run |
-| top cells, synthesis | about 14,500 (ceiling 43,500) | 38,893 | top_route_25 run |
+| top cells, synthesis | about 14,500 (ceiling 43,500) | 38,893 | top_route_26 run |
 | partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 442,788 um2 | rx_route_10 run |
 | partition utilization | 52% | 50.8% | rx_route_10, own script |
 | partition setup, slow corner | >= 0 | +0.599 ns | rx_route_10 run |
@@ -77,18 +82,18 @@ records in `runs/`; the release's figures are in `runs/release.rst`.
 | partition IR drop, DRC, LVS | <= 1.5%, clean | 0.056%, 0 markers with the extra rules, LVS 11 of 11 | rx_route_10 run |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | rx_route_10 run |
 | partition power | | 25.12 mW | rx_route_10 run |
-| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_25 |
-| top setup, slow corner | >= 0 | +0.142 ns | top_route_25 run |
-| top hold | >= 0 | +0.019 ns | top_route_25 run |
-| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 4.723, 5.169, 5.421 ns (flat 5.051, 5.169, 5.421 ns) | top_route_25, own clock script and flat timing |
-| top skew within a domain | <= 0.8 ns | **clk_core 4.457 ns** (the 16 root registers at 0.266 to 0.397 ns, `core_reset_n` at 4.723 ns; flat **4.785 ns**), clk_h 0.426 (flat 0.426), clk_q 0.694 (flat 0.735), clk_link 0.105, clk_ahb 0.097 ns | top_route_25, own clock script and flat timing |
-| top skew clk_core to clk_q at the crossing | <= 0.5 ns | **4.749 ns** at `u_clock_gen/clear` into `phase_clear`; 0.042 ns on the other pair (flat 0.212 ns) | top_route_25, own clock script and flat timing |
-| flat timing across both levels | setup and hold met | met in every path group, both modes, both corners: worst setup +0.142 ns (recovery in func at slow), worst hold +0.017 ns (clk_core in func at slow), removal in shift at fast +0.103 ns | top_route_25 with rx_route_10, `make flat-timing` |
-| top hold buffers | < 10% of cell area | 6.60% | top_route_25, own script |
-| top channels | <= 30 um | 20.64 um | top_route_25, own script |
-| top IR drop, DRC, LVS | <= 1.5%, clean | 0.12% (1.38 mV), 0 markers with the main rules, LVS 13 of 13 | top_route_25 run |
-| top power | | 121.47 mW | top_route_25 run |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | top_route_25 run |
+| top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_26 |
+| top setup, slow corner | >= 0 | +0.134 ns | top_route_26 run |
+| top hold | >= 0 | +0.024 ns | top_route_26 run |
+| top insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 4.722, 5.175, 5.278 ns (flat 4.920, 5.175, 5.278 ns) | top_route_26, own clock script and flat timing |
+| top skew within a domain | <= 0.8 ns | **clk_core 4.455 ns** (the 16 root registers at 0.266 to 0.396 ns, `core_reset_n` at 4.722 ns; flat **4.654 ns**), clk_h 0.441 (flat 0.547), clk_q 0.557 (flat 0.750), clk_link 0.105, clk_ahb 0.097 ns | top_route_26, own clock script and flat timing |
+| top skew clk_core to clk_q at the crossing | <= 0.5 ns | **4.674 ns** at `u_clock_gen/clear` into `phase_clear`; 0.037 ns on the other pair (flat 0.208 ns) | top_route_26, own clock script and flat timing |
+| flat timing across both levels | setup and hold met | met in every path group, both modes, both corners: worst setup +0.134 ns (recovery in func at slow), worst hold +0.034 ns (clk_q in func and clk_core in shift, at fast), removal in shift at fast +0.046 ns | top_route_26 with rx_route_10, `make flat-timing` |
+| top hold buffers | < 10% of cell area | 6.60% | top_route_26, own script |
+| top channels | <= 30 um | 20.64 um | top_route_26, own script |
+| top IR drop, DRC, LVS | <= 1.5%, clean | 0.11% (1.38 mV), 0 markers with the main rules, LVS 13 of 13 | top_route_26 run |
+| top power | | 121.46 mW | top_route_26 run |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | top_route_26 run |
 
 Bold figures miss their target, and `signoff/pending` lists each. The clk_core skew targets are missed by the
 clock plan itself (section "Open items").
@@ -107,7 +112,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make rx-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make rx-final`, `make top-final` | a level through clock trees, routing, fill and GDS (the top reads the routed partition's views) |
-| `make top-eco` | the top's repair on its routed database, timed with the sign-off extraction one corner a session: clock leaves and long wires from the extracted slews, then slew, capacitance, setup and hold at slow, hold at fast, then the shift mode's test clock taps and hold, the last electrical misses, the asynchronous reset paths (`eco_reset`: recovery at slow, removal in shift at fast), the skew trim of clk_h and clk_q (`eco_skew`) and the balance of the partitions' clock feeds against flat timing (`eco_balance`); each routed again, then the router's own check |
+| `make top-eco` | the top's repair on its routed database, timed with the sign-off extraction one corner a session: clock leaves and long wires from the extracted slews, then slew, capacitance, setup and hold at slow, hold at fast, then the shift mode's test clock taps and hold, the last electrical misses, the asynchronous reset paths (`eco_reset`: recovery at slow, removal in shift at fast), the skew trim of clk_h and clk_q (`eco_skew`) and the balance of flat clock arrivals (`eco_balance`: the top's late clk_q sinks, then the partitions' clock feeds under the latest clk_core sink); each routed again, then the router's own check |
 | `make clock-plan` | the clock plan's arrival table (`doc/clock_plan_table.rst`) from the routed top at both corners |
 | `make known-risks`, `make integration-tables`, `make abstract-vs-flat` | the known risks' paths (`doc/known_risks.rst`), the generated tables of `doc/integration.rst`, and the partition views against flat timing |
 | `make handoff` | the hand-off views of both levels under `build/<level>/handoff`: GDS, LEF with each pin's antenna areas, Liberty per corner, netlist, SPEF as extracted and scaled to the slow and fast corners, and the SDC of both modes at each corner as standard SDC, each read back alone in a plain `sta` |
@@ -137,14 +142,14 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-`signoff/pending` lists the own targets that top_route_25 misses, and no sign-off check. Still open:
+`signoff/pending` lists the own targets that top_route_26 misses, and no sign-off check. Still open:
 
-- The skew within clk_core (4.457 ns at the top, 4.785 ns flat on top_route_25) and at the clk_core to clk_q
-  crossing (4.749 ns) against 0.8 and 0.5 ns. The clock plan puts the sixteen clock root registers (the dividers, the SYNC capture and
+- The skew within clk_core (4.455 ns at the top, 4.654 ns flat on top_route_26) and at the clk_core to clk_q
+  crossing (4.674 ns) against 0.8 and 0.5 ns. The clock plan puts the sixteen clock root registers (the dividers, the SYNC capture and
   its delay, the release copy, the restart count, `clear`, the core reset request and its stop age) at the clk_core
   root, 0.27 to 0.40 ns after the pin, ahead of the balanced trees at about 4.5 ns, so that every path into the
   dividers starts and ends there (specification, section "Clock plan"). Without them the figures are 0.000 ns
-  (0.328 ns flat) and 0.042 ns. Meeting the targets would move the root registers onto the balanced tree, which
+  (0.199 ns flat) and 0.037 ns. Meeting the targets would move the root registers onto the balanced tree, which
   changes the clock plan: the SYNC input would then need a hold delay of about the common latency, and the
   dividers' enables to the root gates would be timed across about 4 ns of skew. No such layout has been tried.
 - The top's tree stage repairs hold with both corners loaded (`flow/drx_top/clock.tcl`), where the timer gives
@@ -173,22 +178,24 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 - The partition's constraints give clk_h and clk_q a 50% duty where the gated clocks are high 3 ns (review case
   G7): setup and hold are unchanged, since the design uses rising edges only, and the partition's pulse width
   checks see the longer phase.
-- The skew trims on the routed top time new delay cells and removed buffers on the routed extraction without
-  their new wires, and trim into a 0.7 ns window (first routed repair) and a 0.75 ns window (`eco_skew`,
+- The skew trims on the routed top time new cells, removed buffers and changed masters on the routed extraction
+  without their new wires, and trim into a 0.7 ns window (first routed repair) and a 0.75 ns window (`eco_skew`,
   `eco_balance`), so each stage's detailed route moves the figures a little: `eco_balance`'s route moved the top's
-  latest clk_q sink from 5.414 to 5.421 ns, and the flat skew within clk_q came out at 0.735 ns.
-- `eco_balance` delays the partitions' clock feeds by 0.095 to 0.282 ns at slow. That takes the flat clk_core
-  insertion to 5.051 ns against 5.1, and the worst hold slack in flat timing to +0.017 ns at slow (u_rx0's ADC
-  inputs, against the interface's minimum input delay of 0.6 ns) and +0.019 ns at fast (the enable of u_rx2's
-  clk_q gate). The stage checks hold at the partitions' inputs but not at the gates' enables.
+  latest clk_q sink from 5.272 to 5.278 ns, and the flat skew within clk_q came out at 0.750 ns, at the edge of the
+  stage's window.
+- `eco_balance` judges the hold that its moves cut at fast from the hold step's slack before the change, taking the
+  move at fast as half of the move at slow (its trials read 0.24 to 0.55), and checks hold at the partitions' pins
+  and the top's registers, not at the clock gates' enables. Flat timing of the routed result reads the worst hold at
+  +0.034 ns (`u_tracker/column_file`, at fast in both modes) and removal in shift at fast at +0.046 ns
+  (top_route_25: +0.103 ns). Its feed moves take the flat skew within clk_h from 0.426 to 0.547 ns.
 - Both levels are above their planned cell counts (23,713 against 18,000 and 38,893 against 14,500), inside the
   ceiling of 1.5 times the locked size.
 - `doc/clock_plan_table.rst`, `doc/clock_pairs.rst`, the known risks and the integration tables come from
-  top_route_25 and rx_route_10 (`make clock-plan`, `make clock-pairs`, `make integration-tables`, in a clone of
-  e9b9ebe). The bank swap's setup slack there, +6.075 ns at slow to the far partitions, is 1.5 ns below
-  top_route_18's: the path carries the two hold delay cells that top_route_24 read at 0.67 and 0.87 ns at slow
-  while its hold at fast reads +1.365 ns or more, an excess of the same kind as on the core reset's paths, left in
-  place since setup has 6 ns to spare.
+  top_route_26 and rx_route_10 (`make clock-plan`, `make clock-pairs`, `make integration-tables`, in the clone of
+  b97651c that built top_route_26, with the flow of 203c8d5). The bank swap's setup slack there, +5.913 ns at slow
+  to the far partitions, is 1.7 ns below top_route_18's: the path carries the two hold delay cells that
+  top_route_24 read at 0.67 and 0.87 ns at slow while its hold at fast reads +1.431 ns or more, an excess of the
+  same kind as on the core reset's paths, left in place since setup has 5.9 ns to spare.
 
 ## Release 1.0
 
