@@ -330,8 +330,9 @@ and the views to 19:08. Its own scripts (``make targets`` and ``make flat-timing
      - under 10%
 
 The route moved the bank writer's far leaves from 5.272 to 5.278 ns, so the flat skew within clk_q runs from
-u_rx2's earliest clk_q register (4.528 ns, its feed unchanged) to them, 0.750 ns. The flat skew within clk_h grows
-from 0.426 to 0.547 ns with u_rx1's and u_rx0's later feeds and u_rx3's earlier one, inside 0.8 ns. The flat
+u_rx2's earliest clk_q register (4.528 ns, its feed unchanged) to them, 0.750 ns. The flat skew within clk_h, 0.547 ns
+(top_route_25: 0.426), runs from u_rx2's earliest clk_h register at 4.628 ns, whose feed top_route_25 delayed by
+0.186 ns and top_route_26 leaves as it was, to the top's latest clk_h sink at 5.175 ns. The flat
 clk_core skew without the root registers, 0.199 ns, is the lowest of the three layouts, and the clk_core bound kept
 every partition's clk_core registers at or before 4.920 ns.
 

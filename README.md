@@ -187,7 +187,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
   move at fast as half of the move at slow (its trials read 0.24 to 0.55), and checks hold at the partitions' pins
   and the top's registers, not at the clock gates' enables. Flat timing of the routed result reads the worst hold at
   +0.034 ns (`u_tracker/column_file`, at fast in both modes) and removal in shift at fast at +0.046 ns
-  (top_route_25: +0.103 ns). Its feed moves take the flat skew within clk_h from 0.426 to 0.547 ns.
+  (top_route_25: +0.103 ns). The flat skew within clk_h reads 0.547 ns (top_route_25: 0.426, top_route_24: 0.639).
 - Both levels are above their planned cell counts (23,713 against 18,000 and 38,893 against 14,500), inside the
   ceiling of 1.5 times the locked size.
 - `doc/clock_plan_table.rst`, `doc/clock_pairs.rst`, the known risks and the integration tables come from
