@@ -135,7 +135,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `tb/` | the self-checking top-level bench (twelve runs) |
 | `tests/` | model self-test, unit benches per area, generated cases, fault inputs for the project's own checks |
 | `constraints/` | SDC per level and mode |
-| `flow/` | Tcl flow library (`flow/lib`) and per-level setup, synthesis, floorplan, power grid and the top's clock stage |
+| `flow/` | Tcl flow library (`flow/lib`) and per-level setup, synthesis, floorplan, power grid and the top's clock stage, and a retired stage kept outside the build and CI (`flow/retired`) |
 | `scripts/` | CI driver, the floorplan check, the own target scripts (`scripts/targets`) and simulations (`scripts/sim`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list of open items |
 | `runs/` | run table, records of runs that decided something, layout pictures |
