@@ -68,7 +68,8 @@ rx-grt: $(RX)/grt.odb
 rx-route: $(RX)/route.odb
 rx-final: $(RX)/final.gds $(RX)/drx_rx_final_slow.lib $(RX)/drx_rx_final_fast.lib $(RX)/drx_rx_final_typ.lib
 
-$(RX)/cts.sum: $(RX)/place.odb constraints/drx_rx_func.sdc flow/drx_rx/setup.tcl flow/lib/cts.tcl flow/lib/clock_report.tcl \
+$(RX)/cts.sum: $(RX)/place.odb constraints/drx_rx_func.sdc flow/drx_rx/setup.tcl flow/lib/cts.tcl flow/lib/clock_slew.tcl \
+  flow/lib/clock_report.tcl \
   $(PR_TCL) FORCE
 	$(call digest)
 
@@ -76,7 +77,7 @@ $(RX)/cts.odb: $(RX)/cts.sum
 	cd $(RX) && LEVEL=drx_rx OUT_DIR=$(CURDIR)/$(RX) $(OPENROAD) -log cts.log $(FLOW_DIR)/lib/cts.tcl
 
 $(RX)/grt.sum: $(RX)/cts.odb constraints/drx_rx_func.sdc flow/drx_rx/setup.tcl flow/lib/global_route.tcl \
-  flow/lib/clock_report.tcl $(PR_TCL) FORCE
+  flow/lib/antenna_diodes.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 $(RX)/grt.odb: $(RX)/grt.sum
@@ -200,7 +201,7 @@ TOP_MAX_WIRE := 1000
 
 # The trees and the functional repair run in one session, the shift mode's test clock taps and repair in another.
 $(TOP)/cts.sum: $(TOP)/place.odb constraints/drx_top_func.sdc constraints/drx_top_shift.sdc flow/drx_top/setup.tcl \
-  flow/drx_top/clock.tcl flow/drx_top/clock_shift.tcl flow/drx_top/root_cells.tcl flow/lib/clock_report.tcl \
+  flow/drx_top/clock.tcl flow/drx_top/clock_shift.tcl flow/drx_top/root_cells.tcl flow/lib/clock_report.tcl flow/lib/clock_slew.tcl \
   flow/lib/repair.tcl $(RX)/drx_rx_final_slow.lib $(PR_TCL) FORCE
 	$(call digest,MAX_WIRE_LENGTH=$(TOP_MAX_WIRE))
 
@@ -209,7 +210,7 @@ $(TOP)/cts.odb: $(TOP)/cts.sum
 	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log cts_shift.log $(FLOW_DIR)/drx_top/clock_shift.tcl
 
 $(TOP)/grt.sum: $(TOP)/cts.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/drx_top/global_route.tcl \
-  flow/lib/global_route.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
+  flow/lib/global_route.tcl flow/lib/antenna_diodes.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 # The top's hold is repaired at its clock stage only, where repair keeps setup. With two corners loaded, the global

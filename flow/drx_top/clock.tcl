@@ -457,6 +457,14 @@ unset_case_analysis [get_ports $scan_enable]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK SLEW
+# The SDC holds the clock paths to 0.2 ns of slew, which no repair so far has seen on the trees: on top_route_26 the
+# routed clk_q tree read 0.45 ns at slow at a tree delay buffer and at a wire buffer of the root. Long clock wires
+# take repeaters here (flow/lib/clock_slew.tcl), ahead of the balance, which then counts their delay. The top's wire
+# estimate is scaled to the sign-off extraction, so the repair aims at 0.17 ns.
+source $::env(FLOW_DIR)/lib/clock_slew.tcl
+clock_slew_repair 0.17 6
+
 proc partition_insertion {clock} {
   set file [open $::env(BUILD_DIR)/drx_rx/drx_rx_final_slow.lib]
   set text [read $file]
@@ -750,6 +758,9 @@ foreach clock {clk_h clk_q clk_link clk_ahb} {
 }
 puts $taps "set common $common"
 close $taps
+
+# The balance's delay cells and lifted leaves can leave a clock pin over the limit again.
+clock_slew_repair 0.17 6 clock_trim_repeater
 
 # HOLD MARGIN AT THE SRAMS
 # Repair only: the SRAMs' input hold read up to 0.18 ns worse after extraction than on estimated wires, so their

@@ -41,6 +41,13 @@ foreach clock {clk_link clk_ahb} {
   estimate_parasitics -placement
 }
 
+# CLOCK SLEW
+# Those test inputs' wires, which only the shift mode clocks, take repeaters as the functional trees did
+# (flow/lib/clock_slew.tcl), ahead of the taps, which then count their delay: on top_route_26 the link mux's first
+# delay cell read 0.58 ns of clock slew at slow against the SDC's 0.2.
+source $::env(FLOW_DIR)/lib/clock_slew.tcl
+clock_slew_repair 0.17 6 test_clock_repeater
+
 foreach clock {clk_h clk_q clk_link clk_ahb} {
   set target [expr {$common - [dict get $tap_depth $clock]}]
   set output [get_pins [expr {$clock in {clk_h clk_q} ? "u_clock_gen/u_${clock}_gate/u_cell/GCLK" : "u_clock_gen/u_${clock}_mux/u_cell/X"}]]
@@ -53,6 +60,9 @@ foreach clock {clk_h clk_q clk_link clk_ahb} {
   puts [format "test clock tap %s: mux output at %.3f ns against %.3f ns" $clock [get_property $output arrival_max_rise] $target]
 }
 detailed_placement
+
+# The taps' delay cells can leave a clock pin over the limit again.
+clock_slew_repair 0.17 6 test_clock_repeater
 
 # REPAIR
 # Hold in shift, keeping setup, at the fast corner

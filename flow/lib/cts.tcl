@@ -92,6 +92,13 @@ proc trunk_registers {} {
 }
 trunk_registers
 
+# CLOCK SLEW
+# Long clock wires from the ports and the trunks take repeaters (flow/lib/clock_slew.tcl), ahead of the root delay,
+# which then sees their delay. The placement estimate read rx_route_10's clk_q root pin at 0.49 ns where the
+# routed extraction read 0.22, so the SDC's 0.2 ns on the estimate leaves margin.
+source $::env(FLOW_DIR)/lib/clock_slew.tcl
+clock_slew_repair 0.2
+
 # ROOT DELAY
 # Each tree is balanced on its own, but clocks that exchange data must also reach their registers together: the
 # deeper clk_q tree came 0.64 ns after clk_core at the frame hand-off. Buffers go at the roots of the earlier
@@ -139,6 +146,9 @@ if {[info exists related_clocks]} {
   puts "root delay: $count buffers, mean arrivals [dict map {clock mean} $means {format %.3f $mean}]"
   detailed_placement
 }
+# The root delay's buffers stand at the ports and drive the wires that the repeaters split, so this finds nothing
+# unless they moved a pin over the limit.
+clock_slew_repair 0.2 4 clock_root_repeater
 
 # PORT BUDGETS
 # The port delays count from the registers' mean clock arrival, which the tree has now set.

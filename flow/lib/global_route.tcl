@@ -29,6 +29,14 @@ repair_timing -setup -setup_margin 0.02
 if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
   repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 }
+# Diodes for the metal that this level's antenna check cannot see (flow/lib/antenna_diodes.tcl), after the last repair
+# that can move a port's loads, and routed with the rest.
+source $::env(FLOW_DIR)/lib/antenna_diodes.tcl
+port_antenna_diodes
+sram_antenna_diodes
+# The diodes load the nets that the hold repair has just given a weak delay cell: on rx_route_11 a hold delay cell
+# drove an SRAM data pin and its diode at 0.61 ns against the SRAM's 0.6 at slow, so slew is repaired once more.
+repair_design -slew_margin 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -36,6 +44,7 @@ report_stage grt_repaired
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 10
+prune_router_diodes
 check_placement -verbose
 check_antennas
 
