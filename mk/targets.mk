@@ -11,7 +11,7 @@ TARGETS_STA := THREADS=$(TARGETS_THREADS) sta -no_init -exit
 RX_CLOCKS := clk_core clk_h clk_q
 TOP_CLOCKS := clk_core clk_h clk_q clk_link clk_ahb
 
-.PHONY: targets correlation correlation-faults correlation-session-faults flat-timing clock-pairs targets-faults known-risks known-risks-faults integration-tables abstract-vs-flat \
+.PHONY: targets electrical electrical-faults antenna-strict antenna-faults correlation correlation-faults correlation-session-faults flat-timing clock-pairs targets-faults known-risks known-risks-faults integration-tables abstract-vs-flat \
   top-flat-groups
 
 # EXTRACTION
@@ -54,6 +54,7 @@ targets:
 	@$(TARGETS_RUN) $(TARGETS_DIR)/drx_top_channels.log pass env DATABASE=$(TARGETS_TOP_DB) \
 	  $(TARGETS_OPENROAD) scripts/targets/channels.tcl
 	@$(MAKE) --no-print-directory flat-timing || echo "flat-timing failed" >> $(TARGETS_DIR)/failed
+	@$(MAKE) --no-print-directory electrical || echo "electrical failed" >> $(TARGETS_DIR)/failed
 	@if [ -s $(TARGETS_DIR)/failed ]; then echo "TARGETS FAILED:"; cat $(TARGETS_DIR)/failed; false; \
 	  else echo "TARGETS PASSED"; fi
 
@@ -86,6 +87,67 @@ flat-timing:
 	@$(foreach run,$(FLAT_RUNS),$(call flat_run,$(run),constraints/$(FLAT_LEVEL)_$(word 1,$(subst _, ,$(run))).sdc,pass);) true
 	@if [ -s $(FLAT_DIR)/failed ]; then echo "FLAT TIMING FAILED:"; cat $(FLAT_DIR)/failed; false; \
 	  else echo "FLAT TIMING PASSED"; fi
+
+# ELECTRICAL
+# Slew, capacitance and fanout of each routed level in both modes at every corner, with the sign-off extraction,
+# against Liberty's limits and the SDC's limit on clock paths, which the timer's own check report leaves out
+# (scripts/targets/electrical.tcl). Each session's misses are listed in its log; every run is made, and the rule
+# fails on any miss. ELECTRICAL_LEVELS names the levels.
+ELECTRICAL_DIR := $(TARGETS_DIR)/electrical
+ELECTRICAL_RUNS := func_slow func_typ func_fast shift_slow shift_typ shift_fast
+ELECTRICAL_LEVELS ?= drx_rx drx_top
+# $(1) the level, $(2) a run name such as func_slow, $(3) the expected verdict, $(4) the SDC
+electrical_run = $(TARGETS_RUN) $(ELECTRICAL_DIR)/$(1)_$(2).log $(3) env DATABASE=$(call level_db,$(1)) \
+  SPEF=$(call level_spef,$(1),$(word 2,$(subst _, ,$(2)))) SDC=$(4) LEVEL=$(1) MODE=$(word 1,$(subst _, ,$(2))) \
+  CORNER=$(word 2,$(subst _, ,$(2))) $(if $(filter drx_top,$(1)),BLOCK_LIBS=$(RX)/drx_rx_final_$(word 2,$(subst _, ,$(2))).lib) \
+  $(TARGETS_OPENROAD) scripts/targets/electrical.tcl
+
+electrical:
+	@rm -f $(ELECTRICAL_DIR)/failed
+	@$(foreach level,$(ELECTRICAL_LEVELS),$(foreach run,$(ELECTRICAL_RUNS),$(call electrical_run,$(level),$(run),pass,$(strip \
+	  constraints/$(level)_$(word 1,$(subst _, ,$(run))).sdc));)) true
+	@if [ -s $(ELECTRICAL_DIR)/failed ]; then echo "ELECTRICAL FAILED:"; cat $(ELECTRICAL_DIR)/failed; false; \
+	  else echo "ELECTRICAL PASSED"; fi
+
+# The check must fail on the placed partition under a clock-path slew limit that its trees cannot meet, and on a
+# report line that it cannot read. The placed partition is read with placement estimates, so CI runs this.
+electrical-faults:
+	@mkdir -p $(FAULT_DIR)
+	@test -f $(RX)/place.odb || (echo "FAIL cannot read $(RX)/place.odb"; false)
+	cat constraints/drx_rx_func.sdc tests/cases/electrical_tight_clock.sdc > $(FAULT_DIR)/electrical_tight_clock.sdc
+	@$(TARGETS_RUN) $(FAULT_DIR)/electrical_tight_clock.log electrical_drx_rx_func_slow env DATABASE=$(RX)/place.odb \
+	  SDC=$(FAULT_DIR)/electrical_tight_clock.sdc LEVEL=drx_rx MODE=func CORNER=slow \
+	  $(TARGETS_OPENROAD) scripts/targets/electrical.tcl
+	@grep -q "on a clock path" $(FAULT_DIR)/electrical_tight_clock.log || \
+	  (echo "fault not seen: no pin over the clock-path limit listed"; false)
+	@echo "every fault seen"
+
+# STRICT ANTENNAS
+# The kit's antenna deck made strict at run time (scripts/antenna/strict.sh) on each level's GDS, with the metal and
+# gates inside its macros: a diode counts only from the metal that joins it to the gate. The top takes over half an
+# hour. ANTENNA_LEVELS names the levels, ANTENNA_THREADS the deck's threads.
+ANTENNA_DIR := build/antenna
+ANTENNA_LEVELS ?= drx_rx drx_top
+ANTENNA_THREADS ?= 4
+
+antenna-strict:
+	@rm -f $(ANTENNA_DIR)/failed
+	@$(foreach level,$(ANTENNA_LEVELS),$(TARGETS_RUN) $(ANTENNA_DIR)/$(level).log pass scripts/antenna/strict.sh \
+	  $(if $(filter drx_rx,$(level)),$(RX),$(TOP))/final.gds $(level) $(ANTENNA_DIR)/$(level) $(ANTENNA_THREADS);) true
+	@if [ -s $(ANTENNA_DIR)/failed ]; then echo "STRICT ANTENNAS FAILED:"; cat $(ANTENNA_DIR)/failed; false; \
+	  else echo "STRICT ANTENNAS PASSED"; fi
+
+# The strict deck must fail on a gate joined to a plate of Metal1 with no diode, and pass the same gate with a
+# diode on the plate (tests/cases/antenna_plate.py writes both at run time). CI runs this.
+antenna-faults:
+	@mkdir -p $(ANTENNA_DIR)/faults
+	klayout -b -r tests/cases/antenna_plate.py -rd out=$(ANTENNA_DIR)/faults
+	@$(TARGETS_RUN) $(ANTENNA_DIR)/faults/plate_bare.log "antenna_strict_plate_bare: 7 markers" scripts/antenna/strict.sh \
+	  $(ANTENNA_DIR)/faults/plate_bare.gds plate_bare $(ANTENNA_DIR)/faults/plate_bare 2
+	@$(TARGETS_RUN) $(ANTENNA_DIR)/faults/plate_diode.log pass scripts/antenna/strict.sh \
+	  $(ANTENNA_DIR)/faults/plate_diode.gds plate_diode $(ANTENNA_DIR)/faults/plate_diode 2
+	@if [ -s $(ANTENNA_DIR)/faults/failed ]; then echo "the diode case failed"; false; fi
+	@echo "every fault seen"
 
 # CLOCK PAIRS
 # The table is written from the runs of both modes at both corners, even where a run misses its slack.

@@ -74,6 +74,8 @@ step correlation_faults make correlation-faults
 # PARTITION PLACEMENT
 step rx_place make ci-place
 step floorplan_check make ci-floorplan-check
+step electrical_faults make electrical-faults
+step antenna_faults make antenna-faults
 
 # EARLY CONSTRAINT CHECKS
 signoff_step rx_early signoff/drx_rx.toml --early build/drx_rx/3_place.odb --out build/ci/signoff_rx_early -j 2
