@@ -462,8 +462,24 @@ estimate_parasitics -placement
 # routed clk_q tree read 0.45 ns at slow at a tree delay buffer and at a wire buffer of the root. Long clock wires
 # take repeaters here (flow/lib/clock_slew.tcl), ahead of the balance, which then counts their delay. The top's wire
 # estimate is scaled to the sign-off extraction, so the repair aims at 0.17 ns.
+# The clk_core port's net and the root net stay as the clock plan builds them: the port drives the root buffer and
+# the partitions' feeds, which the balance below finds by name, and the root net still carries the test muxes' test
+# inputs, 1.4 and 1.8 mm away, until the shift session gives them a buffer of their own (flow/drx_top/clock_shift.tcl).
+# On a trial of top_route_27's tree stage, a repeater there took the balance's clk_core delay cells onto two
+# partitions' feeds (their pins at 13 ns). Their pins are left here, and the shift session repairs the root net.
 source $::env(FLOW_DIR)/lib/clock_slew.tcl
-clock_slew_repair 0.17 6
+proc root_net_pins {} {
+  set patterns {}
+  foreach name {clk_core clk_core_root} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "no net $name" }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend patterns [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} [$iterm getName]] }
+    }
+  }
+  return $patterns
+}
+clock_slew_repair 0.17 6 clock_repeater [root_net_pins]
 
 proc partition_insertion {clock} {
   set file [open $::env(BUILD_DIR)/drx_rx/drx_rx_final_slow.lib]
@@ -760,7 +776,7 @@ puts $taps "set common $common"
 close $taps
 
 # The balance's delay cells and lifted leaves can leave a clock pin over the limit again.
-clock_slew_repair 0.17 6 clock_trim_repeater
+clock_slew_repair 0.17 6 clock_trim_repeater [root_net_pins]
 
 # HOLD MARGIN AT THE SRAMS
 # Repair only: the SRAMs' input hold read up to 0.18 ns worse after extraction than on estimated wires, so their

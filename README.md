@@ -106,7 +106,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs (`scripts/ci_test.sh`): model self-test, the top's unit benches (`make unit`), the partition's unit bench with assertions (`make rx-unit`), `signoff run --only lock,design,bench,mutants,coverage` on both levels, the hand-off LEF and SDC writers and the timing comparison on their cases, synthesis, floorplan and placement of `drx_rx`, the floorplan and scan check, and `signoff run --early` on both levels |
+| `make test` | the test command that CI runs (`scripts/ci_test.sh`): model self-test, the top's unit benches (`make unit`), the partition's unit bench with assertions (`make rx-unit`), `signoff run --only lock,design,bench,mutants,coverage` on both levels, the hand-off LEF and SDC writers and the timing comparison on their cases, synthesis, floorplan and placement of `drx_rx`, the floorplan and scan check, the electrical and strict antenna checks on their bad inputs, and `signoff run --early` on both levels |
 | `make rx-unit` | the partition's unit bench at CIC order 2, built with assertions: scan shift after functional samples, one SYNC and one reset case; `tests/unit/rx/run_unit.sh` runs every order and case |
 | `make unit` | the top's unit benches (`tests/unit/top/run.sh`): clock generator and reset sequence, link queue with a link reset swept over a vector's writes, bus slave, partial-sum adder, bank writer and the four-state check; nine BENCH lines, all must pass |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
@@ -119,8 +119,10 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make correlation` | the routed top timed by the flow, one session a corner with the flow's sign-off extraction, against the last sign-off run: setup and hold per clock at slow, typ and fast, within 2% of the period, in `runs/top_correlation.rst` (RUN names the layout) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each and the own scripts (hours) |
 | `make targets`, `make flat-timing`, `make clock-pairs` | own scripts for insertion, skew, crossing skew, hold-buffer area, utilization, channels, flat timing across both levels, and the clock-pair table in `doc/clock_pairs.rst`, on the sign-off extraction that the flow's final stage writes for each level and corner |
+| `make electrical` | slew, capacitance and fanout of both routed levels in both modes at the slow, typical and fast corners, on the sign-off extraction, against Liberty's limits and the SDC's 0.2 ns limit on clock paths (`scripts/targets/electrical.tcl`); every pin over a limit is listed in `build/targets/electrical/`. It stands in for that limit, which sign-off's electrical check does not apply (section "Open items") |
+| `make antenna-strict` | the kit's antenna deck, edited at run time so that a diode or driver counts only from the metal that joins it to the gate and every net is held to the ratio without a diode, on each level's GDS with the metal and gates inside its macros (`scripts/antenna/strict.sh`); the top takes over half an hour |
 | `make scan-sim`, `make xcheck` | scan shift simulation through every chain of the final netlists, and the four-state Icarus run of the top |
-| `make targets-faults`, `make sim-faults`, `make rx-check-fault`, `make correlation-session-faults`, `make correlation-faults`, `make handoff-check` | each own check run on its bad input, where it must fail (the last two also run in CI; `make handoff-check` also runs the LEF and SDC writers on their good cases) |
+| `make targets-faults`, `make sim-faults`, `make rx-check-fault`, `make correlation-session-faults`, `make correlation-faults`, `make handoff-check`, `make electrical-faults`, `make antenna-faults` | each own check run on its bad input, where it must fail (the last four also run in CI; `make handoff-check` also runs the LEF and SDC writers on their good cases, and `make antenna-faults` the strict deck on a gate with a diode, which it must pass) |
 | `make rx-abstract` | the placed partition's views, for a top placement ahead of the partition's routing |
 | `make pictures` | the layout pictures in `runs/` |
 | `signoff run signoff/drx_top.toml --only design,bench` | the top-level bench on the RTL |
