@@ -182,8 +182,9 @@ $(TOP)/floorplan.sum: $(TOP)/synth.v $(RX)/drx_rx_final.lef $(RX)/drx_rx_final_s
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	cd $(TOP) && OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log floorplan.log $(FLOW_DIR)/drx_top/floorplan.tcl
 
-$(TOP)/place.sum: $(TOP)/floorplan.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/place.tcl \
-  $(PR_TCL) FORCE
+# Timing-driven placement and its repairs read the partition's views, whose timing the floorplan does not keep.
+$(TOP)/place.sum: $(TOP)/floorplan.odb $(RX)/drx_rx_final_slow.lib $(RX)/drx_rx_final_fast.lib constraints/drx_top_func.sdc \
+  flow/drx_top/setup.tcl flow/lib/place.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 $(TOP)/place.odb: $(TOP)/place.sum
