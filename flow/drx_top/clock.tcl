@@ -694,6 +694,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
       $iterm connect [[sta::sta_to_db_pin [lindex $best 1]] getNet]
       dict incr added [lindex $best 1]
       incr lifted
+      # The lift edits the database behind the resizer's back, and its next buffer insertion stops with EST-0104
+      # (inconsistent parasitics state) unless the estimate is taken again first: top_route_27's tree stage stopped
+      # so three times in four, after the repeaters had changed which leaves the pass lifts before it trims.
+      estimate_parasitics -placement
       continue
     }
     set gap [expr {[dict get $latest $clock] - 0.6 - [tcl::mathfunc::max {*}$arrivals]}]
