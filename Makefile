@@ -221,11 +221,11 @@ $(TOP)/grt.sum: $(TOP)/cts.odb constraints/drx_top_func.sdc flow/drx_top/setup.t
 $(TOP)/grt.odb: $(TOP)/grt.sum
 	cd $(TOP) && LEVEL=drx_top HOLD_REPAIR=0 GRT_ITERATIONS=100 OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log grt.log $(FLOW_DIR)/drx_top/global_route.tcl
 
-$(TOP)/route.sum: $(TOP)/grt.odb flow/drx_top/setup.tcl flow/lib/route.tcl $(PR_TCL) FORCE
+$(TOP)/route.sum: $(TOP)/grt.odb flow/drx_top/setup.tcl flow/drx_top/route.tcl flow/lib/route.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 $(TOP)/route.odb: $(TOP)/route.sum
-	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log route.log $(FLOW_DIR)/lib/route.tcl
+	cd $(TOP) && LEVEL=drx_top OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log route.log $(FLOW_DIR)/drx_top/route.tcl
 
 # The top's last slew, capacitance and timing misses are repaired on the routed database, timed with the
 # sign-off extraction, in both modes.
