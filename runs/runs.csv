@@ -169,3 +169,6 @@ signoff_top_route_25,drx_top,signoff,e9b9ebe,38893,868483,,0.142,,0.019,,0 marke
 top_route_26,drx_top,eco,203c8d5,38893,868404,,0.134,0.000,0.024,0,0 markers,"top_route_24's skew stage with the second form of eco_balance in a clone of b97651c with the flow of 203c8d5 (hold steps, repair and route 18:50 to 19:04, views 19:08, eight threads): the top's late clk_q sinks taken earlier (leaf_trim99421514 out of the bank writer's clock path with its other branches kept at or before their arrival, the R memories' and u_vectors_high's trim cells to buf_2) and the partitions' feeds moved u_rx0 +0.083, u_rx1 +0.151, u_rx3 -0.053 ns under the latest flat clk_core sink before the stage; own scripts: flat skew clk_core 4.654 ns (0.199 without the root registers; top_route_25 4.785, top_route_24 4.683), clk_q 0.750, clk_h 0.547, top alone 0.557 and 0.441 ns, crossing 4.674 ns, insertion 4.722, 5.175, 5.278 ns (flat clk_core 4.920); flat timing met in every group (worst setup +0.134 ns, hold +0.034 ns at fast); misses the root-register skew targets only (runs/clock_feed_balance.rst). Two earlier routes of the same form were dropped: a new net named like its cell, and a branch 0.037 ns later that took the crossing skew to 4.829 ns"
 signoff_rx_route_10_d,drx_rx,signoff,b97651c,23713,442788,50.8,0.599,,0.039,,0 markers,"full signoff run --record in the clone that built top_route_26 (four jobs, 16:52 to 17:42): SIGNOFF PASS drx_rx, 28 passed (lock, frozen, rebuilt, levels, faults, record not applicable); DRC with the extra rules, LVS 11 of 11, gate-level bench 24 of 24, power 25.12 mW"
 signoff_top_route_26,drx_top,signoff,203c8d5,38893,868404,,0.134,,0.024,,0 markers (main rules),"full signoff run --record in the clone (eight jobs, 19:16 to 19:46, after the partition's run, flow of 203c8d5): SIGNOFF PASS drx_top, 29 passed (lock, frozen, rebuilt, faults, record not applicable); LVS 13 of 13, gate-level bench 24 of 24, clocks 13 of 13, electrical 19 of 19, IR drop 0.11%, power 121.46 mW"
+rx_route_11,drx_rx,route,working tree before d4373c4,23713,,,,,,,,"the partition from its tree stage with the first form of the port and SRAM diodes and the clock repeaters (eight threads, 04:37 to 04:50): 10 repeaters, 95 port and 459 SRAM diodes; make electrical: no clock pin over 0.2 ns, but an SRAM data pin behind a hold delay cell at 0.61 ns against 0.6 at slow and one net at 12 loads against 8 (nine diodes of the router's antenna repair); make antenna-strict: no marker; not kept"
+rx_route_12,drx_rx,route,73b92d3,23713,446542,51.1,0.497,,0.042,,0 markers,"rx_route_11's flow with slew repaired again after the diodes, the router's surplus diodes pruned and the repeaters in groups of far pins (eight threads, from the tree stage at about 05:18 to the views at 05:30, in the main line's build folder): 11 repeaters in two rounds; make electrical passes in both modes at slow, typ and fast (no pin over any limit, clock paths included); make antenna-strict: no marker above 220, net4422 at 200.7; own targets pass (insertion 1.790, 1.869, 1.767 ns; skew 0.151, 0.351, 0.264 ns; crossing 0.146 ns; hold buffers 1.50%; utilization 51.1%)"
+signoff_rx_route_12,drx_rx,signoff,73b92d3,23713,446542,51.1,0.497,,0.042,,0 markers,"full signoff run --record in the build folder (four jobs, 05:33 to 06:42): SIGNOFF PASS drx_rx, 29 passed (frozen, rebuilt, levels, faults, record not applicable); DRC with the extra rules (862 rules), LVS 11 of 11, gate-level bench 24 of 24, electrical 19 of 19, IR 0.054%, power 25.24 mW"
