@@ -75,3 +75,38 @@ rx_route_12 is the partition from its tree stage with the flow of 73b92d3 (eight
   gave no marker at all.
 - Own clock and area scripts (``make targets``' partition part): insertion 1.790, 1.869, 1.767 ns, skew 0.151,
   0.351, 0.264 ns, crossing 0.146 ns, hold buffers 1.50%, utilization 51.1%.
+
+Top: top_route_27, unfinished
+-----------------------------
+
+top_route_27 is the top on rx_route_12 with the flow of this record, built in the main line's build folder from
+placement (06:14). Its tree stage placed 72 repeaters before the balance and 5 after the trims, and the shift session
+23 before and 2 after its test clock taps (common latency 4.81 ns after the balance). Three of its first four tree
+stages stopped in the leaf trim (repaired: the lift re-estimates). Its global route stage placed 132 port and 1,228
+SRAM diodes and took 2 of the router's diodes off nets over the fanout limit; three runs of its route stage then
+stopped in the router's antenna repair, whose new diode name already stood after that pruning (repaired: the
+router's diodes are numbered again on reading, ``flow/drx_top/route.tcl``). The fourth routed to 0 markers
+(08:05 to 08:38) and inserted 5 diodes. The routed repair stages were running when the record was written.
+
+Probes of the route stage's database, with the sign-off extraction at slow that the first routed repair stage wrote
+before changing anything:
+
+- ``scripts/targets/electrical.tcl``, func and shift at slow: 12 clock pins over 0.2 ns in each mode:
+  ``u_covariance/u_r_re/delaybuf_28_clk_q/A`` 0.325, ``clkbuf_leaf_2_clk_q/A`` 0.307, ``delaybuf_7_clk_h/A`` 0.284,
+  ``clock_repeater6620662/A`` 0.282, ``clkbuf_leaf_74_clk_q_regs/A`` 0.252, ``delaybuf_88_clk_q/A`` 0.252, the R
+  memory ``u_r_im``'s A_CLK and B_CLK 0.236 and 0.237, ``u_covariance/u_r_im/delaybuf_15_clk_q/A`` 0.234,
+  ``u_covariance/u_r_re/delaybuf_20_clk_q/A`` 0.224, ``clock_trim_repeater221154/A`` 0.209, ``delaybuf_89_clk_q/A``
+  0.207 ns; the clock gate leaf ``clkbuf_0_u_psum_add/g_snap[2].gated_clk`` at 10 loads against 8; and 28 data slew,
+  11 capacitance and 7 fanout misses, which the routed repair stages exist to mend. A first reading of the script
+  stopped on the fanout report's line without a slack, and the script now reads it.
+- The strict antenna deck on a GDS streamed from the same database (three threads, about 30 minutes): no marker at
+  any partition input, where top_route_26 had its faults; the partition's net4422 at 200.7, as on rx_route_12; and
+  one top net above 220: ``coil_data[75]``, from ``u_rx2``'s output to a hold delay cell of the partial-sum adder,
+  at 330.9 from Metal4 up, with the tree stage's diode (``partition_antenna415``) on the net. The diodes beside the
+  gates that a partition output drives are placed in the tree stage, ahead of the global route stage's repairs, and
+  the deck counts the partition's output driver only where the partition's own metal joins it to the pin below the
+  layer in question.
+
+What is open: the top's routed repair stages, its finish and sign-off; a repair for clock pins that the route stage
+leaves over 0.2 ns (none of the routed stages checks the SDC's clock-path limit); the partition-output diodes after
+the global route stage's repairs.

@@ -25,8 +25,10 @@ foreach line [split $text "\n"] {
     {^\s*max fanout\s*$} { set section fanout; continue }
   }
   if {[string match *VIOLATED* $line]} {
-    # pin, limit, value, slack, (VIOLATED)
-    if {$section eq "" || [llength $words] != 5 || ![string is double -strict [lindex $words 1]] ||
+    # pin, limit, value, slack, (VIOLATED); the fanout report leaves the slack out (top_route_27's route stage:
+    # "u_covariance/r_re_data[11]$_DFF_P_/Q 8 9 (VIOLATED)")
+    set count [expr {$section eq "fanout" ? "4 5" : "5"}]
+    if {$section eq "" || [llength $words] ni $count || ![string is double -strict [lindex $words 1]] ||
         ![string is double -strict [lindex $words 2]]} {
       puts "FAIL $name: report line $line_number not read: $line"
       exit 2

@@ -16,46 +16,57 @@ gave `SIGNOFF PASS drx_rx: 30 passed` and `SIGNOFF PASS drx_top: 31 passed` (`ru
 
 ## Status
 
-**Both levels of the current RTL are signed off.** The RTL has five repairs since release 1.0's layouts
-(`runs/rtl_freeze.rst`): the FIR restarts at every clk_q cycle of a `phase_clear` that two restarts close together
-keep high for two cycles, the partial-sum adder masks the partitions' old-epoch words for two clk_h cycles after
-`phase_clear`, the covariance no longer refuses R for a snapshot that it does not take, the partition's phase
-assertion is off in the test mode, and both of the partition's assertions wait for a reset after the test mode.
-Each has a bench run that failed before it. The last repair changes simulation code only, and the synthesis
-netlists of both levels are the same with it. Both levels were laid out again on this RTL
-(`runs/rtl_repair_layout.rst`, `runs/clock_feed_balance.rst`), and the layouts that this commit builds are
-rx_route_10 and top_route_26:
+**The partition of the current flow is signed off; the top is being built again on it and is not signed off.**
+The RTL has five repairs since release 1.0's layouts (`runs/rtl_freeze.rst`): the FIR restarts at every clk_q cycle
+of a `phase_clear` that two restarts close together keep high for two cycles, the partial-sum adder masks the
+partitions' old-epoch words for two clk_h cycles after `phase_clear`, the covariance no longer refuses R for a
+snapshot that it does not take, the partition's phase assertion is off in the test mode, and both of the
+partition's assertions wait for a reset after the test mode. Each has a bench run that failed before it.
 
-- `drx_rx`, rx_route_10: full `signoff run --record` (four jobs, 16:52 to 17:42) in a clone of b97651c, the clone
-  that built top_route_26: `SIGNOFF PASS drx_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`. Setup +0.599 ns, hold +0.039 ns, 25.12 mW; DRC with the kit's extra
-  rules, LVS 11 of 11, gate-level bench 24 of 24.
-- `drx_top`, top_route_26 (rx_route_10, flow of 203c8d5), full `signoff run --record` (eight jobs, 19:16 to 19:46, in
-  that clone, after the partition's run): `SIGNOFF PASS drx_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record` (the lock check has nothing to compare with outside this
-  tree, and a `--record` run writes the figures that record compares). Setup +0.134 ns, hold +0.024 ns,
-  121.46 mW; DRC with the kit's main rules, LVS 13 of 13, gate-level bench 24 of 24, electrical 19 of 19, clocks
-  13 of 13.
-- top_route_26 is top_route_22 with three routed repair stages after the last electrical repair: `eco_reset` takes
-  back the delay cells that the tree stage's two-corner hold repair put on the core reset's paths (top_route_22's
-  recovery of -0.232 ns at slow) and delays `rst_link_n` at the link reset synchronizer (flat removal in shift of
-  -0.019 ns), `eco_skew` brings the R memories' clock pins and one early register into the clk_q skew target
-  (top_route_22: 1.063 ns), and `eco_balance` brings flat timing into it too (top_route_24: 1.004 ns, now
-  0.750 ns) without moving the latest flat clk_core sink later: it takes the top's latest clk_q sinks from 5.414 to
-  5.278 ns (a trim buffer out of the bank writer's clock path, with the branches below it kept at or before their
-  arrival, and faster trim cells ahead of the R memories and a tracker SRAM), then moves the partitions' clock
-  feeds by -0.053 to +0.151 ns. The flat skew within clk_core is 4.654 ns (top_route_24: 4.683, top_route_25: 4.785).
-  The own scripts miss only the clock plan's root-register skew targets listed below. Every routed repair of this
-  layout is a stage of `make`. The stage's first form, which gave top_route_25 and delayed the partitions' feeds
-  only, stays outside the build and CI as `flow/retired/eco_balance_feeds.tcl`; it runs as the `eco_balance` stage
-  at commit c40f898.
-- On this machine the partition takes about 20 minutes, the top's build about 4 h 30 min, and the top's sign-off,
+The flow now places an antenna diode beside every gate behind each input port and beside every SRAM input, and
+puts repeaters on clock wires over the SDC's 0.2 ns limit on clock paths (`runs/antenna_clock_slew.rst`). Sign-off's
+antenna check is the router's, which sees neither a partition's nor an SRAM's inside, and its electrical check does
+not apply the SDC's clock-path limit; `make antenna-strict` and `make electrical` measure both (section "Known
+issues"). The layouts that this commit builds are rx_route_12 and top_route_27:
+
+- `drx_rx`, rx_route_12 (flow of 73b92d3): full `signoff run --record` (four jobs, 05:33 to 06:42, in the build
+  folder that built it): `SIGNOFF PASS drx_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
+  Setup +0.497 ns, hold +0.042 ns, 25.24 mW, IR drop 0.054%; DRC with the kit's extra rules, LVS 11 of 11,
+  gate-level bench 24 of 24. `make electrical`: no pin over any limit, clock paths included, in both modes at the
+  slow, typical and fast corners. `make antenna-strict`: no marker above 220; one net inside the partition at 200.7
+  against the deck's 200.
+- `drx_top`, top_route_27 (on rx_route_12, flow of this commit): not finished here and not signed off. Its build ran
+  from placement to the routed repair stages (the shift mode's repair had begun when this commit was written); the
+  tree stage placed 72 and 5 repeaters in the functional session and 25 in the shift session, and the global route
+  stage 132 port and 1,228 SRAM diodes. Probes of its route stage (`route.odb`, with the sign-off extraction that
+  the first repair stage wrote, before any routed repair): `make electrical`'s script at slow reads 12 clock pins
+  over 0.2 ns in each mode (worst `u_covariance/u_r_re/delaybuf_28_clk_q/A` 0.325 ns, the R memories' clock pins
+  0.236 ns) and one clock net at 10 loads against 8, besides the data slew, capacitance and fanout misses that the
+  routed repair stages exist to mend; the strict antenna deck on its GDS finds no marker at any partition input and
+  one top net above 220: `coil_data[75]`, from `u_rx2` to a hold delay cell, at 330.9 from Metal4 up
+  (`runs/antenna_clock_slew.rst`).
+- top_route_26 (flow of 203c8d5, on rx_route_10) was signed off (`SIGNOFF PASS drx_top: 29 passed`, setup
+  +0.134 ns, hold +0.024 ns, 121.46 mW) and is the layout that `runs/clock_feed_balance.rst`, the specification's
+  clock plan tables and `doc/integration.rst` describe. It predates the diodes and the repeaters, and neither
+  `make electrical` nor `make antenna-strict` was run on it. Its routed repair stages are those of this flow:
+  `eco_reset` takes back the delay cells that the tree stage's two-corner hold repair put on the core reset's
+  paths and delays `rst_link_n` at the link reset synchronizer, `eco_skew` brings the R memories' clock pins and
+  one early register into the clk_q skew target, and `eco_balance` brings flat timing into it too without moving
+  the latest flat clk_core sink later (the top's latest clk_q sinks first, then the partitions' clock feeds).
+  Every routed repair is a stage of `make`. The balance stage's first form, which gave top_route_25, stays outside
+  the build and CI as `flow/retired/eco_balance_feeds.tcl`; it runs as the `eco_balance` stage at commit c40f898.
+- On this machine the partition takes about 15 minutes from its tree stage, its sign-off at four jobs about 70
+  minutes, the top's build about 4 h 30 min, and the top's sign-off,
   with the kit's extra DRC rules left out at the top (below), about 40 minutes.
 
 ## Targets and results
 
 Each figure names its layout and the run that gave it. Bench, coverage and mutant figures come from sign-off's
-bench, coverage and mutant checks in top_route_26's run. "rx_route_10 run" is the full `signoff run` of rx_route_10
-in a clone of b97651c, "top_route_26 run" that of top_route_26 in the same clone. The own scripts (`make targets`,
-with `make flat-timing`) ran on both levels there, reading the flow's sign-off extraction; top_route_21's,
+bench, coverage and mutant checks in top_route_26's run. "rx_route_12 run" is the full `signoff run` of rx_route_12
+in the build folder that built it (flow of 73b92d3); "top_route_26 run" is that of top_route_26 in a clone of b97651c,
+where the own scripts (`make targets`, with `make flat-timing`) ran on top_route_26 with rx_route_10, reading the
+flow's sign-off extraction. The partition's own figures are from its part of `make targets` and from
+`make electrical` and `make antenna-strict` on rx_route_12; top_route_21's,
 top_route_22's, top_route_24's and top_route_25's figures are in `runs/rtl_repair_layout.rst` and
 `runs/clock_feed_balance.rst`. All runs are listed in `runs/runs.csv`, with their records in `runs/`; the release's
 figures are in `runs/release.rst`.
@@ -66,22 +77,25 @@ figures are in `runs/release.rst`.
 | tracker step | <= 4,096 clk_q cycles | 3,240 | RTL, bench `+test=workload` |
 | output rate | >= 651.0 kS/s | 651.04 | RTL, bench `+test=workload` |
 | lost vectors in the workload | 0 | 0 | RTL, bench `+test=workload` |
-| coverage, lines and branches | >= 90% | top 98.9% and 98.5%, partition 100% and 100% | RTL, top_route_26 and rx_route_10 runs |
-| mutants caught, all / control | 85% / 70% | top 96.7% / 90.0%, partition 93.3% / 85.0% | RTL, top_route_26 and rx_route_10 runs |
-| partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,713 | rx_route_10 run |
+| coverage, lines and branches | >= 90% | top 98.9% and 98.5%, partition 100% and 100% | RTL, top_route_26 and rx_route_12 runs |
+| mutants caught, all / control | 85% / 70% | top 96.7% / 90.0%, partition 93.3% / 85.0% | RTL, top_route_26 and rx_route_12 runs |
+| partition cells, synthesis | about 18,000 (ceiling 54,000) | 23,713 | rx_route_12 run |
 | top cells, synthesis | about 14,500 (ceiling 43,500) | 38,893 | top_route_26 run |
-| partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 442,788 um2 | rx_route_10 run |
-| partition utilization | 52% | 50.8% | rx_route_10, own script |
-| partition setup, slow corner | >= 0 | +0.599 ns | rx_route_10 run |
-| partition hold | >= 0 | +0.039 ns | rx_route_10 run |
-| partition clock slew | <= 150 ps at typical | pass | rx_route_10 run |
-| partition insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.691, 1.745, 1.669 ns | rx_route_10, own clock script |
-| partition skew within a domain | <= 0.8 ns | 0.101, 0.266, 0.253 ns | rx_route_10, own clock script |
-| partition skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.137 ns | rx_route_10, own clock script |
-| partition hold buffers | < 10% of cell area | 1.40% | rx_route_10, own script |
-| partition IR drop, DRC, LVS | <= 1.5%, clean | 0.056%, 0 markers with the extra rules, LVS 11 of 11 | rx_route_10 run |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | rx_route_10 run |
-| partition power | | 25.12 mW | rx_route_10 run |
+| partition outline | | 900.48 x 1,296.54 um (1.168 mm2), cells 446,542 um2 | rx_route_12 run |
+| partition utilization | 52% | 51.1% | rx_route_12, own script |
+| partition setup, slow corner | >= 0 | +0.497 ns | rx_route_12 run |
+| partition hold | >= 0 | +0.042 ns | rx_route_12 run |
+| partition clock slew | <= 150 ps at typical | pass | rx_route_12 run |
+| partition clock-path slew, SDC | <= 0.2 ns at every clock pin, both modes, slow, typical and fast | met, no pin over | rx_route_12, `make electrical` |
+| partition slew, capacitance, fanout | Liberty's limits | met, no pin over | rx_route_12, `make electrical` and rx_route_12 run |
+| partition antennas, strict deck | ratio <= 200 | no marker above 220; net4422 at 200.7 | rx_route_12, `make antenna-strict` |
+| partition insertion, slow | clk_core <= 5.1 ns, divided <= 5.6 ns | 1.790, 1.869, 1.767 ns | rx_route_12, own clock script |
+| partition skew within a domain | <= 0.8 ns | 0.151, 0.351, 0.264 ns | rx_route_12, own clock script |
+| partition skew clk_core to clk_q at the crossing | <= 0.5 ns | 0.146 ns | rx_route_12, own clock script |
+| partition hold buffers | < 10% of cell area | 1.50% | rx_route_12, own script |
+| partition IR drop, DRC, LVS | <= 1.5%, clean | 0.054%, 0 markers with the extra rules, LVS 11 of 11 | rx_route_12 run |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | rx_route_12 run |
+| partition power | | 25.24 mW | rx_route_12 run |
 | top outline | | 4,604.88 x 1,727.46 um bounding box with a 921 x 605 um notch | top_route_26 |
 | top setup, slow corner | >= 0 | +0.134 ns | top_route_26 run |
 | top hold | >= 0 | +0.024 ns | top_route_26 run |
@@ -93,6 +107,8 @@ figures are in `runs/release.rst`.
 | top channels | <= 30 um | 20.64 um | top_route_26, own script |
 | top IR drop, DRC, LVS | <= 1.5%, clean | 0.11% (1.38 mV), 0 markers with the main rules, LVS 13 of 13 | top_route_26 run |
 | top power | | 121.46 mW | top_route_26 run |
+| top clock-path slew, SDC | <= 0.2 ns at every clock pin, both modes, slow, typical and fast | **not measured on a finished top**; top_route_27's route stage: 12 pins over at slow in each mode, worst 0.325 ns | top_route_27 route stage, `make electrical`'s script |
+| top antennas, strict deck | ratio <= 200 | **not measured on a finished top**; top_route_27's route stage: `coil_data[75]` at 330.9, none at the partition inputs | top_route_27 route stage, `make antenna-strict`'s script |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | top_route_26 run |
 
 Bold figures miss their target, and `signoff/pending` lists each. The clk_core skew targets are missed by the
@@ -142,9 +158,39 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `signoff/` | sign-off configurations, the locked limits and the pending list of open items |
 | `runs/` | run table, records of runs that decided something, layout pictures |
 
+## Known issues
+
+Faults of the kit's rules or of the project's own limits that sign-off's checks do not show. Sign-off's antenna
+check is the router's `check_antennas`, which sees neither a partition's nor an SRAM's metal and gates, and its
+electrical check does not apply the SDC's 0.2 ns limit on clock paths (`set_max_transition -clock_path`); the own
+checks `make antenna-strict` and `make electrical` stand in for both (section "Using it"). Each item is named as the
+check names it.
+
+- `drx_rx:antenna`: on rx_route_12 the strict deck reads net4422, at the input of the CIC's fanout buffer
+  `fanout4377` inside the partition, at 200.7 against the deck's 200 from Metal4 up (Ant.b_Metal4 to
+  Ant.b_TopMetal2), with one of the router's diodes on it. No marker is above 220, the bar of `make antenna-strict`.
+- `drx_top:electrical` (clock-path slew, SDC 0.2 ns) and `drx_top:antenna`: not measured on a finished top of this
+  flow. top_route_27's route stage, before its routed repairs, reads 12 clock pins over 0.2 ns at slow in func and in
+  shift (worst 0.325 ns) and `coil_data[75]` at 330.9 against 200; the routed repair stages reroute every net and
+  do not check clock-path slew against the SDC's limit. top_route_26, the signed-off top, predates the diodes and
+  repeaters and was not measured with either check here.
+- `drx_top:antenna`, partition outputs: the top's diodes beside the gates that a partition output drives are placed
+  in the tree stage, ahead of the global route stage's hold and slew repairs, and the strict deck does not count
+  the partition's output driver where the partition joins it to its pin above the top's metal. On top_route_27's
+  route stage `coil_data[75]` reads 330.9. The port and SRAM diodes are placed after those repairs; the partition
+  output diodes are not yet.
+
 ## Open items
 
 `signoff/pending` lists the own targets that top_route_26 misses, and no sign-off check. Still open:
+
+- The top built with the diodes and repeaters (top_route_27) has not been finished, measured or signed off; the
+  partition (rx_route_12) is. The routed repair stages after the route stage do not check clock-path slew against
+  the SDC's limit, and the clock pins that the route stage leaves over it (section "Known issues") have no repair
+  of their own yet.
+- The grt stage's `repair_design` and the tree stages' repeaters change the partition's clock insertion (rx_route_12:
+  1.790, 1.869, 1.767 ns against rx_route_10's 1.691, 1.745, 1.669) and skew within clk_h (0.351 against 0.266 ns),
+  within their targets.
 
 - The skew within clk_core (4.455 ns at the top, 4.654 ns flat on top_route_26) and at the clk_core to clk_q
   crossing (4.674 ns) against 0.8 and 0.5 ns. The clock plan puts the sixteen clock root registers (the dividers, the SYNC capture and
