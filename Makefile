@@ -308,11 +308,23 @@ $(TOP)/eco_balance.odb: $(TOP)/eco_balance.sum
 
 # The router's own checker over the whole die, as sign-off's routing check runs it, and a new route of the nets
 # that a marker names: the last stage's detailed route reported no violation where sign-off found one (top_route_18).
-$(TOP)/eco_drc.sum: $(TOP)/eco_balance.odb flow/drx_top/setup.tcl flow/lib/eco_drc.tcl $(PR_TCL) FORCE
+# The SDC's clock-path slew limit and the kit's fanout limit, which the balance stage's trims and the router's
+# diodes can break, and a diode beside each gate that a partition output drives: clock pins over the limit read
+# in shift, then the repair in the functional mode, both at slow (flow/drx_top/eco_limits.tcl).
+$(TOP)/eco_limits.sum: $(TOP)/eco_balance.odb constraints/drx_top_func.sdc constraints/drx_top_shift.sdc \
+  flow/drx_top/setup.tcl flow/drx_top/eco_limits.tcl flow/lib/eco_route.tcl flow/lib/eco_electrical.tcl \
+  flow/lib/extract.tcl $(PR_TCL) FORCE
+	$(call digest)
+
+$(TOP)/eco_limits.odb: $(TOP)/eco_limits.sum
+	cd $(TOP) && LEVEL=drx_top STEP=find CORNERS=slow OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_limits_find.log $(FLOW_DIR)/drx_top/eco_limits.tcl
+	cd $(TOP) && LEVEL=drx_top STEP=repair CORNERS=slow OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_limits.log $(FLOW_DIR)/drx_top/eco_limits.tcl
+
+$(TOP)/eco_drc.sum: $(TOP)/eco_limits.odb flow/drx_top/setup.tcl flow/lib/eco_drc.tcl $(PR_TCL) FORCE
 	$(call digest)
 
 $(TOP)/eco_drc.odb: $(TOP)/eco_drc.sum
-	cd $(TOP) && LEVEL=drx_top ROUTED=eco_balance OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_drc.log $(FLOW_DIR)/lib/eco_drc.tcl
+	cd $(TOP) && LEVEL=drx_top ROUTED=eco_limits OUT_DIR=$(CURDIR)/$(TOP) $(OPENROAD) -log eco_drc.log $(FLOW_DIR)/lib/eco_drc.tcl
 
 $(TOP)/final.sum: $(TOP)/eco_drc.odb constraints/drx_top_func.sdc flow/drx_top/setup.tcl flow/lib/finish.tcl \
   flow/lib/extract.tcl flow/lib/clock_report.tcl $(PR_TCL) FORCE
