@@ -244,6 +244,25 @@ foreach net [$block getNets] {
   if {[eco_net_loads $net] > $fanout_limit} { dict set over_fanout [$net getName] $net }
 }
 puts "fanout: $removed router diodes taken off"
+# The router names a new diode ANTENNA_<n+1> after the n that it finds, so its diodes are numbered again from 1:
+# with the gaps that the removal leaves, eco_close's antenna repair stopped with a segmentation fault in its diode
+# placement (grt::RepairAntennas::setDiodeLoc) on top_route_27, as the route stage had (flow/drx_top/route.tcl).
+set router_diodes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] - index]} { lappend router_diodes [list $index $inst] }
+}
+set router_diodes [lsort -integer -index 0 $router_diodes]
+foreach entry $router_diodes { [lindex $entry 1] rename "antenna_renumber_[lindex $entry 0]" }
+set count 0
+foreach entry $router_diodes {
+  set inst [lindex $entry 1]
+  # eco_close knows cells by name: a renamed diode keeps its record, so that it is not taken for a new one.
+  $inst rename "ANTENNA_[incr count]"
+  if {"ANTENNA_$count" ne "ANTENNA_[lindex $entry 0]"} {
+    dict set ::eco_before "ANTENNA_$count" [dict get $::eco_before "ANTENNA_[lindex $entry 0]"]
+  }
+}
+puts "router diodes: $count numbered ANTENNA_1 to ANTENNA_$count"
 
 # A net still over the limit, driven by a combinational cell, gives the loads on the far side of its median (along
 # the net's longer side) to a copy of that cell beside it, on the same input nets, where each of those keeps within
