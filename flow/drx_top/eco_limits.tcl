@@ -4,8 +4,8 @@
 #   repair  slow, func: the same pins in the functional mode with the shift step's, then
 #           - fanout: a net over the kit's limit of 8 loads first loses the router's second diode beside a gate; a
 #             net still over it, driven by a combinational cell, gives the loads on the far side of its median to
-#             a copy of that cell beside it on the same input nets, or, where an input net is full, a data net to a
-#             buffer at their centre;
+#             a copy of that cell beside it on the same input nets (a clock buffer and its copy at half its size),
+#             or, where an input net is full, a data net to a buffer at their centre;
 #           - clock slew: a clock net with pins over the limit takes a sg13g2_buf_8 halfway along its routed wire
 #             to the farthest of them, which then drives the pins over the limit within 200 um of that one; a net
 #             whose pins over the limit are all within 40 um of its driver has a weak driver, which takes the next
@@ -295,9 +295,10 @@ foreach net [dict values $over_fanout] {
   }
   set sinks [lsort -integer -index 0 $sinks]
   set half [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set clock [expr {[$net getSigType] eq "CLOCK" || [sta::is_clock [get_pins [$driver getName]]]}]
   if {[$master isBlock] || $outputs != 1 || [$master findMTerm CLK] ne "NULL" || $full} {
     # A data net whose driver can't be copied gives the far half to a sg13g2_buf_2 at their centre.
-    if {[$net getSigType] eq "CLOCK" || [sta::is_clock [get_pins [$driver getName]]] || $outputs != 1} {
+    if {$clock || $outputs != 1} {
       puts "fanout: [$net getName], $loads loads, driven by [$inst getName] ([$master getName]), left"
       continue
     }
@@ -335,6 +336,14 @@ foreach net [dict values $over_fanout] {
   }
   dict set moved_nets [$net getName] $net
   puts "fanout: [$net getName], $loads loads: [llength $half] moved to $name, a copy of [$inst getName] ([$master getName])"
+  # On a clock net the buffer and its copy take half its size, so that the net ahead keeps its load: with two
+  # sg13g2_buf_16, the clock gate of u_psum_add's g_snap[2] took its output to 0.44 ns on top_route_27.
+  if {$clock && [regexp {^sg13g2_buf_(\d+)$} [$master getName] - drive] && $drive >= 2} {
+    set smaller [[ord::get_db] findMaster sg13g2_buf_[expr {$drive / 2}]]
+    $inst swapMaster $smaller
+    $copy swapMaster $smaller
+    puts "fanout: [$inst getName] and $name take [$smaller getName]"
+  }
   incr cloned
 }
 
@@ -461,10 +470,12 @@ puts "partition antennas: $diodes diodes"
 # Nets that lost a diode or loads are routed again with those of the new and resized cells.
 eco_close eco_limits [dict values $moved_nets]
 
+# Written ahead of the extraction below, which takes the router's patches off the database: on top_route_27 the
+# routing check then read some 30,000 markers (Min Area, Short, Metal Spacing) where the route had left none.
+write_db $out/eco_limits.odb
 extract_corners eco_limits_after
 report_corner_stage eco_limits_after
 set left [clock_pins_over 0.2]
 dict for {name slew} $left { puts [format "clock pin %s: %.3f ns after the stage (func)" $name $slew] }
 puts "eco_limits: [dict size $left] clock pins over 0.2 ns in func at slow after the stage"
 report_check_types -max_fanout -violators
-write_db $out/eco_limits.odb

@@ -37,6 +37,8 @@ if {$count} {
   set nets {}
   foreach name $names {
     set net [$block findNet $name]
+    # The checker names a bus bit's net without the escapes that the database's name has.
+    if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
     if {$net eq "NULL"} { error "eco_drc: marker on $name, which is no net of the block" }
     if {[$net isSpecial]} { error "eco_drc: marker on the supply net $name" }
     lappend nets $net
