@@ -321,12 +321,16 @@ foreach net [dict values $over_fanout] {
   }
   lassign [$inst getLocation] x y
   set name fanout_copy$cloned
-  while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} { set name fanout_copy[incr cloned] }
+  # The new net is named apart from the cell: a netlist that gives a cell and a net one name does not load in
+  # sign-off's Yosys.
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_out] ne "NULL"} {
+    set name fanout_copy[incr cloned]
+  }
   set copy [odb::dbInst_create $block $master $name]
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
   foreach {pin input_net} $inputs { [$copy findITerm $pin] connect $input_net }
-  set new_net [odb::dbNet_create $block $name]
+  set new_net [odb::dbNet_create $block ${name}_out]
   $new_net setSigType [$net getSigType]
   [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
   foreach entry $half {
