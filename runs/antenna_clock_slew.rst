@@ -76,8 +76,8 @@ rx_route_12 is the partition from its tree stage with the flow of 73b92d3 (eight
 - Own clock and area scripts (``make targets``' partition part): insertion 1.790, 1.869, 1.767 ns, skew 0.151,
   0.351, 0.264 ns, crossing 0.146 ns, hold buffers 1.50%, utilization 51.1%.
 
-Top: top_route_27, unfinished
------------------------------
+Top: top_route_27
+-----------------
 
 top_route_27 is the top on rx_route_12 with the flow of this record, built in the main line's build folder from
 placement (06:14). Its tree stage placed 72 repeaters before the balance and 5 after the trims, and the shift session
@@ -86,7 +86,7 @@ stages stopped in the leaf trim (repaired: the lift re-estimates). Its global ro
 SRAM diodes and took 2 of the router's diodes off nets over the fanout limit; three runs of its route stage then
 stopped in the router's antenna repair, whose new diode name already stood after that pruning (repaired: the
 router's diodes are numbered again on reading, ``flow/drx_top/route.tcl``). The fourth routed to 0 markers
-(08:05 to 08:38) and inserted 5 diodes. The routed repair stages were running when the record was written.
+(08:05 to 08:38) and inserted 5 diodes.
 
 Probes of the route stage's database, with the sign-off extraction at slow that the first routed repair stage wrote
 before changing anything:
@@ -97,16 +97,78 @@ before changing anything:
   memory ``u_r_im``'s A_CLK and B_CLK 0.236 and 0.237, ``u_covariance/u_r_im/delaybuf_15_clk_q/A`` 0.234,
   ``u_covariance/u_r_re/delaybuf_20_clk_q/A`` 0.224, ``clock_trim_repeater221154/A`` 0.209, ``delaybuf_89_clk_q/A``
   0.207 ns; the clock gate leaf ``clkbuf_0_u_psum_add/g_snap[2].gated_clk`` at 10 loads against 8; and 28 data slew,
-  11 capacitance and 7 fanout misses, which the routed repair stages exist to mend. A first reading of the script
-  stopped on the fanout report's line without a slack, and the script now reads it.
+  11 capacitance and 7 fanout misses, which the routed repair stages exist to mend.
 - The strict antenna deck on a GDS streamed from the same database (three threads, about 30 minutes): no marker at
   any partition input, where top_route_26 had its faults; the partition's net4422 at 200.7, as on rx_route_12; and
   one top net above 220: ``coil_data[75]``, from ``u_rx2``'s output to a hold delay cell of the partial-sum adder,
-  at 330.9 from Metal4 up, with the tree stage's diode (``partition_antenna415``) on the net. The diodes beside the
-  gates that a partition output drives are placed in the tree stage, ahead of the global route stage's repairs, and
-  the deck counts the partition's output driver only where the partition's own metal joins it to the pin below the
-  layer in question.
+  at 330.9 from Metal4 up, with the tree stage's diode (``partition_antenna415``) on the net, beside the gate that
+  the hold repair had put behind the delay cell.
 
-What is open: the top's routed repair stages, its finish and sign-off; a repair for clock pins that the route stage
-leaves over 0.2 ns (none of the routed stages checks the SDC's clock-path limit); the partition-output diodes after
-the global route stage's repairs.
+The routed repair stages (``eco`` to ``eco_balance``) ran from 08:30 to 15:34, with a stop between ``eco_last`` and
+``eco_reset`` (the session ended; ``make`` took it up again at ``eco_reset``). Probe of ``eco_last``'s database
+(sign-off extraction at slow, ``scripts/targets/electrical.tcl`` and a script that names each pin's driver and
+routed wire): the data slew and capacitance misses were gone, and the same 12 clock pins were over 0.2 ns in both modes, each at the end
+of a buf_8 or buf_16 whose routed wire ran 750 to 1,320 um, up to seven times the distance between its pins
+(``u_covariance/u_r_re/delaynet_27_clk_q``: 182 um apart, 1,321 um of wire, 1.18 kOhm and 0.22 pF). Five nets
+were over the fanout limit, two of them clock nets with eight gates each: one had two of the router's diodes beside
+each of two gates, the other one beside each of two.
+
+Routed limits stage
+-------------------
+
+``flow/drx_top/eco_limits.tcl`` runs after ``eco_balance``: the clock pins over 0.18 ns (the SDC's 0.2 less 0.02 ns
+for the new route) are read in shift at slow, then in func at slow, where the stage
+
+- takes off a router diode that stands within 5 um of another diode beside the same gate on a net over the fanout
+  limit, and numbers the router's diodes again;
+- gives the far half of the loads of a net still over the limit to a copy of its driver on the same input nets (a
+  clock buffer and its copy at half its size), or, where an input net is full, a data net's far half to a buffer;
+- puts a sg13g2_buf_8 halfway along the routed wire (read from the database's wire, shortest path from the driver
+  to the farthest pin over the limit) in front of each group of pins over the limit;
+- puts a diode beside each gate that a partition output drives and that has none within 5 um;
+- routes the changed nets again (``eco_close``), writes its database, and reads the clock pins over 0.2 ns again.
+
+On top_route_27: 17 clock pins over 0.18 ns in shift, the same in func (three ``u_psum_add/snap_words`` registers
+behind ``eco_skew``'s delay cells at up to 0.310 ns besides the twelve above); 4 router diodes taken off; 9 nets
+split (7 copies, one of them the clock gate leaf, and 2 buffers; the ``clk_core`` port net at 9 loads is left, since
+a port has no fanout limit in the timer); 15 repeaters; 203 diodes, each beside a hold delay cell of the partial-sum
+adder on a partition output. After its route: no clock pin over 0.2 ns in func at slow. Setup at slow before and
+after: clk_core +0.731 and +0.712 ns, clk_q +1.537 and +1.678 ns.
+
+Three runs of the stage did not give the layout, and each fault is mended in the stage: the first stopped in the
+router's antenna repair on a diode name that already stood after the removal (the diodes are now numbered again);
+the second wrote its database after the closing extraction, which takes the router's patches off (the routing check
+then read about 30,000 markers), and its copy of the clock gate leaf's buf_16 doubled the gate's load (0.442 ns at
+the gate's output buffer); the third named a copy's new net like the cell, and sign-off's netlist reading refused
+it.
+
+Results on top_route_27
+-----------------------
+
+The fourth run of ``eco_limits`` (18:07 to 18:36), then ``eco_drc`` (one marker, on ``u_tracker/row[3]``, routed
+again to none) and the finish. The finish's session was started with the repair step's ``CORNERS=slow`` left in its
+environment and stopped at its report after writing the database, DEF, netlist and the typical and slow SPEF; its
+fast SPEF was written again from the typical one with the extraction's 0.88 scale, as ``flow/lib/extract.tcl``
+writes it, and the views and GDS were made from those outputs (19:11 to 19:13).
+
+- ``make electrical`` (top, both modes, slow, typical and fast): every run passes, no pin over any slew,
+  capacitance or fanout limit, clock paths included.
+- Sign-off, ``signoff run --record`` (eight jobs, from 19:15): the antenna check fails on one net,
+  ``psum_re[56]`` (``u_rx2``'s output into the partial-sum adder's hold delay cell ``hold23613``) at 244.88 on
+  Metal3 against 200. ``eco_limits`` put a diode beside that cell (``partition_antenna_eco121``), and its route's
+  antenna repair left the net over the ratio after three rounds (11, 2 and 1 diodes inserted; 1 net left); the stage
+  does not stop on such a net. Of the run's other checks, the 24 that had ended by 19:47 (lock to mutants, with DRC of the main rules, LVS 13 of 13, IR drop, electrical 19 of 19, clocks 13 of 13 and gate-level bench 24 of 24) passed.
+- ``make antenna-strict`` (top, four threads): one marker above 220 and the check fails: ``psum_re[56]`` at ``hold23613`` (248.7 from Metal3 up, Ant.b_Metal3 to Ant.b_TopMetal2, two gate shapes), the net that sign-off fails. Listed from 200 to 220: two gates inside the R memory ``u_r_im`` (211.4 and 219.0 from Metal3 up), gates at (2940.62, 320.29) and (2959.34, 354.10) um among the partial-sum adder's hold delay cells on partition outputs (202.2 and 201.1 from Metal4 up), and the partition's net4422 (200.7), as on rx_route_12. ``coil_data[75]`` (330.9 on the route stage) has no marker. The same run on the GDS of ``eco_limits``' third run, whose route is the same, gave the same markers.
+- ``make targets`` and ``make flat-timing`` (top_route_27 with rx_route_12, sign-off extraction): flat setup and hold
+  met in every path group, both modes, both corners (worst setup +0.712 ns, clk_core in func at slow; worst hold
+  +0.006 ns, clk_q in func and clk_core in shift, at fast); hold buffers 6.15%, channels 20.64 um. The clock targets
+  are worse than top_route_26's: insertion at the top 4.755, 5.781 and 5.827 ns for clk_core, clk_h and clk_q
+  (limits 5.1 and 5.6; top_route_26: 4.722, 5.175, 5.278), skew within clk_h 0.815 ns and within clk_q 1.216 ns at
+  the top (flat 1.247 and 1.314 ns) against 0.8, flat insertion of clk_core 5.163 ns against 5.1; skew within
+  clk_core 4.547 ns at the top and 4.956 flat, and at the crossing 4.947 ns, from the clock root registers as on
+  top_route_26 (without them 0.000, 0.494 and 0.332 ns). Before ``eco_limits`` the balance stage read the top's clk_q
+  sinks from 4.634 to 5.719 ns (the R memory ``u_r_re``'s clock pins the latest) and found no trim change within its
+  margins. Which of the flow's changes moved the arrivals has not been analysed.
+
+What is open: the antenna repair of ``psum_re[56]`` and sign-off of the top; the clock insertion and skew that the
+top lost against top_route_26.

@@ -172,4 +172,4 @@ signoff_top_route_26,drx_top,signoff,203c8d5,38893,868404,,0.134,,0.024,,0 marke
 rx_route_11,drx_rx,route,working tree before d4373c4,23713,,,,,,,,"the partition from its tree stage with the first form of the port and SRAM diodes and the clock repeaters (eight threads, 04:37 to 04:50): 10 repeaters, 95 port and 459 SRAM diodes; make electrical: no clock pin over 0.2 ns, but an SRAM data pin behind a hold delay cell at 0.61 ns against 0.6 at slow and one net at 12 loads against 8 (nine diodes of the router's antenna repair); make antenna-strict: no marker; not kept"
 rx_route_12,drx_rx,route,73b92d3,23713,446542,51.1,0.497,,0.042,,0 markers,"rx_route_11's flow with slew repaired again after the diodes, the router's surplus diodes pruned and the repeaters in groups of far pins (eight threads, from the tree stage at about 05:18 to the views at 05:30, in the main line's build folder): 11 repeaters in two rounds; make electrical passes in both modes at slow, typ and fast (no pin over any limit, clock paths included); make antenna-strict: no marker above 220, net4422 at 200.7; own targets pass (insertion 1.790, 1.869, 1.767 ns; skew 0.151, 0.351, 0.264 ns; crossing 0.146 ns; hold buffers 1.50%; utilization 51.1%)"
 signoff_rx_route_12,drx_rx,signoff,73b92d3,23713,446542,51.1,0.497,,0.042,,0 markers,"full signoff run --record in the build folder (four jobs, 05:33 to 06:42): SIGNOFF PASS drx_rx, 29 passed (frozen, rebuilt, levels, faults, record not applicable); DRC with the extra rules (862 rules), LVS 11 of 11, gate-level bench 24 of 24, electrical 19 of 19, IR 0.054%, power 25.24 mW"
-top_route_27,drx_top,route,e78485c,38893,,,,,,,,"the top on rx_route_12 with the diodes and clock repeaters, from placement (06:14) in the main line's build folder; route stage 08:05 to 08:38 with 0 markers after three runs stopped in the router's antenna repair (diode names after pruning); probes of route.odb at slow: 12 clock pins over the SDC's 0.2 ns in each mode (worst 0.325 ns), strict antenna deck: coil_data[75] at 330.9, none at the partition inputs; routed repair stages running, not finished"
+top_route_27,drx_top,route,503a449,38893,,,0.712,,0.006,,0 markers,"the top on rx_route_12 with the diodes and clock repeaters, from placement (06:14) in the main line's build folder; route stage 08:05 to 08:38 with 0 markers after three runs stopped in the router's antenna repair (diode names after pruning); routed repair stages to 15:34; eco_limits (fourth run 18:07 to 18:36): 4 router diodes off, 9 nets split for fanout, 15 clock repeaters, 203 partition-output diodes, no clock pin over 0.2 ns after; make electrical passes (top, both modes, slow, typ, fast); sign-off antenna fails on psum_re[56] at 244.88 on Metal3; own clock targets: insertion clk_h 5.781, clk_q 5.827 ns, skew clk_h 0.815, clk_q 1.216 ns (flat 1.247, 1.314), flat clk_core insertion 5.163 ns; flat setup and hold met in every group (worst setup +0.712 ns, hold +0.006 ns); hold buffers 6.15%, channels 20.64 um"

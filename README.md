@@ -16,7 +16,8 @@ gave `SIGNOFF PASS drx_rx: 30 passed` and `SIGNOFF PASS drx_top: 31 passed` (`ru
 
 ## Status
 
-**The partition of the current flow is signed off; the top is being built again on it and is not signed off.**
+**The partition of the current flow is signed off; the top built on it (top_route_27) is finished and not signed
+off.**
 The RTL has five repairs since release 1.0's layouts (`runs/rtl_freeze.rst`): the FIR restarts at every clk_q cycle
 of a `phase_clear` that two restarts close together keep high for two cycles, the partial-sum adder masks the
 partitions' old-epoch words for two clk_h cycles after `phase_clear`, the covariance no longer refuses R for a
@@ -35,16 +36,19 @@ issues"). The layouts that this commit builds are rx_route_12 and top_route_27:
   gate-level bench 24 of 24. `make electrical`: no pin over any limit, clock paths included, in both modes at the
   slow, typical and fast corners. `make antenna-strict`: no marker above 220; one net inside the partition at 200.7
   against the deck's 200.
-- `drx_top`, top_route_27 (on rx_route_12, flow of this commit): not finished here and not signed off. Its build ran
-  from placement to the routed repair stages (the shift mode's repair had begun when this commit was written); the
-  tree stage placed 72 and 5 repeaters in the functional session and 25 in the shift session, and the global route
-  stage 132 port and 1,228 SRAM diodes. Probes of its route stage (`route.odb`, with the sign-off extraction that
-  the first repair stage wrote, before any routed repair): `make electrical`'s script at slow reads 12 clock pins
-  over 0.2 ns in each mode (worst `u_covariance/u_r_re/delaybuf_28_clk_q/A` 0.325 ns, the R memories' clock pins
-  0.236 ns) and one clock net at 10 loads against 8, besides the data slew, capacitance and fanout misses that the
-  routed repair stages exist to mend; the strict antenna deck on its GDS finds no marker at any partition input and
-  one top net above 220: `coil_data[75]`, from `u_rx2` to a hold delay cell, at 330.9 from Metal4 up
-  (`runs/antenna_clock_slew.rst`).
+- `drx_top`, top_route_27 (on rx_route_12, flow of 503a449, in the main line's build folder): finished to GDS and
+  **not signed off**: its `signoff run --record` (eight jobs, from 19:15) fails the antenna check on one net,
+  `psum_re[56]` at 244.88 on Metal3 against 200 (section "Known issues"), and its own clock targets are worse than
+  top_route_26's (insertion of clk_h and clk_q 5.781 and 5.827 ns against 5.6, skew within clk_h and clk_q 0.815 and
+  1.216 ns against 0.8; `signoff/pending`). Flat timing is met in every path group, both modes, both corners.
+  The tree stage placed 72 and 5 repeaters in the functional session and 25 in the shift session, the global route
+  stage 132 port and 1,228 SRAM diodes. The routed repair stages left 12 clock pins over 0.2 ns, each at the end of
+  a clock wire that the router had taken 750 to 1,320 um, and clock and data nets over the fanout limit with the
+  router's diodes on them; the new last repair stage, `eco_limits` (`flow/drx_top/eco_limits.tcl`), puts a repeater
+  halfway along each such routed wire, splits the nets over the fanout limit, and places a diode beside each gate
+  that a partition output drives and lacks one (203, beside the partial-sum adder's hold delay cells). `make
+  electrical` on the finished top passes in both modes at slow, typical and fast, clock paths included.
+  `make antenna-strict` on its GDS: one marker above 220, `psum_re[56]` at 248.7, the net that sign-off fails, and five from 200 to 220 (two inside the R memory `u_r_im`, up to 219.0); `coil_data[75]` has none (`runs/antenna_clock_slew.rst`).
 - top_route_26 (flow of 203c8d5, on rx_route_10) was signed off (`SIGNOFF PASS drx_top: 29 passed`, setup
   +0.134 ns, hold +0.024 ns, 121.46 mW) and is the layout that `runs/clock_feed_balance.rst`, the specification's
   clock plan tables and `doc/integration.rst` describe. It predates the diodes and the repeaters, and neither
@@ -107,8 +111,11 @@ figures are in `runs/release.rst`.
 | top channels | <= 30 um | 20.64 um | top_route_26, own script |
 | top IR drop, DRC, LVS | <= 1.5%, clean | 0.11% (1.38 mV), 0 markers with the main rules, LVS 13 of 13 | top_route_26 run |
 | top power | | 121.46 mW | top_route_26 run |
-| top clock-path slew, SDC | <= 0.2 ns at every clock pin, both modes, slow, typical and fast | **not measured on a finished top**; top_route_27's route stage: 12 pins over at slow in each mode, worst 0.325 ns | top_route_27 route stage, `make electrical`'s script |
-| top antennas, strict deck | ratio <= 200 | **not measured on a finished top**; top_route_27's route stage: `coil_data[75]` at 330.9, none at the partition inputs | top_route_27 route stage, `make antenna-strict`'s script |
+| top clock-path slew, SDC | <= 0.2 ns at every clock pin, both modes, slow, typical and fast | met, no pin over (the route stage had 12 over, worst 0.325 ns) | top_route_27, `make electrical` |
+| top slew, capacitance, fanout | Liberty's limits | met, no pin over | top_route_27, `make electrical` |
+| top antennas, strict deck | ratio <= 200 | **`psum_re[56]` at 248.7**; 200 to 220: two gates inside the R memory `u_r_im` (211.4, 219.0), two by partition-output hold cells (201.1, 202.2), net4422 (200.7); none at the partition inputs | top_route_27, `make antenna-strict` |
+| top antennas, sign-off | ratio <= 200 | **`psum_re[56]` at 244.88 on Metal3** | top_route_27, `signoff run` |
+| top insertion and skew, top_route_27 | as above | **insertion clk_h 5.781, clk_q 5.827 ns; skew clk_h 0.815, clk_q 1.216 ns (flat 1.247, 1.314 ns); flat clk_core insertion 5.163 ns**; clk_core 4.755 ns; flat timing met in every group, worst setup +0.712 ns, worst hold +0.006 ns | top_route_27 with rx_route_12, own clock script and flat timing |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | top_route_26 run |
 
 Bold figures miss their target, and `signoff/pending` lists each. The clk_core skew targets are missed by the
@@ -128,7 +135,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
 | `make rx-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement of a level |
 | `make rx-final`, `make top-final` | a level through clock trees, routing, fill and GDS (the top reads the routed partition's views) |
-| `make top-eco` | the top's repair on its routed database, timed with the sign-off extraction one corner a session: clock leaves and long wires from the extracted slews, then slew, capacitance, setup and hold at slow, hold at fast, then the shift mode's test clock taps and hold, the last electrical misses, the asynchronous reset paths (`eco_reset`: recovery at slow, removal in shift at fast), the skew trim of clk_h and clk_q (`eco_skew`) and the balance of flat clock arrivals (`eco_balance`: the top's late clk_q sinks, then the partitions' clock feeds under the latest clk_core sink); each routed again, then the router's own check |
+| `make top-eco` | the top's repair on its routed database, timed with the sign-off extraction one corner a session: clock leaves and long wires from the extracted slews, then slew, capacitance, setup and hold at slow, hold at fast, then the shift mode's test clock taps and hold, the last electrical misses, the asynchronous reset paths (`eco_reset`: recovery at slow, removal in shift at fast), the skew trim of clk_h and clk_q (`eco_skew`) and the balance of flat clock arrivals (`eco_balance`: the top's late clk_q sinks, then the partitions' clock feeds under the latest clk_core sink), then the SDC's clock-path slew limit, the fanout limit and the partition outputs' diodes (`eco_limits`); each routed again, then the router's own check |
 | `make clock-plan` | the clock plan's arrival table (`doc/clock_plan_table.rst`) from the routed top at both corners |
 | `make known-risks`, `make integration-tables`, `make abstract-vs-flat` | the known risks' paths (`doc/known_risks.rst`), the generated tables of `doc/integration.rst`, and the partition views against flat timing |
 | `make handoff` | the hand-off views of both levels under `build/<level>/handoff`: GDS, LEF with each pin's antenna areas, Liberty per corner, netlist, SPEF as extracted and scaled to the slow and fast corners, and the SDC of both modes at each corner as standard SDC, each read back alone in a plain `sta` |
@@ -169,25 +176,28 @@ check names it.
 - `drx_rx:antenna`: on rx_route_12 the strict deck reads net4422, at the input of the CIC's fanout buffer
   `fanout4377` inside the partition, at 200.7 against the deck's 200 from Metal4 up (Ant.b_Metal4 to
   Ant.b_TopMetal2), with one of the router's diodes on it. No marker is above 220, the bar of `make antenna-strict`.
-- `drx_top:electrical` (clock-path slew, SDC 0.2 ns) and `drx_top:antenna`: not measured on a finished top of this
-  flow. top_route_27's route stage, before its routed repairs, reads 12 clock pins over 0.2 ns at slow in func and in
-  shift (worst 0.325 ns) and `coil_data[75]` at 330.9 against 200; the routed repair stages reroute every net and
-  do not check clock-path slew against the SDC's limit. top_route_26, the signed-off top, predates the diodes and
-  repeaters and was not measured with either check here.
-- `drx_top:antenna`, partition outputs: the top's diodes beside the gates that a partition output drives are placed
-  in the tree stage, ahead of the global route stage's hold and slew repairs, and the strict deck does not count
-  the partition's output driver where the partition joins it to its pin above the top's metal. On top_route_27's
-  route stage `coil_data[75]` reads 330.9. The port and SRAM diodes are placed after those repairs; the partition
-  output diodes are not yet.
+- `drx_top:electrical`: met on top_route_27, no pin over any limit in func and shift at slow, typical and fast,
+  clock paths included. The route stage had left 12 clock pins over 0.2 ns (worst 0.325 ns) at the ends of clock
+  wires routed 750 to 1,320 um; `eco_limits` repairs them on the routed database. top_route_26, the last signed-off
+  top, predates the diodes and repeaters and was not measured with this check.
+- `drx_top:antenna`: on top_route_27 the strict deck reads `psum_re[56]` (`u_rx2`'s output to the partial-sum adder's hold delay cell `hold23613`) at 248.7 from Metal3 up against 200, the only marker above 220; from 200 to 220 it lists two gates inside the R memory `u_r_im` (211.4 and 219.0), two by hold delay cells on partition outputs (201.1 and 202.2) and the partition's net4422 (200.7). No marker stands at a partition input, nor on `coil_data[75]` (330.9 on the route stage). The diodes beside the gates that a partition output drives are now also
+  placed after the last routed repair (`eco_limits`), but a diode counts only where the route joins it on the
+  metals below the layer in question, and the router's own repair left `psum_re[56]` over the ratio after three
+  rounds; sign-off's antenna check fails on that net (244.88 on Metal3), so this is also a sign-off miss.
 
 ## Open items
 
-`signoff/pending` lists the own targets that top_route_26 misses, and no sign-off check. Still open:
+`signoff/pending` lists the own targets that top_route_27 and top_route_26 miss, and no sign-off check. Still open:
 
-- The top built with the diodes and repeaters (top_route_27) has not been finished, measured or signed off; the
-  partition (rx_route_12) is. The routed repair stages after the route stage do not check clock-path slew against
-  the SDC's limit, and the clock pins that the route stage leaves over it (section "Known issues") have no repair
-  of their own yet.
+- top_route_27, the top that this flow builds, is not signed off: sign-off's antenna check fails on `psum_re[56]`
+  (244.88 on Metal3 against 200), which the route of `eco_limits` left over the ratio after three rounds of the
+  router's repair, and the stage does not stop on such a net. A repair of that net on the routed database (a new
+  route, or a diode joined on the lower metals) has not been written.
+- top_route_27's top clock arrivals are later than top_route_26's: insertion of clk_h and clk_q 5.781 and 5.827 ns
+  against 5.6, skew within clk_h and clk_q 0.815 and 1.216 ns against 0.8 (flat 1.247 and 1.314 ns), flat
+  clk_core insertion 5.163 ns against 5.1. The balance stage found no trim change within its margins. Which change
+  of the flow since top_route_26 (the tree stages' repeaters, the diodes, the routed clock wires) moved them has
+  not been analysed.
 - The grt stage's `repair_design` and the tree stages' repeaters change the partition's clock insertion (rx_route_12:
   1.790, 1.869, 1.767 ns against rx_route_10's 1.691, 1.745, 1.669) and skew within clk_h (0.351 against 0.266 ns),
   within their targets.
