@@ -153,11 +153,11 @@ writes it, and the views and GDS were made from those outputs (19:11 to 19:13).
 
 - ``make electrical`` (top, both modes, slow, typical and fast): every run passes, no pin over any slew,
   capacitance or fanout limit, clock paths included.
-- Sign-off, ``signoff run --record`` (eight jobs, from 19:15): the antenna check fails on one net,
+- Sign-off, ``signoff run --record`` (eight jobs): the antenna check fails on one net,
   ``psum_re[56]`` (``u_rx2``'s output into the partial-sum adder's hold delay cell ``hold23613``) at 244.88 on
   Metal3 against 200. ``eco_limits`` put a diode beside that cell (``partition_antenna_eco121``), and its route's
   antenna repair left the net over the ratio after three rounds (11, 2 and 1 diodes inserted; 1 net left); the stage
-  does not stop on such a net. Of the run's other checks, the 24 that had ended by 19:47 (lock to mutants, with DRC of the main rules, LVS 13 of 13, IR drop, electrical 19 of 19, clocks 13 of 13 and gate-level bench 24 of 24) passed.
+  does not stop on such a net. The run ended ``SIGNOFF FAIL drx_top (not signed off): 29 passed; failed: antenna`` (19:15 to about 19:56): setup +0.712 ns, hold +0.006 ns, 122.12 mW, DRC with the main rules, LVS 13 of 13, IR drop, electrical 19 of 19, clocks 13 of 13 and gate-level bench 24 of 24 passed. Its figures are the drx_top rows of ``runs/signoff.csv``.
 - ``make antenna-strict`` (top, four threads): one marker above 220 and the check fails: ``psum_re[56]`` at ``hold23613`` (248.7 from Metal3 up, Ant.b_Metal3 to Ant.b_TopMetal2, two gate shapes), the net that sign-off fails. Listed from 200 to 220: two gates inside the R memory ``u_r_im`` (211.4 and 219.0 from Metal3 up), gates at (2940.62, 320.29) and (2959.34, 354.10) um among the partial-sum adder's hold delay cells on partition outputs (202.2 and 201.1 from Metal4 up), and the partition's net4422 (200.7), as on rx_route_12. ``coil_data[75]`` (330.9 on the route stage) has no marker. The same run on the GDS of ``eco_limits``' third run, whose route is the same, gave the same markers.
 - ``make targets`` and ``make flat-timing`` (top_route_27 with rx_route_12, sign-off extraction): flat setup and hold
   met in every path group, both modes, both corners (worst setup +0.712 ns, clk_core in func at slow; worst hold

@@ -173,3 +173,4 @@ rx_route_11,drx_rx,route,working tree before d4373c4,23713,,,,,,,,"the partition
 rx_route_12,drx_rx,route,73b92d3,23713,446542,51.1,0.497,,0.042,,0 markers,"rx_route_11's flow with slew repaired again after the diodes, the router's surplus diodes pruned and the repeaters in groups of far pins (eight threads, from the tree stage at about 05:18 to the views at 05:30, in the main line's build folder): 11 repeaters in two rounds; make electrical passes in both modes at slow, typ and fast (no pin over any limit, clock paths included); make antenna-strict: no marker above 220, net4422 at 200.7; own targets pass (insertion 1.790, 1.869, 1.767 ns; skew 0.151, 0.351, 0.264 ns; crossing 0.146 ns; hold buffers 1.50%; utilization 51.1%)"
 signoff_rx_route_12,drx_rx,signoff,73b92d3,23713,446542,51.1,0.497,,0.042,,0 markers,"full signoff run --record in the build folder (four jobs, 05:33 to 06:42): SIGNOFF PASS drx_rx, 29 passed (frozen, rebuilt, levels, faults, record not applicable); DRC with the extra rules (862 rules), LVS 11 of 11, gate-level bench 24 of 24, electrical 19 of 19, IR 0.054%, power 25.24 mW"
 top_route_27,drx_top,route,503a449,38893,,,0.712,,0.006,,0 markers,"the top on rx_route_12 with the diodes and clock repeaters, from placement (06:14) in the main line's build folder; route stage 08:05 to 08:38 with 0 markers after three runs stopped in the router's antenna repair (diode names after pruning); routed repair stages to 15:34; eco_limits (fourth run 18:07 to 18:36): 4 router diodes off, 9 nets split for fanout, 15 clock repeaters, 203 partition-output diodes, no clock pin over 0.2 ns after; make electrical passes (top, both modes, slow, typ, fast); sign-off antenna fails on psum_re[56] at 244.88 on Metal3; own clock targets: insertion clk_h 5.781, clk_q 5.827 ns, skew clk_h 0.815, clk_q 1.216 ns (flat 1.247, 1.314), flat clk_core insertion 5.163 ns; flat setup and hold met in every group (worst setup +0.712 ns, hold +0.006 ns); hold buffers 6.15%, channels 20.64 um"
+signoff_top_route_27,drx_top,signoff,503a449,38893,864266,,0.712,,0.006,,0 markers (main rules),"full signoff run --record in the main line's build folder (eight jobs, 19:15 to about 19:56): SIGNOFF FAIL drx_top (not signed off), 29 passed, failed: antenna (psum_re[56] at u_psum_add/hold23613/A, 244.88 on Metal3 against 200); LVS 13 of 13, gate-level bench 24 of 24, clocks 13 of 13, electrical 19 of 19, IR drop passed, power 122.12 mW"

@@ -19,16 +19,16 @@ drx_top,bench_cov_update_cycles,139
 drx_top,bench_lost_vectors,0
 drx_top,bench_output_ksps,651.04
 drx_top,bench_tracker_step_cycles,3240
-drx_top,cell_area_um2,868404
+drx_top,cell_area_um2,864266
 drx_top,core_area_um2,7.91704e+06
 drx_top,die_area_um2,7.95516e+06
-drx_top,excepted_endpoints,472
+drx_top,excepted_endpoints,478
 drx_top,exceptions,22
-drx_top,hold_slack_ns,0.024278
+drx_top,hold_slack_ns,0.005786
 drx_top,max_delays_ns,54
 drx_top,period_ns,6
-drx_top,power_mw,121.462
-drx_top,setup_slack_ns,0.134116
+drx_top,power_mw,122.117
+drx_top,setup_slack_ns,0.711717
 drx_top,synth_cells,38893
-drx_top,timed_endpoints,21517
-drx_top,wire_length_um,4.02319e+06
+drx_top,timed_endpoints,21498
+drx_top,wire_length_um,4.01847e+06

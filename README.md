@@ -37,7 +37,9 @@ issues"). The layouts that this commit builds are rx_route_12 and top_route_27:
   slow, typical and fast corners. `make antenna-strict`: no marker above 220; one net inside the partition at 200.7
   against the deck's 200.
 - `drx_top`, top_route_27 (on rx_route_12, flow of 503a449, in the main line's build folder): finished to GDS and
-  **not signed off**: its `signoff run --record` (eight jobs, from 19:15) fails the antenna check on one net,
+  **not signed off**: its `signoff run --record` (eight jobs, 19:15 to about 19:56) ends `SIGNOFF FAIL drx_top:
+  29 passed; failed: antenna` (setup +0.712 ns, hold +0.006 ns, 122.12 mW, LVS 13 of 13, gate-level bench 24 of 24;
+  its figures are the drx_top rows of `runs/signoff.csv`). The antenna check fails on one net,
   `psum_re[56]` at 244.88 on Metal3 against 200 (section "Known issues"), and its own clock targets are worse than
   top_route_26's (insertion of clk_h and clk_q 5.781 and 5.827 ns against 5.6, skew within clk_h and clk_q 0.815 and
   1.216 ns against 0.8; `signoff/pending`). Flat timing is met in every path group, both modes, both corners.
@@ -117,6 +119,7 @@ figures are in `runs/release.rst`.
 | top antennas, sign-off | ratio <= 200 | **`psum_re[56]` at 244.88 on Metal3** | top_route_27, `signoff run` |
 | top insertion and skew, top_route_27 | as above | **insertion clk_h 5.781, clk_q 5.827 ns; skew clk_h 0.815, clk_q 1.216 ns (flat 1.247, 1.314 ns); flat clk_core insertion 5.163 ns**; clk_core 4.755 ns; flat timing met in every group, worst setup +0.712 ns, worst hold +0.006 ns | top_route_27 with rx_route_12, own clock script and flat timing |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | top_route_26 run |
+| top sign-off, top_route_27 | SIGNOFF PASS | **SIGNOFF FAIL, 29 passed, antenna failed**; setup +0.712 ns, hold +0.006 ns, 122.12 mW (the drx_top rows of `runs/signoff.csv`) | top_route_27 run |
 
 Bold figures miss their target, and `signoff/pending` lists each. The clk_core skew targets are missed by the
 clock plan itself (section "Open items").
